@@ -1,0 +1,474 @@
+Delphinium-MMU specification
+============================
+
+Delphinium-MMU is the stage-2 translation unit of one four-core cluster. It is built flat on ASAP7 as the level ``delphinium_mmu``, with 17 SRAM macros, a core clock ``clk`` of 900 MHz and a fabric clock ``hclk`` of 450 MHz. What is seen at the ports and registers is specified in the interface document (interface.rst). This document specifies how the unit is built: its units, pipelines, memories, protocols, clocking, floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``delphinium_mmu``
+     - both
+     - Top level. Instantiates the units, the reset synchronizer and the coarse clock gates.
+   * - ``request_port`` (4)
+     - clk
+     - Two-entry skid buffer of one core. Ready is a register. The data entries load under a leaf clock gate enabled by the handshake.
+   * - ``request_arbiter``
+     - clk
+     - Chooses the operation that enters S1 each cycle: scan, fill write, fill read, then a lookup by round robin over the ports that hold a request and have credit
+   * - ``lookup_pipeline``
+     - clk
+     - Stages S1 to S5 of the hit path, credits, fill and scan sequencing of the TLB and permission cache, miss hand-off and response routing
+   * - ``tlb_array``
+     - clk
+     - Four ways of tag and data macros, their read registers, tag compare and way select in two channels
+   * - ``permission_cache``
+     - clk
+     - Two ways of tag and data macros, their read registers, tag compare and way select
+   * - ``walker``
+     - clk
+     - ``WALK_TRACKERS`` trackers, the miss table, the descriptor channel, fills and answers
+   * - ``walk_cache``
+     - clk
+     - Two ways of primary-tree level-2 table descriptors, with their own scan
+   * - ``realm_context``
+     - clk
+     - The 64x256 context macro and the 64-entry VMID match array in registers
+   * - ``maintenance``
+     - clk
+     - Runs commands from the crossing, invalidation scans, tracker marking, completion, and the clear after a core reset
+   * - ``response_queue`` (4)
+     - clk
+     - Eight-entry response queue of one core, with slot reservation and two write ports
+   * - ``ahb_slave``
+     - hclk
+     - AHB-Lite registers, staging, command issue and status
+   * - ``command_crossing``
+     - both
+     - Four-phase request and acknowledge between hclk and clk. The clk side copies the payload.
+   * - wrappers
+     -
+     - ``sram_256x64``, ``sram_128x64``, ``sram_64x256``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Use
+   * - ``WALK_TRACKERS``
+     - 16 (12 to 24)
+     - Walks in flight. Sets the placed cell count and is fixed after the first synthesis.
+   * - miss table
+     - 2 x ``WALK_TRACKERS``
+     - Requests waiting for a walk
+   * - response queue depth
+     - 8 per core
+     - Enough for one core alone to issue every cycle with five lookups in S1 to S5
+   * - tracker hold window
+     - 6 cycles
+     - Time a tracker stays visible to the S4 match after its fill is written
+
+Arrays
+------
+
+Every array entry is one 64-bit tag word and one 64-bit data word at the same set in two macros of one way. A write always writes whole words. The hashed set indices spread realms and planes that share an IPA layout over the sets.
+
+.. list-table:: TLB, 4 ways of 256 sets
+   :header-rows: 1
+
+   * - Item
+     - Content
+   * - set
+     - IPA[19:12] XOR VMID[7:0] XOR (plane << 6)
+   * - tag bits 0, 16:1, 18:17, 46:19
+     - valid, VMID, plane, IPA[47:20]
+   * - data bits 31:0, 39:32, 42:40, 50:43
+     - PA[43:12], attributes, primary permission (read, write, execute), primary generation
+
+.. list-table:: Permission cache, 2 ways of 256 sets
+   :header-rows: 1
+
+   * - Item
+     - Content
+   * - set
+     - IPA[23:16] XOR VMID[7:0] XOR (plane << 6)
+   * - tag bits 0, 16:1, 18:17, 42:19
+     - valid, VMID, plane, IPA[47:24]
+   * - data bits 47:0, 55:48
+     - 16 auxiliary permissions (page i in bits 3i+2 to 3i), auxiliary generation
+
+.. list-table:: Walk cache, 2 ways of 128 sets
+   :header-rows: 1
+
+   * - Item
+     - Content
+   * - set
+     - IPA[27:21] XOR VMID[6:0]
+   * - tag bits 0, 16:1, 43:17, 51:44
+     - valid, VMID, IPA[47:21], primary generation
+   * - data bits 31:0
+     - level-3 table base, PA[43:12], from the level-2 descriptor
+
+Unused bits are written as zero. The macros give unknown read data after a cycle with chip enable low or with write enable high, so read data is used only in the cycle after an enabled read.
+
+A fill never leaves two ways of one set with matching tags. Before it writes, it reads the set and compares the tags (valid, VMID, plane and the IPA tag, generation ignored). A way whose tag matches is overwritten. Otherwise the lowest invalid way is chosen, and when every way is valid, the way named by a free-running two-bit (TLB) or one-bit (permission cache, walk cache) replacement counter. Only one fill of an array is in progress at a time and no scan runs between its read and its write, so nothing else writes the set in between. Since at most one way matches, the way select is an AND-OR of the ways.
+
+Lookup pipeline
+---------------
+
+A request accepted in cycle 0 returns its response in cycle 6 when it meets no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - valid and ready high at the core's port, request written into the skid buffer
+   * - 1
+     - S1
+     - Arbiter chooses one operation. Set indices, chip enables and write data are driven to the twelve TLB and permission macros. The lookup reserves a miss-table entry and a slot in its core's response queue.
+   * - 2
+     - S2
+     - Macro read. The 768 bits are registered in the channels beside the macros.
+   * - 3
+     - S3
+     - Tag compare in four TLB and two permission ways. Way select within each channel (TLB ways 0 and 1, TLB ways 2 and 3, permission ways 0 and 1). Each channel's selected entry and hit bit are registered.
+   * - 4
+     - S4
+     - TLB channels combined. Generation compare between the TLB and permission entries. Page select of the auxiliary permission, permission merge, access check and fault code. The walker compares the page with its trackers.
+   * - 5
+     - S5
+     - A hit is written to its core's response queue. A miss is handed to the walker.
+   * - 6
+     - respond
+     - Response valid at the core's port
+
+A lookup hits when the TLB hits, the permission cache hits, and the two entries carry the same generation. A lookup that misses in any of these ways is handed to the walker. It also carries the permission-cache result (hit with any generation, and the entry), which the walker may use in place of the auxiliary fetch.
+
+The arbiter issues a lookup only when two credits are available, so the pipeline never stalls once a lookup is inside it:
+
+- The core's response queue has a free slot beyond those already reserved. A slot is reserved when a lookup enters S1 and stays reserved until that lookup's response is written, at S5 for a hit and by the walker's answer for a miss. A walk answer therefore always finds its slot, and a full queue of one core never delays another core.
+- The miss table has more free entries than there are lookups in S1 to S5. An entry is taken by each miss at S5 and freed when the walker answers it.
+
+When the credits run out, the skid buffers fill and ready falls.
+
+Array operations share S1 with lookups, in this order of priority:
+
+1. Scan read and scan write, while an invalidation or the reset clear runs. No lookup or fill is issued during a scan.
+2. Fill write of the TLB and permission cache, two cycles after the fill's read result reaches S3.
+3. Fill read, which reads the set of the page in the TLB and the permission cache like a lookup.
+4. Lookups, round robin over the ports.
+
+A scan starts only when no fill is between its read and its write.
+
+Walker
+------
+
+Misses are coalesced by page. A tracker owns one walk, keyed by VMID, plane and IPA page. At S4 the page of every lookup is compared with the open trackers, with the miss in S5 and with the misses waiting in the miss table without a tracker. A miss that matches joins that walk. A miss that matches nothing takes a free tracker at S5, or waits in the miss table when none is free. A tracker allocated from the miss table takes every waiting entry of its page.
+
+Each tracker works through these steps:
+
+1. Context read. The VMID is matched in the VMID match array, and the slot's 256-bit word is read from the context macro.
+2. Tree-synchronization check of the plane's auxiliary generation against the primary generation.
+3. Walk-cache lookup of the level-2 descriptor. A hit with the current primary generation skips levels 0 to 2.
+4. Primary descriptor reads, from level 0 or from level 3.
+5. Auxiliary descriptor reads, levels 0 to 2 and the permission descriptor, unless the miss carried a permission-cache hit whose generation equals the slot's auxiliary generation. Trackers allocated from the miss table always read the auxiliary tree.
+6. Fill of the TLB and permission cache through S1, and of the walk cache directly, when the walk ended without a translation or tree-synchronization fault. The permission cache is filled only from a valid permission descriptor that was read, and the walk cache only from a level-2 descriptor that was read.
+7. Answers to every waiting request of the tracker, one per cycle over the walker's answer port, each checked against its own access type.
+
+A tracker is open to new misses while it walks and for the hold window after its fill has been written. A lookup that read the array before the fill therefore still finds the tracker and no second walk of the page starts. A tracker closes when its hold window ends, when it ends in a translation or tree-synchronization fault (which is not cached), and when an invalidation marks it. A closed tracker is not matched at S4. A miss that matched it in S4 before it closed still joins it. It retires once it is closed, has answered every waiting request, and no joining miss is in S5. A later miss to the same page starts a new walk.
+
+Descriptor reads carry the tracker number as their ID. Each tracker has one read outstanding at most, and the request port is shared by round robin. A read error ends the walk with a translation fault. The realm context macro is read for one tracker at a time.
+
+Realm contexts and maintenance
+------------------------------
+
+A context commit crosses to the core domain, which writes the context macro and the slot's entry of the VMID match array between walker reads. The VMID match array is clocked only by a commit.
+
+An invalidation runs a scan of the three arrays in parallel, one set every two cycles (a read, then a write of the cleared tags), over 256 sets (the walk cache scans its 128 sets in the first half). Lookups and fills are held off for the whole scan. The scope of each command is given in the interface document. Trackers are marked against the whole of what they could fill: a range command marks a tracker whose 2 MB span overlaps the range, since its fills of the TLB, the permission cache and the walk cache all lie within that span.
+
+When the scan ends, every allocated tracker in scope is marked and closed. A marked tracker finishes its walk and answers its waiting requests, but fills nothing. Trackers allocated after the scan ends start their walks after every array has been cleared, so they are not marked.
+
+A command completes, and ``STATUS.busy`` falls, when all of these hold:
+
+1. The scan is done.
+2. Every marked tracker has retired.
+3. Every response that was in a response queue when the last marked tracker retired (or when the scan ended, if none was marked) has been taken by its core. Each queue counts down the entries that it held at that moment.
+
+The third condition covers the hits that were queued before or during the scan and every answer of a marked tracker.
+
+After a core reset the same engine runs an invalidate-all scan before any port accepts a request. Every core-domain clock gate is held open while the domain is in reset.
+
+Command crossing
+----------------
+
+The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy once the acknowledge has fallen again.
+
+If the request falls before the acknowledge, because of a fabric reset, the clk side abandons the command (a commit not yet written is dropped, and a scan stops at its current set) and waits for a new request. The core domain's reset-and-clear state crosses to hclk through a ``sync_cell``. While it is set, the AHB side ends a waiting command with ``STATUS.error`` and refuses every ``COMMAND`` write with ERROR.
+
+The payload crossing is qualified by the synchronized request. The payload registers are stable for at least two ``clk`` cycles before they are copied, and each crossing path is bounded to one ``clk`` period.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``clk``
+     - 1.111 ns
+     - 30 / 8 ps
+     - every unit but the AHB slave
+   * - ``hclk``
+     - 2.222 ns
+     - 50 / 8 ps
+     - ``ahb_slave`` and its side of ``command_crossing``
+
+The two clocks are asynchronous in mode ``func``. In mode ``shift`` both run at 100 MHz in phase with ``scan_en`` high.
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``, two non-scan flops with asynchronous reset, so that reset takes effect before ``clk`` runs. ``ahb_hresetn`` is released on an hclk edge, so it is timed as an AHB input and used directly as a synchronous reset. Every other register has a synchronous reset or none.
+
+Coarse clock gates sit high in the tree. Each is a ``clock_gate`` wrapper around an ASAP7 ICG whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - lookup
+     - S1 to S5, ``tlb_array``, ``permission_cache`` and their macros, the arbiter's state
+     - a request in a skid buffer, a lookup in S1 to S5, a fill or scan operation, reset
+   * - walker
+     - ``walker`` and ``walk_cache``
+     - a tracker or miss-table entry in use, a lookup in S4 or S5, a walk-cache scan or a mark, reset
+   * - context
+     - the context macro and its read registers
+     - a walker request or a commit in progress, reset
+   * - maintenance
+     - command registers and scan state
+     - a command or clear in progress, a new request from the crossing, reset
+   * - response N
+     - queue of core N
+     - queue not empty, a write or reservation this cycle, reset
+   * - staging
+     - AHB argument and staging registers
+     - an AHB write to them, ``ahb_hresetn``
+   * - port N leaf
+     - skid data of core N
+     - the request handshake of core N
+   * - VMID match
+     - VMID match array
+     - a commit write, reset
+
+With no requests, every coarse gate is closed, and only the port valid registers, the gate enables and the synchronizers are clocked.
+
+Scan uses 24 chains balanced to within one flop, on ``scan_in[23:0]``, ``scan_out[23:0]`` and ``scan_en``. A chain that passes from hclk to clk registers does so through a lockup latch, and no chain ends on a synchronizer's first stage. The two ``reset_sync`` flops are the only flops outside the chains. Scan ports stand in the RTL with outputs tied low until scan is inserted.
+
+Unit interfaces
+---------------
+
+The interfaces between units written apart are fixed here. Every signal is in the clk domain and is registered at its source unless it is marked combinational. A pulse is high for one cycle.
+
+.. list-table:: ``lookup_pipeline`` to ``walker``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``s4_valid``
+     - 1
+     - A lookup is in S4 (from the S3 registers)
+   * - ``s4_vmid``, ``s4_plane``, ``s4_page``
+     - 16, 2, 36
+     - Its key. The walker registers its match result into its own S5 register.
+   * - ``s5_miss``
+     - 1
+     - The lookup in S5 missed and is handed over
+   * - ``s5_core``, ``s5_id``, ``s5_access``
+     - 2, 4, 2
+     - Requester
+   * - ``s5_vmid``, ``s5_plane``, ``s5_page``
+     - 16, 2, 36
+     - Key
+   * - ``s5_perm_hit``
+     - 1
+     - The permission cache held the page's group (any generation)
+   * - ``s5_perm_entry``
+     - 56
+     - That entry's data word bits 55:0
+   * - ``fill_ready``
+     - 1
+     - The pipeline can take a fill request
+   * - ``fill_done``
+     - 1
+     - Pulse: the fill write has been issued to the macros
+
+.. list-table:: ``walker`` to ``lookup_pipeline`` and the response queues
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``miss_table_free``
+     - 6
+     - Free miss-table entries, registered
+   * - ``fill_valid``
+     - 1
+     - A fill is requested. Held with its payload until ``fill_done``.
+   * - ``fill_vmid``, ``fill_plane``, ``fill_page``
+     - 16, 2, 36
+     - Key of the page
+   * - ``fill_tlb_data``
+     - 51
+     - TLB data word bits 50:0
+   * - ``fill_perm_valid``
+     - 1
+     - Write the permission cache too
+   * - ``fill_perm_data``
+     - 56
+     - Permission-cache data word bits 55:0
+   * - ``answer_valid``
+     - 1
+     - An answer is written into the response queue of ``answer_core`` this cycle
+   * - ``answer_core``, ``answer_id``
+     - 2, 4
+     - Requester
+   * - ``answer_pa``, ``answer_attr``, ``answer_perm``, ``answer_fault``
+     - 32, 8, 3, 2
+     - Response fields, zero but the fault on a fault
+
+.. list-table:: ``maintenance`` to the arrays and the walker
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``scan_start``
+     - 1
+     - Pulse: start a scan with the scope below
+   * - ``scope_kind``
+     - 3
+     - 2 VMID, 3 plane, 4 range, 5 all, as the command opcodes
+   * - ``scope_vmid``, ``scope_plane``
+     - 16, 2
+     - VMID and plane
+   * - ``scope_first``, ``scope_last``
+     - 36, 36
+     - First and last page of a range, IPA[47:12]
+   * - ``scan_abort``
+     - 1
+     - Pulse: stop the scan at the current set
+   * - ``mark_trackers``
+     - 1
+     - Pulse after both scans are done: mark and close every allocated tracker in scope
+   * - ``drain_snapshot``
+     - 1
+     - Pulse to the response queues: start counting down their present entries
+
+.. list-table:: Replies to ``maintenance``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Source
+     - Meaning
+   * - ``array_scan_done``
+     - 1
+     - ``lookup_pipeline``
+     - Pulse: TLB and permission-cache scan finished or stopped
+   * - ``walk_scan_done``
+     - 1
+     - ``walker``
+     - Pulse: walk-cache scan finished or stopped
+   * - ``marked_busy``
+     - 1
+     - ``walker``
+     - A marked tracker has not yet retired
+   * - ``drain_busy``
+     - 4
+     - ``response_queue``
+     - Entries of the snapshot not yet taken, one bit per core
+
+.. list-table:: ``walker`` and ``maintenance`` to ``realm_context``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``context_request``, ``context_vmid``
+     - 1, 16
+     - Walker asks for the context of a VMID. Held until ``context_grant``.
+   * - ``context_grant``
+     - 1
+     - Combinational: the request is taken this cycle
+   * - ``context_valid``
+     - 1
+     - Pulse, a fixed three cycles after the grant: the result below is valid
+   * - ``context_found``, ``context_word``
+     - 1, 256
+     - Slot found, and its word
+   * - ``commit_valid``, ``commit_slot``, ``commit_word``
+     - 1, 6, 256
+     - Maintenance writes a slot. Held until ``commit_done``.
+   * - ``commit_done``
+     - 1
+     - Pulse: the slot and its VMID entry are written
+
+Descriptor formats, the register map and the command scopes are in the interface document.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``tlb_tag_way0`` to ``tlb_tag_way3``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - TLB tags
+   * - ``tlb_data_way0`` to ``tlb_data_way3``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - TLB data
+   * - ``perm_tag_way0``, ``perm_tag_way1``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - Permission-cache tags
+   * - ``perm_data_way0``, ``perm_data_way1``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - Permission-cache data
+   * - ``walk_tag_way0``, ``walk_tag_way1``
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - Walk-cache tags
+   * - ``walk_data_way0``, ``walk_data_way1``
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - Walk-cache data
+   * - ``realm_context``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - Realm contexts
+
+Each macro sits behind a wrapper (``sram_256x64``, ``sram_128x64``, ``sram_64x256``) whose instance carries the name above. The macros are single-port and write whole words. Their pins lie on the left edge on M4, and M1 to M4 are blocked over them. Their Liberty is typical only, so paths to and from them carry a 10% derate, and every figure that rests on them is an estimate. The project's own simulation models stand in for the kit's, which either OR a write into the old word or are empty.
