@@ -50,7 +50,7 @@ module maintenance (
   assign command_idle = state == IDLE;
 
   // clock gate
-  wire enable = reset || !command_idle || command_take || command_start || command_done;
+  wire enable = reset || !command_idle || command_take || command_start || command_done || scan_abort;
 
   clock_gate maintenance_gate (
     .clk         (clk),
@@ -118,6 +118,7 @@ module maintenance (
 
         SCAN: begin
           if (scans_finished && command_abort) begin
+            scan_abort <= 1'b1;
             state <= IDLE;
           end else if (scans_finished && core_clearing) begin
             core_clearing <= 1'b0;

@@ -216,10 +216,13 @@ module ahb_slave_tb;
   int  drain_delay = 0;
   int  drain_left = 0;
   bit  drain_seen = 0;
+  bit  finish_at_abort = 0;
   int  scan_length_low = 20;
   int  scan_length_high = 200;
   int  scans_started = 0;
   bit  scope_hold = 0;
+  bit  fill_hold = 0;
+  int  fill_hold_idle = 0;
   int  scans_aborted = 0;
   int  commands_done = 0;
   int  clear_cycles = 0;
@@ -250,6 +253,7 @@ module ahb_slave_tb;
       marked_busy <= 1'b0;
       drain_busy <= 4'd0;
       scope_hold = 0;
+      fill_hold = 0;
       if (clear_counting)
         check(core_clearing, "core_clearing low during reset");
       clear_counting = 1;
@@ -269,11 +273,16 @@ module ahb_slave_tb;
         if (scope_hold)
           check(drain_seen && drain_delay == 0 && drain_busy == 0 && !marked_busy, "command_done before the drain ended");
       end
-      if (command_idle)
-        scope_hold = 0;
+      // the arrays hold fills from a scan start until the mark or an abort
+      if (command_idle && fill_hold)
+        fill_hold_idle++;
+      else
+        fill_hold_idle = 0;
+      check(fill_hold_idle < 3, "fills held after the command ended");
 
       if (scan_start) begin
         scope_hold = !core_clearing;
+        fill_hold = !core_clearing;
         check(!array_running && !walk_running, "scan_start while a scan runs");
         scope_kind_seen = scope_kind;
         scope_vmid_seen = scope_vmid;
@@ -298,12 +307,19 @@ module ahb_slave_tb;
 
       if (scan_abort) begin
         check(!core_clearing, "scan_abort during the clear");
-        check(array_running || walk_running, "scan_abort with no scan running");
+        check(scope_hold, "scan_abort outside a command scan");
+        fill_hold = 0;
         if (array_left > 2)
           array_left = $urandom_range(1, 2);
         if (walk_left > 2)
           walk_left = $urandom_range(1, 2);
         scans_aborted++;
+      end
+
+      // scans end in the cycle that the abort reaches maintenance
+      if (finish_at_abort && crossing.running && !crossing.request_seen && array_running && walk_running) begin
+        array_left = 1;
+        walk_left = 1;
       end
 
       if (array_running) begin
@@ -326,6 +342,7 @@ module ahb_slave_tb;
       if (mark_trackers) begin
         check(scans_complete && !array_running && !walk_running, "mark_trackers before both scans are done");
         check(!marked_seen, "second mark_trackers");
+        fill_hold = 0;
         marked_seen = 1;
         marked_delay = $urandom_range(1, 2);
         marked_left = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 60);
@@ -362,6 +379,9 @@ module ahb_slave_tb;
         check(scope_first == scope_first_seen && scope_last == scope_last_seen, "range changed during a command");
         check(scope_kind == scope_kind_seen, "scope kind changed during a command");
       end
+
+      if (command_idle && !scan_start)
+        scope_hold = 0;
 
     end
   end
@@ -870,6 +890,21 @@ module ahb_slave_tb;
       check(scans_started == started + 1 && scans_aborted == aborted && commands_done == done_before + 1,
             "command after a fabric reset at the acknowledge did not run once");
     end
+
+    // a fabric reset that lands as both scans end
+    scan_length_low = 300;
+    scan_length_high = 400;
+    finish_at_abort = 1;
+    for (int trial = 0; trial < 3; trial++) begin
+      ahb_command(3'd2 + 3'(trial), 0);
+      hidle(20);
+      fabric_reset(1);
+      hidle(10);
+      check(command_idle, "maintenance not idle after an abort as the scans end");
+      ahb_command(3'd5, 0);
+      wait_not_busy(2000, "command after an abort as the scans end");
+    end
+    finish_at_abort = 0;
 
     // a fabric reset around a commit: the slot holds either word
     for (int trial = 0; trial < 12; trial++) begin
