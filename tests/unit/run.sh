@@ -9,9 +9,14 @@ out=$root/build/unit/$module
 mkdir -p "$out"
 cd "$root"
 
+# the clock gate wrapper needs the kit's cell model, made by make kit
+cells=build/kit/verilog/asap7sc7p5t_SEQ_LVT_TT.v
+[ -f "$cells" ] || make -s kit > "$out/kit.log" 2>&1 || true
+[ -f "$cells" ] || { echo "$module: FAIL, no cell model $cells"; exit 1; }
+
 verilator --binary --timing -j 4 -Wno-fatal \
   --top-module "${module}_tb" -Mdir "$out/obj" \
-  -y rtl -y sim/macros +libext+.v "$@" \
+  -y rtl -y sim/macros +libext+.v -v "$cells" "$@" \
   "tests/unit/${module}_tb.sv" > "$out/build.log" 2>&1 || {
   tail -n 40 "$out/build.log"
   exit 1
