@@ -7,3 +7,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ahb_slave.v" -match "*ahb_htrans*"
 // scan_in is stitched by scan insertion and hsize is not decoded
 lint_off -rule UNUSEDSIGNAL -file "*rtl/delphinium_mmu.v" -match "*scan_in*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/delphinium_mmu.v" -match "*ahb_hsize*"
+
+// the kit's cell model stands in for the clock gate cell and is not ours to lint
+lint_off -file "*build/kit/verilog/*"
