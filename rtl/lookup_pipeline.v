@@ -157,13 +157,12 @@ module lookup_pipeline (
     reg         miss_credit;
 
     // fill and scan state
-    reg         fill_request;
+    reg         fill_taken;
     reg         fill_busy;
+    reg         fill_hold;
     reg         fill_write_pending;
     reg  [1:0]  fill_tlb_way;
     reg         fill_perm_way;
-    reg         fill_hold;
-    reg  [1:0]  mark_delay;
     reg  [1:0]  tlb_replace;
     reg         perm_replace;
     reg         scan_pending;
@@ -231,8 +230,8 @@ module lookup_pipeline (
     wire lookup_clk;
     wire stages_busy = s2_lookup | s2_fill | s2_scan | s3_lookup | s3_fill | s3_scan | s4_valid | s4_fill | s4_scan;
     wire misses_recent = s5_miss | s6_miss | s7_miss | ~miss_credit;
-    wire fill_activity = fill_valid | fill_request | fill_busy | fill_write_pending | fill_done;
-    wire scan_activity = scan_start | scan_pending | scan_active | array_scan_done | scan_abort | mark_trackers | (|mark_delay);
+    wire fill_activity = fill_valid | fill_taken | fill_busy | fill_write_pending | fill_done;
+    wire scan_activity = scan_start | scan_pending | scan_active | array_scan_done | scan_abort | mark_trackers;
     wire lookup_enable = reset | (|head_valid) | stages_busy | (|s5_hit_core) | misses_recent | fill_activity | scan_activity;
 
     clock_gate lookup_gate (
@@ -259,7 +258,7 @@ module lookup_pipeline (
         .scan_read_request  (scan_active & ~scan_phase & ~scan_reads_done),
         .scan_write_request (scan_active & s4_scan),
         .fill_write_request (fill_write_pending),
-        .fill_read_request  (fill_request & ~fill_busy & ~fill_done & ~fill_hold & ~scan_pending & ~scan_active),
+        .fill_read_request  (fill_taken),
         .scan_read          (op_scan_read),
         .scan_write         (op_scan_write),
         .fill_write         (op_fill_write),
@@ -495,7 +494,7 @@ module lookup_pipeline (
     end
 
     // scan sequence, a read and a write of cleared tags per set
-    wire scan_begin = scan_pending & ~fill_busy & ~scan_abort;
+    wire scan_begin = scan_pending & ~fill_busy & ~fill_taken & ~scan_abort;
     wire scan_finish = op_scan_write & (s4_page[7:0] == 8'hff);
     wire scan_stop = scan_abort & (scan_pending | scan_active);
     wire scan_pending_next = scan_start | (scan_pending & ~scan_begin & ~scan_abort);
@@ -519,30 +518,31 @@ module lookup_pipeline (
         end
     end
 
-    // fill sequence; fills wait from a scan start until the walker has marked its trackers
+    // fill sequence; a fill taken in the cycle of a scan start is still written before the scan begins
+    wire fill_take = fill_valid & fill_ready;
     wire fill_busy_next = (fill_busy | op_fill_read) & ~op_fill_write;
-    wire fill_release = mark_delay[1] | scan_abort | (scan_finish & core_clearing);
+
+    // no fill is taken from a scan start until the walker has marked the trackers in scope
+    wire fill_release = mark_trackers | scan_abort | (scan_finish & core_clearing);
     wire fill_hold_next = scan_start | (fill_hold & ~fill_release);
 
     always @(posedge lookup_clk) begin
         if (reset) begin
-            fill_request <= 1'b0;
+            fill_taken <= 1'b0;
             fill_busy <= 1'b0;
+            fill_hold <= 1'b0;
             fill_write_pending <= 1'b0;
             fill_done <= 1'b0;
-            fill_hold <= 1'b0;
             fill_ready <= 1'b0;
-            mark_delay <= 2'b00;
             tlb_replace <= 2'd0;
             perm_replace <= 1'b0;
         end else begin
-            fill_request <= fill_valid & ~fill_done;
+            fill_taken <= fill_take;
             fill_busy <= fill_busy_next;
+            fill_hold <= fill_hold_next;
             fill_write_pending <= s4_fill;
             fill_done <= op_fill_write;
-            fill_hold <= fill_hold_next;
-            fill_ready <= ~fill_busy_next & ~fill_hold_next & ~scan_pending_next & ~scan_active_next;
-            mark_delay <= {mark_delay[0], mark_trackers};
+            fill_ready <= ~fill_take & ~fill_busy_next & ~op_fill_write & ~fill_hold_next;
             tlb_replace <= tlb_replace + 2'd1;
             perm_replace <= ~perm_replace;
         end

@@ -516,10 +516,12 @@ module lookup_pipeline_tb;
         foreach (keys[i]) tlb_model.delete(keys[i]);
         foreach (perm_model[g]) if (in_scope_group(scope_kind, g[49:34], g[33:32], g[31:0])) groups.push_back(g);
         foreach (groups[i]) perm_model.delete(groups[i]);
-        @(negedge clk);
-        mark_trackers = 1'b1;
-        @(negedge clk);
-        mark_trackers = 1'b0;
+        if (!core_clearing) begin
+            wait_negedges(3);
+            mark_trackers = 1'b1;
+            @(negedge clk);
+            mark_trackers = 1'b0;
+        end
     endtask
 
     task automatic scan(input logic [2:0] kind, input logic [15:0] vmid, input logic [1:0] plane, input logic [35:0] first, input logic [35:0] last, output int length);
@@ -622,6 +624,7 @@ module lookup_pipeline_tb;
     int fill_done_cycle = -1;
     int fill_read_cycle = -1;
     int scan_done_cycle = -1;
+    int scan_read_cycle = -1;
     int mark_cycle = -1;
     int latency_window_max = 0;
 
@@ -644,6 +647,7 @@ module lookup_pipeline_tb;
         if (fill_done) fill_done_cycle = cycle;
         if (dut.op_fill_read) fill_read_cycle = cycle;
         if (array_scan_done) scan_done_cycle = cycle;
+        if (dut.op_scan_read && scan_read_cycle < 0) scan_read_cycle = cycle;
         if (mark_trackers) mark_cycle = cycle;
     end
 
@@ -926,7 +930,7 @@ module lookup_pipeline_tb;
         expect_outcome(a2, 0, "invalidate-all scan removes every entry");
         expect_outcome(spread[0], 0, "invalidate-all scan removes entries of earlier tests");
 
-        // lookups and fills wait for a scan, fills until the trackers are marked
+        // lookups and fills wait for a scan
         fill(a2, translation(32'h00a2_0000, 8'd7), 1, permission(8'd7));
         base = cycle;
         start_scan(3'd2, 16'h0999, 2'd0, 36'd0, 36'd0);
@@ -940,8 +944,20 @@ module lookup_pipeline_tb;
         join
         settle();
         check(last_response[0] > scan_done_cycle, "lookup accepted during a scan issues after it");
-        check(fill_read_cycle > mark_cycle + 1, $sformatf("fill requested during a scan reads %0d cycles after the marking", fill_read_cycle - mark_cycle));
+        check(fill_read_cycle > mark_cycle, "fill requested during a scan is taken only after the marking");
         expect_outcome(f, 1, "fill held by a scan completes afterwards");
+
+        // a fill taken in the cycle of a scan start is written before the scan reads
+        g = make(16'h0e0e, 2'd1, 36'h0_0000_4321);
+        scan_read_cycle = -1;
+        base = cycle;
+        fork
+            fill(g, translation(32'h00e1_0000, 8'd2), 1, permission(8'd2));
+            start_scan(3'd2, 16'h0e0e, 2'd0, 36'd0, 36'd0);
+        join
+        finish_scan(length, base);
+        check(fill_done_cycle < scan_read_cycle, $sformatf("fill taken with the scan start is written %0d cycles before the first scan read", scan_read_cycle - fill_done_cycle));
+        expect_outcome(g, 0, "that fill is then removed by the scan");
 
         // abort stops the scan where it stands, sets already passed stay cleared
         r = make(16'h0b02, 2'd0, 36'h0_00f0_0ff0);
