@@ -1,0 +1,114 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+
+KIT := build/kit
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+YOSYS := yosys
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+SIGNOFF := signoff
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+SIM_CELL_MODEL := $(KIT)/verilog/asap7sc7p5t_SEQ_LVT_TT.v
+
+.PHONY: kit synth floorplan pins pdn place flow early picture check-floorplan check-floorplan-bad clean-flow FORCE
+
+# A stage reruns only when the content of one of its inputs changes.
+fingerprint = mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run-time copy of the kit
+kit: $(KIT)/kit.stamp
+
+$(KIT)/kit.stamp: Makefile
+	rm -rf $(KIT)
+	mkdir -p $(KIT)/lef $(KIT)/lib $(KIT)/verilog
+	cp $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef $(KIT)/lef/
+	cp $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl $(KIT)/
+	for macro in $(MACROS); do cp $(PLATFORM)/lef/$$macro.lef $(KIT)/lef/; cp $(PLATFORM)/lib/NLDM/$$macro.lib $(KIT)/lib/; done
+	for corner in SS TT FF; do \
+	  for flavour in LVT RVT SLVT; do \
+	    for group in AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120; do \
+	      gunzip -c $(PLATFORM)/lib/NLDM/asap7sc7p5t_$${group%_*}_$${flavour}_$${corner}_nldm_$${group#*_}.lib.gz \
+	        > $(KIT)/lib/asap7sc7p5t_$${group%_*}_$${flavour}_$${corner}_nldm_$${group#*_}.lib; \
+	    done; \
+	    cp $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${flavour}_$${corner}_nldm_220123.lib $(KIT)/lib/; \
+	  done; \
+	done
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SIM_CELL_MODEL)
+	touch $@
+
+# synthesis
+synth: $(FLOW)/1_synth.v
+
+$(FLOW)/synth.sum: FORCE $(KIT)/kit.stamp
+	@$(call fingerprint,design.json $(RTL) flow/settings.tcl flow/synth.tcl flow/scan_flops.v $(KIT)/kit.stamp)
+
+$(FLOW)/1_synth.v: $(FLOW)/synth.sum
+	mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	grep -E "Chip area|cells$$" $(FLOW)/reports/synth_stat.txt | tail -2
+
+# floorplan, pins, power grid and placement
+STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl
+
+floorplan: $(FLOW)/2_floorplan.odb
+pins: $(FLOW)/3_pins.odb
+pdn: $(FLOW)/4_pdn.odb
+place: $(FLOW)/5_place.odb
+flow: place
+
+$(FLOW)/floorplan.sum: FORCE $(FLOW)/1_synth.v
+	@$(call fingerprint,$(FLOW)/1_synth.v $(STAGE_SCRIPTS) flow/floorplan.tcl flow/constraints/func.sdc)
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.sum
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(FLOW)/pins.sum: FORCE $(FLOW)/2_floorplan.odb
+	@$(call fingerprint,$(FLOW)/2_floorplan.odb $(STAGE_SCRIPTS) flow/pins.tcl flow/pin_order.cfg)
+
+$(FLOW)/3_pins.odb: $(FLOW)/pins.sum
+	$(OPENROAD) flow/pins.tcl > $(LOGS)/3_pins.log 2>&1 || { tail -20 $(LOGS)/3_pins.log; exit 1; }
+
+$(FLOW)/pdn.sum: FORCE $(FLOW)/3_pins.odb
+	@$(call fingerprint,$(FLOW)/3_pins.odb $(STAGE_SCRIPTS) flow/pdn.tcl)
+
+$(FLOW)/4_pdn.odb: $(FLOW)/pdn.sum
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/4_pdn.log 2>&1 || { tail -20 $(LOGS)/4_pdn.log; exit 1; }
+
+$(FLOW)/place.sum: FORCE $(FLOW)/4_pdn.odb
+	@$(call fingerprint,$(FLOW)/4_pdn.odb $(STAGE_SCRIPTS) flow/place.tcl flow/scan_chains.tcl flow/constraints/func.sdc)
+
+$(FLOW)/5_place.odb: $(FLOW)/place.sum
+	$(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -20 $(LOGS)/5_place.log; exit 1; }
+	grep -A3 "^placed timing" $(LOGS)/5_place.log || true
+
+# judgement of the placed design
+early: $(FLOW)/5_place.odb
+	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) --early $(FLOW)/5_place.odb
+
+check-floorplan: $(FLOW)/5_place.odb
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log tests/checks/floorplan_scan.tcl
+
+check-floorplan-bad: $(FLOW)/5_place.odb
+	if CASE=tests/cases/misplaced_floorplan.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_bad.log tests/checks/floorplan_scan.tcl; then \
+	  echo "the check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "the check failed the bad floorplan, as it must"; \
+	fi
+
+picture: $(FLOW)/5_place.png
+
+$(FLOW)/5_place.png: $(FLOW)/5_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/5_place.odb $@
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,94 @@
+source flow/setup.tcl
+
+read_verilog $flow_dir/1_synth.v
+link_design $design_name
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set grid 2.16
+set core_width [expr {$grid * round(sqrt($core_area * $aspect_ratio) / $grid)}]
+set core_height [expr {$grid * round(sqrt($core_area / $aspect_ratio) / $grid)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $kit_dir/make_tracks.tcl
+
+# Macro origins go on a 0.432 um grid in x (sites and M5 tracks) and a 2.16 um grid in y (rows and M4 tracks), so every pin lies on a track.
+proc place_on_grid {pattern x y orientation} {
+    set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
+    set y [expr {2.16 * round($y / 2.16)}]
+    set inst [macro_named $pattern]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+}
+
+# array of the twelve 256x64 macros, tags in the south row
+set macro_width [microns [[[macro_named *tlb_tag_way0*] getMaster] getWidth]]
+set macro_height [microns [[[macro_named *tlb_tag_way0*] getMaster] getHeight]]
+set context_width [microns [[[macro_named *realm_context*] getMaster] getWidth]]
+set array_left [expr {$core_left + $context_width + $array_west_gap}]
+set tag_row [expr {$core_bottom + $array_south}]
+set data_row [expr {$tag_row + $macro_height + $array_row_gap}]
+set pairs {
+    {tlb_tag_way0 tlb_data_way0 tlb_tag_way1 tlb_data_way1}
+    {tlb_tag_way2 tlb_data_way2 tlb_tag_way3 tlb_data_way3}
+    {perm_tag_way0 perm_data_way0 perm_tag_way1 perm_data_way1}
+}
+set x $array_left
+set channel_centres {}
+foreach pair $pairs {
+    lassign $pair west_tag west_data east_tag east_data
+    place_on_grid *$west_data* $x $data_row MY
+    set x [place_on_grid *$west_tag* $x $tag_row MY]
+    lappend channel_centres [expr {$x + $array_channel / 2}]
+    place_on_grid *$east_data* [expr {$x + $array_channel}] $data_row R0
+    set x [place_on_grid *$east_tag* [expr {$x + $array_channel}] $tag_row R0]
+}
+
+# walk cache against the north edge, above the middle channel
+set walk_width [microns [[[macro_named *walk_tag_way0*] getMaster] getWidth]]
+set walk_height [microns [[[macro_named *walk_tag_way0*] getMaster] getHeight]]
+set x [expr {[lindex $channel_centres 1] - $walk_cache_channel / 2 - $walk_width}]
+place_on_grid *walk_data_way0* $x [expr {$core_top - $walk_height}] MY
+set x [place_on_grid *walk_tag_way0* $x [expr {$core_top - 2 * $walk_height}] MY]
+place_on_grid *walk_data_way1* [expr {$x + $walk_cache_channel}] [expr {$core_top - $walk_height}] R0
+place_on_grid *walk_tag_way1* [expr {$x + $walk_cache_channel}] [expr {$core_top - 2 * $walk_height}] R0
+
+# realm context in the north-west corner, pins facing east
+set context_height [microns [[[macro_named *realm_context*] getMaster] getHeight]]
+place_on_grid *realm_context* $core_left [expr {$core_top - $context_height}] MY
+
+foreach inst [macros] {
+    set box [$inst getBBox]
+    puts [format "%-28s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# rows cut around the macros, then taps
+cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+check_macros
+write_checkpoint 2_floorplan

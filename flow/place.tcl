@@ -1,0 +1,41 @@
+source flow/setup.tcl
+read_checkpoint 4_pdn
+read_constraints func
+wire_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# global placement, timing driven
+global_placement -timing_driven -routability_driven -density $placement_density -pad_left $cell_padding -pad_right $cell_padding
+
+# port buffers and scan chains
+buffer_ports
+source flow/scan_chains.tcl
+
+# every endpoint timed, the scan inputs now included
+utl::teeStringBegin
+check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+set unconstrained [utl::teeStringEnd]
+if {[string trim $unconstrained] ne ""} {
+    error "unconstrained design:\n$unconstrained"
+}
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+check_macros
+
+# placed timing at the slow corner, mode func
+estimate_parasitics -placement
+puts "placed timing"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/5_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/5_place_hold.rpt
+report_design_area
+
+write_checkpoint 5_place

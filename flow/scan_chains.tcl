@@ -1,0 +1,170 @@
+# Scan chains are stitched by location after global placement. Every scan flop joins one of
+# the chains, hclk flops ahead of clk flops, so that at most one chain changes clock, and it
+# does so through a lockup latch.
+
+set block [ord::get_db_block]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_of {inst name} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $name"
+    }
+    return $iterm
+}
+
+# the net on a pin, made when the pin has none
+proc net_on {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# serpentine through vertical strips, so that neighbours in the order are neighbours on the die
+proc by_location {insts strips} {
+    set placed [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[centre $inst]}]]
+    set per_strip [expr {int(ceil([llength $placed] / double(max(1, $strips))))}]
+    set order {}
+    for {set first 0; set strip 0} {$first < [llength $placed]} {incr first $per_strip; incr strip} {
+        set column [lsort -integer -index 2 [lrange $placed $first [expr {$first + $per_strip - 1}]]]
+        if {$strip % 2} {
+            set column [lreverse $column]
+        }
+        lappend order {*}[lmap entry $column {lindex $entry 0}]
+    }
+    return $order
+}
+
+# scan flops by clock
+set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set domain [dict create]
+foreach clock {hclk clk} {
+    foreach register [all_registers -clock [get_clocks $clock] -cells] {
+        dict set domain [[sta::sta_to_db_inst $register] getName] $clock
+    }
+}
+set fabric {}
+set core {}
+foreach inst $scan_flops {
+    set name [$inst getName]
+    if {![dict exists $domain $name]} {
+        error "scan flop $name is clocked by neither clk nor hclk"
+    }
+    if {[dict get $domain $name] eq "hclk"} {
+        lappend fabric $inst
+    } else {
+        lappend core $inst
+    }
+}
+
+# chain lengths within one flop of each other
+set total [llength $scan_flops]
+set chain_count $scan_chain_count
+set shortest [expr {$total / $chain_count}]
+set longer [expr {$total % $chain_count}]
+set fabric_strips [expr {max(1, round([llength $fabric] / double($shortest)))}]
+set order [concat [by_location $fabric $fabric_strips] [by_location $core [expr {$chain_count - $fabric_strips + 1}]]]
+
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$shortest + ($chain < $longer)}]
+    set members [lrange $order $first [expr {$first + $length - 1}]]
+    incr first $length
+
+    # A chain must not end on the first stage of a synchronizer, whose output would then reach scan_out.
+    if {[string match *.stage1_q* [[lindex $members end] getName]]} {
+        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+    lappend chains $members
+}
+
+# stitching
+set latch_master [[ord::get_db] findMaster $lockup_latch]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set input_net [$scan_in getNet]
+    if {$input_net eq "NULL"} {
+        set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $input_net
+    }
+    set previous_net $input_net
+    set previous_domain ""
+    foreach inst $members {
+        set here [dict get $domain [$inst getName]]
+        set si [pin_of $inst SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        if {$previous_domain eq "hclk" && $here eq "clk"} {
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+            [pin_of $latch D] connect $previous_net
+            [pin_of $latch CLK] connect [[pin_of $previous_inst CLK] getNet]
+            set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [pin_of $latch Q] connect $previous_net
+            $latch setLocation {*}[centre $inst]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        } elseif {$previous_domain eq "clk" && $here eq "hclk"} {
+            error "chain $chain passes from clk back to hclk"
+        }
+        $si connect $previous_net
+        set previous_net [net_on [pin_of $inst QN] "[$inst getName]_qn"]
+        set previous_inst $inst
+        set previous_domain $here
+    }
+
+    # the port buffer in front of the tied-off scan_out now follows the chain
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set driver ""
+    foreach iterm [[$scan_out getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan_out\[$chain\] is not driven by a buffer"
+    }
+    [pin_of $driver A] disconnect
+    [pin_of $driver A] connect $previous_net
+}
+
+# buffers and ties left without a load by the stitching
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {!$loads} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            set removed 1
+        }
+    }
+}
+
+set lengths [lmap members $chains {llength $members}]
+puts "scan: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength $fabric] on hclk, $lockups lockup latches"

@@ -1,0 +1,55 @@
+set design_name delphinium_mmu
+set kit_dir build/kit
+set flow_dir build/flow
+set report_dir build/flow/reports
+
+# synthesis
+set synthesis_corner SS
+set logic_flavours {LVT RVT SLVT}
+set register_flavour LVT
+set register_suffix L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set abc_target_ps 1111
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# floorplan
+set site asap7sc7p5t
+set target_utilization 0.54
+set aspect_ratio [expr {4.0 / 3.0}]
+set core_margin 2.16
+set array_south 24.0
+set array_west_gap 4.32
+set array_channel 12.0
+set array_row_gap 2.0
+set walk_cache_channel 12.0
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch 0.192
+set pin_width 0.024
+set pin_length 0.192
+set pin_corner_clearance 4.32
+set track_offset 0.012
+set track_pitch 0.048
+
+# power grid
+set supply_pin_layer M9
+
+# placement
+set placement_density 0.62
+set cell_padding 0
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_wire_layer M5
+
+# scan
+set scan_chain_count 24
+set lockup_latch DLLx1_ASAP7_75t_L

@@ -1,0 +1,77 @@
+yosys -import
+package require json
+source flow/settings.tcl
+
+set handle [open design.json]
+set design [json::json2dict [read $handle]]
+close $handle
+set top [dict get $design top]
+
+# kit views
+set logic_libraries {}
+foreach flavour $logic_flavours {
+    lappend logic_libraries {*}[lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavour}_${synthesis_corner}_*.lib]]
+}
+set register_library [glob $kit_dir/lib/asap7sc7p5t_SEQ_${register_flavour}_${synthesis_corner}_*.lib]
+set macro_libraries [lsort [glob $kit_dir/lib/fakeram*.lib]]
+foreach library [concat $logic_libraries $macro_libraries] {
+    read_liberty -overwrite -setattr liberty_cell -lib $library
+}
+
+# elaboration
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}[dict get $design files]
+hierarchy -check -top $top
+
+# generic synthesis
+synth -top $top -run :fine
+synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# registers in LVT
+set dont_use_arguments {}
+foreach pattern $dont_use_cells {
+    lappend dont_use_arguments -dont_use $pattern
+}
+dfflibmap -liberty $register_library {*}$dont_use_arguments
+opt
+setundef -zero
+
+# logic
+set constraints $flow_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+set library_arguments {}
+foreach library $logic_libraries {
+    lappend library_arguments -liberty $library
+}
+abc {*}$library_arguments {*}$dont_use_arguments -D $abc_target_ps -constr $constraints
+
+# one flat level, cells named after their instance path
+flatten
+splitnets
+opt_clean -purge
+
+# scan flops with the enable on scan_en and scan_in left open until stitching
+techmap -map flow/scan_flops.v
+yosys cd $top
+foreach cell [tee -q -s result.string select -list t:SDFH*] {
+    connect -port [string range $cell [string length $top/] end] SE scan_en
+}
+yosys cd ..
+opt_clean -purge
+
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$pass_buffer
+check -assert -mapped
+
+# reports and netlist
+file mkdir $report_dir
+foreach library $macro_libraries {
+    lappend library_arguments -liberty $library
+}
+tee -q -o $report_dir/synth_stat.txt stat {*}$library_arguments
+write_verilog -noattr -noexpr -nohex -nodec $flow_dir/1_synth.v
