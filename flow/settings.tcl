@@ -10,6 +10,7 @@ set register_flavour LVT
 set register_suffix L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set abc_target_ps 1111
+set gated_word_bits 16
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set tie_high {TIEHIx1_ASAP7_75t_L H}

@@ -29,6 +29,10 @@ opt -purge
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
+# Register words of 16 bits or more that share an enable get a clock gate in place of a hold multiplexer on every bit.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -min_net_size $gated_word_bits
+yosys rename -enumerate -pattern inferred_gate_% t:ICGx1_ASAP7_75t_L
+
 # registers in LVT
 set dont_use_arguments {}
 foreach pattern $dont_use_cells {
@@ -48,17 +52,20 @@ set library_arguments {}
 foreach library $logic_libraries {
     lappend library_arguments -liberty $library
 }
-abc {*}$library_arguments {*}$dont_use_arguments -D $abc_target_ps -constr $constraints
+# ABC's own script less its buffering pass, since repair_design buffers after placement where wires need it
+set script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,-D,$abc_target_ps;&put;upsize,-D,$abc_target_ps;dnsize,-D,$abc_target_ps;stime,-p"
+abc -script $script {*}$library_arguments {*}$dont_use_arguments -constr $constraints
 
 # one flat level, cells named after their instance path
+yosys rename -enumerate
 flatten
 splitnets
 opt_clean -purge
 
-# scan flops with the enable on scan_en and scan_in left open until stitching
+# scan flops and inferred clock gates with their scan enable on scan_en, scan_in left open until stitching
 techmap -map flow/scan_flops.v
 yosys cd $top
-foreach cell [tee -q -s result.string select -list t:SDFH*] {
+foreach cell [tee -q -s result.string select -list t:SDFH* t:ICG* n:*inferred_gate_* %i] {
     connect -port [string range $cell [string length $top/] end] SE scan_en
 }
 yosys cd ..
