@@ -46,7 +46,28 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "delphinium_mmu_tb",
+    "files": [
+      "tb/reference_model.sv",
+      "tb/descriptor_memory.sv",
+      "tb/delphinium_mmu_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=review",
+      "+test=cases",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
