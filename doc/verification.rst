@@ -1,0 +1,196 @@
+Delphinium-MMU verification
+===========================
+
+The unit is verified at its ports by one self-checking testbench, ``delphinium_mmu_tb``, written from the interface specification and the plan without reference to the RTL. It drives the four cores, the cluster cache and the AHB-Lite master, and judges every response against a reference model of the translation function. A short four-state simulation checks that no control output is unknown after reset.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/reference_model.sv``
+     - Package ``reference_model``. The translation model (memory image with the history of every descriptor, realm contexts as committed, VMID match, tree-synchronization check, primary and auxiliary walks, merge and access check) and the scoreboard of outstanding requests.
+   * - ``tb/descriptor_memory.sv``
+     - The cluster cache. It answers descriptor reads after a random delay in random order, applies backpressure on ``desc_req_ready``, returns read errors for chosen addresses, and can hold chosen addresses for a set number of cycles.
+   * - ``tb/delphinium_mmu_tb.sv``
+     - Clocks and resets, the four core agents with response backpressure, the AHB-Lite master, realm and page-table builders, port checks, watchdogs and the tests.
+
+``clk`` runs at the period given by ``+period_ns`` (1.111 ns) and ``hclk`` at 2.222 ns with a phase that depends on ``+seed``. The random runs also stretch an occasional ``hclk`` low phase, so the command crossing meets every phase relation. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and every mismatch raises ``$error``.
+
+Judging a response
+------------------
+
+Where the specification allows more than one outcome, the scoreboard accepts each allowed outcome and nothing else. The model keeps every value that a descriptor and every realm context has held, with its time. For a response taken at time *t* it enumerates the results that a walk or a cached entry could give from values held within a window ending at *t*:
+
+* The window of the primary part (address, attributes, primary permission and generation) starts at the latest invalidation covering the page's TLB entry whose ``STATUS.busy`` was seen low before *t*, counted from the ``COMMAND`` write, or at the last core reset.
+* The window of the auxiliary part starts likewise at the latest invalidation covering the page's permission-cache entry, so a range over a neighbouring page of the same 64 KB group counts.
+* Translation and tree-synchronization faults are not cached, so their window also starts no earlier than the last moment before the request at which no request was outstanding.
+* A TLB entry and a permission entry combine only when their generations are equal, and only a context that passed the tree-synchronization check can have filled them.
+* A commit takes effect between its ``COMMAND`` write and the fall of busy, so both contents of the slot are allowed in that span. A commit does not shorten any window.
+* A read error at an address set to fail sometimes allows a translation fault for every page whose walk passes it.
+
+Directed tests then demand the single result of a walk made now (``translate_now``) where the specification leaves no choice, for example after an invalidation has completed.
+
+The bench keeps two rules when it changes page tables, so that every mixed walk equals a walk over one set of values. Table descriptors of levels 0 to 2 are written only while their tree is unreachable, and later changes touch leaf descriptors only. A VMID never reuses a primary generation with another primary tree, so a walk-cache entry never points into a tree of another generation.
+
+Port checks
+-----------
+
+Besides the scoreboard, the bench checks these rules at the ports in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - Response valid and payload stable until taken
+     - Every core, every cycle
+   * - One response for each accepted request, with its own ID
+     - Scoreboard, and a drain at the end of every test
+   * - Descriptor request stable until taken, IDs of outstanding reads distinct, reads only inside tables
+     - Cluster cache model
+   * - While ``rst_n`` is low (from the second edge) every ready, response valid, ``desc_req_valid`` and ``desc_rsp_ready`` is low
+     - Every cycle
+   * - After ``rst_n`` rises, ``coreN_req_ready`` rises within 544 cycles (540 for the clear and 4 for the synchronizer and registers), with ``desc_rsp_ready`` and every response valid low until then
+     - Every clear
+   * - ``desc_rsp_ready`` high outside a reset and its clear
+     - Every cycle
+   * - AHB reads and writes end after one OKAY cycle, a ``COMMAND`` write after one wait state with OKAY or the two-cycle ERROR
+     - Every transfer
+   * - ``ahb_hreadyout`` high during ``ahb_hresetn``
+     - Every ``hclk`` cycle
+
+Runs
+----
+
+The runs are listed in the ``bench`` entry of ``design.json`` and are named after their plusargs. Together they simulate in under 3 s on Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Four realms that share one IPA layout, one per core and plane, 64 pages each. After warm-up, four busy ports for 4,000 cycles, all hitting, with no descriptor read allowed, then one busy port for 1,500 cycles. Prints the throughput and latency figures. Its activity is the one used for power.
+   * - ``test=idle``
+     - The same realms, warm-up, then 20,000 cycles with clocks running and no request (``FIGURE idle_begin_ns`` and ``idle_end_ns`` bound the window). Then one request on every port in the same cycle and one on each port alone.
+   * - ``test=review``
+     - Directed tests of the review findings (table below).
+   * - ``test=cases``
+     - The five directed cases (table below).
+   * - ``test=reset``, ``test=reset seed=2``
+     - Register map, refused opcodes, command while busy, argument writes while busy. A core reset in the middle of each command kind, with every port offering a request through the reset and the clear. A fabric reset in the middle of each command kind, released with a write in the first ``hclk`` cycle, a read-back and a following command whose effect is checked. A reset with ``clk`` stopped. A reset while a core holds responses back.
+   * - ``test=random seed=1`` to ``seed=3``
+     - Six realm slots with the special cases of the VMID match (a VMID in two slots, a slot with the valid bit clear, a VMID never committed, a plane out of synchronization). Pages unmapped, with the page bit clear, under an invalid level 0 or level 2, under a level-2 descriptor that is not a table, with read errors always or sometimes, and auxiliary groups and paths missing. Random traffic from all cores with coalescing, random response backpressure, descriptor backpressure, delays and reordering. Forty operations in mid-traffic: leaf changes followed by an invalidation of each kind or none, moves of a realm to new trees and a new generation, planes put out of and back into synchronization, plain recommits, long response holds and new traffic settings. A final invalidate-all and a check of sampled pages against the current tables. Each run fails if it did not return every fault code, a descriptor error, reordering and backpressure, every invalidation kind and a long hold.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Check
+   * - 1, back-to-back hits of other VMIDs
+     - ``workload``, ``review``
+     - Four cores of four VMIDs hit every cycle, in different sets, each response judged by the scoreboard
+   * - 2, miss table full
+     - ``review``
+     - 180 distinct misses from four cores with 60 to 120 cycles per read. Every request answered, and the ports seen to stall. The internal assertion that S5 never finds the table full is not reachable from the ports.
+   * - 3, same-page misses in consecutive cycles
+     - ``review``
+     - Six misses to one page from one core and twelve to another page from four cores. Exactly one read of each page's leaf, then hits. At most one way per set is checked only through the results.
+   * - 4, invalidation with walks in flight
+     - ``review``
+     - For VMID, plane and range: walks held in flight 300 cycles, their pages and warm pages remapped, invalidation, every answer taken before busy fell, then only the new translations
+   * - 5, idle gap then a request on each port
+     - ``idle``, ``review``
+     - Requests after 20,000 and 3,000 idle cycles, judged exactly
+   * - 6, idle power
+     - none
+     - The ``idle`` run gives the activity; the figure belongs to the idle power script
+   * - 7, AHB write in the first cycle after the fabric reset
+     - ``reset``
+     - Write in the first ``hclk`` cycle after release, then read-back
+   * - 8, reset in the middle of every command kind
+     - ``reset``
+     - Both resets during commit, invalidate VMID, plane, range and all. ``STATUS`` reads error after a core reset and is clear after a fabric reset. The next command runs and has its effect.
+   * - 9, reset with the clock stopped, and responses held through a reset
+     - ``reset``
+     - Ports stay not ready for a clear after a reset made with ``clk`` stopped, and the VMID match is empty. No response appears after a reset of a core that held its responses back with a full queue.
+   * - 10, 11
+     - none
+     - Skew, hold and ECO timing are judged on the layout
+   * - 12, four VMIDs sharing an IPA layout
+     - ``workload``
+     - No descriptor read while four realms with one layout hit
+   * - 13, invalidation timing and result
+     - ``review``
+     - Invalidate all takes at least 512 cycles (a scan of 256 sets at two cycles each) and the page changed before it returns its new translation, then hits
+   * - 14, generation change with a valid permission entry
+     - ``review``
+     - After a move to a new generation, the walk of a page of a cached group reads the auxiliary leaf, and the page then hits
+
+Directed cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Check
+   * - 1, stale group permission
+     - ``cases``
+     - B's auxiliary read is held 1,500 cycles. Write on A is revoked and A's range invalidated while B's walk is in flight. Afterwards a write and a read-modify-write to A get a permission fault.
+   * - 2, generation move and refill
+     - ``cases``
+     - A at generation 4, trees moved to generation 5 without invalidation, B refills the group. A then returns its new address exactly, and hits four times.
+   * - 3, invalidation of a walk under lookups
+     - ``cases``
+     - Four cores look up P every cycle while its walk is in flight and its VMID is invalidated. Busy must fall within 3,000 ``hclk`` cycles, and P is then walked again.
+   * - 4, held response and busy
+     - ``cases``
+     - Core 2 holds a hit response. The page is unmapped and its VMID invalidated. Busy must stay set over 1,200 reads of ``STATUS`` until core 2 takes the response, and the page then faults.
+   * - 5, miss among hits
+     - ``cases``
+     - One miss followed by 1,500 hits on core 0, which takes a response every second cycle. The miss must be answered within 1,000 cycles.
+
+Results
+-------
+
+The runs above, built with Verilator 5.046 by ``verilator --binary --timing``, all pass except ``test=cases``.
+
+.. list-table:: Figures of ``test=workload``
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``lookups_per_kcycle``
+     - at least 1000
+     - 1000
+   * - ``hits_per_kcycle``
+     - at least 1000
+     - 1000
+   * - ``hit_latency_cycles``
+     - at most 6
+     - 6
+
+The ``review`` run measures an idle invalidate-all at 556 cycles from the ``COMMAND`` write to busy read low, and every ``reset`` run a clear of 522 cycles.
+
+``test=cases`` fails in case 3. The VMID invalidation is still busy after 3,000 ``hclk`` cycles while the four cores look up P. In that time the leaf of P is not read again, and lookups of P keep receiving the address P had before the command. Busy falls 40 cycles after the cores stop. This shows new misses of P joining the tracker that the invalidation has marked, although a marked tracker is closed and a closed tracker is not matched at S4 (plan, Walker), so the command never completes under steady lookups. Cases 1, 2, 4 and 5 pass.
+
+Four-state check
+----------------
+
+``tests/xcheck/run.sh`` simulates the RTL with the project's macro models in Icarus Verilog (``-g2012``) for about 680 ``clk`` cycles. Every port offers a request through the reset and the clear, and one ``STATUS`` read follows. From the third edge of each reset on, no ``coreN_req_ready``, ``coreN_rsp_valid``, ``desc_req_valid``, ``desc_rsp_ready``, ``ahb_hreadyout``, ``ahb_hresp`` or ``scan_out`` bit may be unknown, and the script exits non-zero on one. ``tests/xcheck/run.sh --expect-fail tests/cases/xcheck_floating_reset.args`` leaves ``rst_n`` floating and passes only if the check then fails, which it does with 679 of 1,017 samples unknown.
+
+Limits
+------
+
+The bench sees only the ports, so the internal assertions named in the review (a full miss table at S5, two ways hit in one set) are covered through their effects on responses. A commit cut short by a core reset may have completed before the reset reached it, so after it ``STATUS.error`` is accepted either way, while an invalidation cut short must end with error. The bench does not drive ``scan_en`` high.
