@@ -96,19 +96,24 @@ early: $(FLOW)/5_place.odb
 	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) --early $(FLOW)/5_place.odb
 
 check-floorplan: $(FLOW)/5_place.odb
-	$(OPENROAD) -log $(LOGS)/check_floorplan.log tests/checks/floorplan_scan.tcl
+	$(OPENROAD) tests/checks/floorplan_scan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(pass|FAIL|  |core|flavours|scan:|Error)|passed" $(LOGS)/check_floorplan.log; exit 1; }
+	grep -E "^(pass|FAIL|  |core|flavours|scan:)|passed" $(LOGS)/check_floorplan.log
 
+# The spoiled case must fail the check on the faults it plants, and on nothing else.
 check-floorplan-bad: $(FLOW)/5_place.odb
-	if CASE=tests/cases/misplaced_floorplan.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_bad.log tests/checks/floorplan_scan.tcl; then \
-	  echo "the check passed a bad floorplan"; exit 1; \
-	else \
-	  echo "the check failed the bad floorplan, as it must"; \
+	if CASE=tests/cases/misplaced_floorplan.tcl $(OPENROAD) tests/checks/floorplan_scan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "the check passed a spoiled floorplan"; exit 1; \
 	fi
+	grep -E "^(pass|FAIL|  )|passed" $(LOGS)/check_floorplan_bad.log
+	for planted in "FAIL macros" "FAIL pins" "FAIL keep-outs" "FAIL scan"; do \
+	  grep -q "^$$planted" $(LOGS)/check_floorplan_bad.log || { echo "the check missed: $$planted"; exit 1; }; \
+	done
 
-picture: $(FLOW)/5_place.png
+# The image is drawn by OpenROAD's viewer, which needs a display.
+picture: doc/placed.png
 
-$(FLOW)/5_place.png: $(FLOW)/5_place.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(FLOW)/5_place.odb $@
+doc/placed.png: $(FLOW)/5_place.odb flow/picture.tcl
+	xvfb-run -a $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW)

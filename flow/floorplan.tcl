@@ -4,18 +4,9 @@ read_verilog $flow_dir/1_synth.v
 link_design $design_name
 
 # outline from the synthesized area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+lassign [instance_areas] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+# the core grows in steps common to the rows and the M4 tracks
 set grid 2.16
 set core_width [expr {$grid * round(sqrt($core_area * $aspect_ratio) / $grid)}]
 set core_height [expr {$grid * round(sqrt($core_area / $aspect_ratio) / $grid)}]
@@ -30,10 +21,10 @@ initialize_floorplan -site $site \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $kit_dir/make_tracks.tcl
 
-# Macro origins go on a 0.432 um grid in x (sites and M5 tracks) and a 2.16 um grid in y (rows and M4 tracks), so every pin lies on a track.
+# Macro corners go on a 0.432 um grid in x, common to the sites and the M5 tracks, and on the M4 track grid in y, so that every pin lies on a track.
 proc place_on_grid {pattern x y orientation} {
     set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
-    set y [expr {2.16 * round($y / 2.16)}]
+    set y [expr {0.048 * round($y / 0.048)}]
     set inst [macro_named $pattern]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -45,8 +36,8 @@ set macro_width [microns [[[macro_named *tlb_tag_way0*] getMaster] getWidth]]
 set macro_height [microns [[[macro_named *tlb_tag_way0*] getMaster] getHeight]]
 set context_width [microns [[[macro_named *realm_context*] getMaster] getWidth]]
 set array_left [expr {$core_left + $context_width + $array_west_gap}]
-set tag_row [expr {$core_bottom + $array_south}]
-set data_row [expr {$tag_row + $macro_height + $array_row_gap}]
+set tag_row [expr {$grid * round(($core_bottom + $array_south) / $grid)}]
+set data_row [expr {$grid * round(($tag_row + $macro_height + $array_row_gap) / $grid)}]
 set pairs {
     {tlb_tag_way0 tlb_data_way0 tlb_tag_way1 tlb_data_way1}
     {tlb_tag_way2 tlb_data_way2 tlb_tag_way3 tlb_data_way3}

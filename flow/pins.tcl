@@ -8,25 +8,6 @@ set die_right [microns [$die xMax]]
 set die_bottom [microns [$die yMin]]
 set die_top [microns [$die yMax]]
 
-# ports of a name, bus bits in ascending order
-proc ports_named {name} {
-    set block [ord::get_db_block]
-    set exact [$block findBTerm $name]
-    if {$exact ne "NULL"} {
-        return [list $exact]
-    }
-    set bits {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp "^[regsub -all {[][]} $name {\\&}]\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
-            lappend bits [list $index $bterm]
-        }
-    }
-    if {![llength $bits]} {
-        error "pin order names $name, which is no port"
-    }
-    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-}
-
 # extent of the macros of a pattern along one edge
 proc macro_extent {pattern along} {
     set low inf

@@ -54,3 +54,7 @@ set clock_wire_layer M5
 # scan
 set scan_chain_count 24
 set lockup_latch DLLx1_ASAP7_75t_L
+
+# targets held by the floorplan and scan check
+set placed_utilization_limit 0.60
+set slvt_share_limit 0.32

@@ -43,6 +43,41 @@ proc wire_parasitics {} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# ports of a name, bus bits in ascending order
+proc ports_named {name} {
+    set block [ord::get_db_block]
+    set exact [$block findBTerm $name]
+    if {$exact ne "NULL"} {
+        return [list $exact]
+    }
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^[regsub -all {[][]} $name {\\&}]\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+            lappend bits [list $index $bterm]
+        }
+    }
+    if {![llength $bits]} {
+        error "pin order names $name, which is no port"
+    }
+    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# standard-cell and macro area in um2
+proc instance_areas {} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}
+
 proc macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -66,13 +101,13 @@ proc macro_named {pattern} {
     return [lindex $found 0]
 }
 
-# Every macro must lie inside the core on the placement grid, overlap no other macro and keep its supply pins on a supply net.
+# Every macro must lie inside the core, on the sites in x and the M4 tracks in y, overlap no other macro and keep its supply pins on a supply net.
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row [lindex [$block getRows] 0]
     set site_width [[$row getSite] getWidth]
-    set row_height [[$row getSite] getHeight]
+    set track_pitch [dbu $::track_pitch]
     set faults {}
     set boxes {}
     foreach inst [macros] {
@@ -81,7 +116,7 @@ proc check_macros {} {
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend faults "$name lies outside the core"
         }
-        if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+        if {([$box xMin] - [$core xMin]) % $site_width || [$box yMin] % $track_pitch} {
             lappend faults "$name is off the placement grid"
         }
         if {[$inst getPlacementStatus] ne "FIRM"} {
