@@ -14,6 +14,19 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# Scan ports are idle in mode func, and the tester's strobes in mode shift leave 6 ns of the 10 ns period inside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v", "sim/macros/single_port_ram.v"]
