@@ -28,8 +28,7 @@ fingerprint = mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then
 # run-time copy of the kit
 kit: $(KIT)/kit.stamp
 
-$(KIT)/kit.stamp: Makefile
-	rm -rf $(KIT)
+$(KIT)/kit.stamp:
 	mkdir -p $(KIT)/lef $(KIT)/lib $(KIT)/verilog
 	cp $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef $(KIT)/lef/
 	cp $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl $(KIT)/

@@ -72,8 +72,7 @@ foreach inst [macros] {
     puts [format "%-28s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
 }
 
-# rows cut around the macros, then taps
-cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+# rows cut around the macros, with taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # supplies

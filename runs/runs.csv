@@ -1,0 +1,10 @@
+run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,utilization_pct,record
+001,16,synthesis,77755,,,,,,,,,001_first_synthesis.rst
+002a,12,synthesis,66095,,,,,,,,,002_synthesis_choices.rst
+002b,24,synthesis,101476,,,,,,,,,002_synthesis_choices.rst
+002c,16,synthesis,70293,,,,,,,,,002_synthesis_choices.rst
+002d,12,synthesis,48755,,,,,,,,,002_synthesis_choices.rst
+002e,16,synthesis,57452,,,,,,,,,002_synthesis_choices.rst
+003,16,placement,54837,59526,-104.8,-3574.0,12.7,35.8,,37003,55.8,003_first_placement.rst
+004,12,placement,46936,50487,75.0,0.0,12.7,30.3,,34992,55.4,004_walk_trackers_12.rst
+005,16,placement,55146,59385,104.1,0.0,12.7,47.3,,37003,55.9,005_walk_trackers_16.rst
