@@ -5,6 +5,10 @@ The block is a rectangle of 4:3 whose core holds the standard cells at 54% utili
 
 Figures in this document come from run 004 (``runs/004_walk_trackers_12.rst``), with ``WALK_TRACKERS`` at 12. They rest on the kit's typical-only macro views and on placement estimates of the wires, so they are estimates.
 
+.. figure:: placed.png
+
+   The placed design of run 004, drawn by ``make picture``: macros in green, standard cells in grey, pins in red.
+
 Outline
 -------
 
