@@ -82,7 +82,7 @@ The runs are listed in the ``bench`` entry of ``design.json`` and are named afte
    * - ``test=cases``
      - The five directed cases (table below).
    * - ``test=reset``, ``test=reset seed=2``
-     - Register map, refused opcodes, command while busy, argument writes while busy. A core reset in the middle of each command kind, with every port offering a request through the reset and the clear. A fabric reset in the middle of each command kind, released with a write in the first ``hclk`` cycle, a read-back and a following command whose effect is checked. A reset with ``clk`` stopped. A reset while a core holds responses back.
+     - Register map, refused opcodes, command while busy, argument writes while busy. A core reset in the middle of each command kind, with every port offering a request through the reset and the clear. A fabric reset in the middle of each command kind, and in a VMID invalidation that waits on a marked walk or on a held response, each released with a write in the first ``hclk`` cycle, a read-back and a following command whose effect is checked. A reset with ``clk`` stopped. A reset while a core holds responses back.
    * - ``test=random seed=1`` to ``seed=3``
      - Six realm slots with the special cases of the VMID match (a VMID in two slots, a slot with the valid bit clear, a VMID never committed, a plane out of synchronization). Pages unmapped, with the page bit clear, under an invalid level 0 or level 2, under a level-2 descriptor that is not a table, with read errors always or sometimes, and auxiliary groups and paths missing. Random traffic from all cores with coalescing, random response backpressure, descriptor backpressure, delays and reordering. Forty operations in mid-traffic: leaf changes followed by an invalidation of each kind or none, moves of a realm to new trees and a new generation, planes put out of and back into synchronization, plain recommits, long response holds and new traffic settings. A final invalidate-all and a check of sampled pages against the current tables. Each run fails if it did not return every fault code, a descriptor error, reordering and backpressure, every invalidation kind and a long hold.
 
@@ -118,7 +118,7 @@ Review findings
      - Write in the first ``hclk`` cycle after release, then read-back
    * - 8, reset in the middle of every command kind
      - ``reset``
-     - Both resets during commit, invalidate VMID, plane, range and all. ``STATUS`` reads error after a core reset and is clear after a fabric reset. The next command runs and has its effect.
+     - Both resets during commit, invalidate VMID, plane, range and all, and a fabric reset while an invalidation waits on a marked walk or a held response. ``STATUS`` reads error after a core reset and is clear after a fabric reset. The next command runs and has its effect.
    * - 9, reset with the clock stopped, and responses held through a reset
      - ``reset``
      - Ports stay not ready for a clear after a reset made with ``clk`` stopped, and the VMID match is empty. No response appears after a reset of a core that held its responses back with a full queue.
@@ -181,7 +181,7 @@ The runs above, built with Verilator 5.046 by ``verilator --binary --timing``, a
      - at most 6
      - 6
 
-The ``review`` run measures an idle invalidate-all at 556 cycles from the ``COMMAND`` write to busy read low, and every ``reset`` run a clear of 522 cycles.
+The ``review`` run measures an idle invalidate-all at 556 to 557 cycles from the ``COMMAND`` write to busy read low, and every ``reset`` run a clear of 522 cycles.
 
 ``test=cases`` fails in case 3. The VMID invalidation is still busy after 3,000 ``hclk`` cycles while the four cores look up P. In that time the leaf of P is not read again, and lookups of P keep receiving the address P had before the command. Busy falls 40 cycles after the cores stop. This shows new misses of P joining the tracker that the invalidation has marked, although a marked tracker is closed and a closed tracker is not matched at S4 (plan, Walker), so the command never completes under steady lookups. Cases 1, 2, 4 and 5 pass.
 

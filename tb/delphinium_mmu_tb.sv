@@ -512,7 +512,7 @@ module delphinium_mmu_tb;
       ahb_htrans <= 2'b10;
       ahb_haddr <= ahb_current.address;
       ahb_hwrite <= ahb_current.write;
-      ahb_hsize <= 3'd2;
+      ahb_hsize <= 3'($urandom_range(2));
     end else if (ahb_state != AHB_ADDRESS) begin
       ahb_hsel <= idle_select;
       ahb_htrans <= 2'b00;
@@ -1509,6 +1509,45 @@ module delphinium_mmu_tb;
     end
   endtask
 
+  // fabric reset while an invalidation waits on a marked walk, then on a held response
+  task automatic fabric_reset_late(bit held);
+    lookup_key key = make_key(realms[1].vmid, 1, SPAN_SHARED + 48 + (held ? 0 : 1));
+    bit [40:0] leaf = primary_leaf(realms[1], key.page);
+    longint t_write;
+    bit [31:0] status;
+    int serial;
+    stop_traffic();
+    drain();
+    if (held) begin
+      check_lookup(1, own_keys[1][9], ACCESS_READ, "page before a held response");
+      @(negedge clk);
+      ready_mode[1] = READY_HOLD;
+      issue(1, own_keys[1][9], ACCESS_READ, serial);
+    end else begin
+      cache.address_delay[leaf] = 2000;
+      issue(1, key, ACCESS_READ, serial);
+      while (cache.reads_of(leaf) == 0)
+        cycles(1);
+    end
+    start_command(COMMAND_VMID, realms[1], t_write);
+    cycles(800);
+    ahb_read(REGISTER_STATUS, status);
+    if (!status[0])
+      mismatch("invalidation not busy while a response or walk holds it");
+    @(negedge hclk);
+    fabric_reset = 1;
+    repeat (3) @(negedge hclk);
+    release_fabric_with_write(REGISTER_FIRST_LOW, 32'h2468_ace0);
+    check_all_registers();
+    check_status(3'b000, held ? "after ahb_hresetn with a response held" : "after ahb_hresetn with a walk marked");
+    @(negedge clk);
+    ready_mode[1] = READY_ALWAYS;
+    cache.address_delay.delete();
+    wait_answer(serial, 4000);
+    invalidate(COMMAND_VMID, realms[1].vmid);
+    check_lookup(1, key, ACCESS_READ, "page after the invalidation that followed a fabric reset");
+  endtask
+
   task automatic reset_with_clock_stopped();
     lookup_key key = own_keys[0][0];
     translation_result expected;
@@ -1616,6 +1655,8 @@ module delphinium_mmu_tb;
       core_reset_during(kind);
     for (int kind = 1; kind <= 5; kind++)
       fabric_reset_during(kind);
+    fabric_reset_late(0);
+    fabric_reset_late(1);
     reset_with_clock_stopped();
     reset_with_responses_held();
     $display("FIGURE clear_cycles %0d", clear_worst);
