@@ -28,17 +28,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # every supply pin on its net, and each net in one piece
-set unconnected {}
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-if {[llength $unconnected]} {
-    error "[llength $unconnected] supply pins have no net, [lindex $unconnected 0] first"
-}
+check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 

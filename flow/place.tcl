@@ -20,12 +20,22 @@ if {[string trim $unconstrained] ne ""} {
     error "unconstrained design:\n$unconstrained"
 }
 
-# electrical repair and legalization
+# one tie cell beside each constant input
+repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# repair_design skips nets that case analysis holds constant, so scan_en is released while it runs, to give its 11,000 loads a buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# legalization, with the new cells on the supplies
+global_connect
 detailed_placement
 check_placement
 check_macros
+check_supplies
 
 # placed timing at the slow corner, mode func
 estimate_parasitics -placement
@@ -33,6 +43,7 @@ puts "placed timing"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+puts "slew, capacitance and fanout violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
 file mkdir $report_dir
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/5_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/5_place_hold.rpt

@@ -78,6 +78,21 @@ proc instance_areas {} {
     return [list $cells $macros]
 }
 
+# every supply pin on a supply net
+proc check_supplies {} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $unconnected]} {
+        error "[llength $unconnected] supply pins have no net, [lindex $unconnected 0] first"
+    }
+}
+
 proc macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
