@@ -3,7 +3,7 @@ Delphinium-MMU floorplan
 
 The block is a rectangle of 4:3 whose core holds the standard cells at 54% utilization together with 17 macros. The twelve 256x64 macros of the TLB and the permission cache form an array in the middle, the request and response logic of the four cores lies in a band south of it under the core pins, and the walker with its walk cache and the realm context fills the north. The flow finds every macro by its instance name, so the placement below follows from the scripts in ``flow/`` and the synthesized netlist alone.
 
-Figures in this document come from run 004 (``runs/004_walk_trackers_12.rst``), with ``WALK_TRACKERS`` at 12. They rest on the kit's typical-only macro views and on placement estimates of the wires, so they are estimates.
+Figures in this document come from runs 004 and 006 (``runs/004_walk_trackers_12.rst``, ``runs/006_placement_repairs.rst``), with ``WALK_TRACKERS`` at 12. They rest on the kit's typical-only macro views and on placement estimates of the wires, so they are estimates.
 
 .. figure:: placed.png
 
@@ -159,4 +159,4 @@ The M5 straps cross every macro and reach its M4 supply bars through vias. M8 ru
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.62. The 24 scan chains are stitched after it by location, port buffers are added, and ``repair_design`` mends slew and capacitance before legalization. In run 004 the placed design holds 50,487 standard cells besides 5,564 tap and end cells, at 55.4% utilization of the core, and meets setup at the slow corner in mode ``func`` by 75.0 ps with ideal clocks.
+Global placement is timing driven at a target density of 0.62. Port buffers are added after it, and the 24 scan chains are stitched by location. Each constant input then gets its own tie cell, and ``repair_design`` mends slew and capacitance, with the scan enable released from case analysis so that it gets a buffer tree. In run 006 the placed design holds 51,298 standard cells besides 5,564 tap and end cells, at 55.9% utilization of the core, has no slew, capacitance or fanout violation, and meets setup at the slow corner in mode ``func`` by 74.0 ps with ideal clocks.

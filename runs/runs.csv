@@ -8,3 +8,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 003,16,placement,54837,59526,-104.8,-3574.0,12.7,35.8,,37003,55.8,003_first_placement.rst
 004,12,placement,46936,50487,75.0,0.0,12.7,30.3,,34992,55.4,004_walk_trackers_12.rst
 005,16,placement,55146,59385,104.1,0.0,12.7,47.3,,37003,55.9,005_walk_trackers_16.rst
+006,12,placement,46936,51298,74.0,0.0,12.7,30.3,,34992,55.9,006_placement_repairs.rst
