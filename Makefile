@@ -116,3 +116,6 @@ doc/placed.png: $(FLOW)/5_place.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# stages after placement
+-include flow/backend.mk
