@@ -6,20 +6,28 @@
     "rtl/array_channel.v",
     "rtl/clock_gate.v",
     "rtl/command_crossing.v",
+    "rtl/descriptor_port.v",
     "rtl/lookup_pipeline.v",
     "rtl/maintenance.v",
+    "rtl/miss_table.v",
+    "rtl/one_hot_index.v",
     "rtl/permission_cache.v",
+    "rtl/prefix_or.v",
     "rtl/realm_context.v",
     "rtl/request_arbiter.v",
     "rtl/request_port.v",
     "rtl/reset_sync.v",
     "rtl/response_queue.v",
+    "rtl/round_robin.v",
     "rtl/sram_128x64.v",
     "rtl/sram_256x64.v",
     "rtl/sram_64x256.v",
     "rtl/sync_cell.v",
     "rtl/tag_match.v",
-    "rtl/tlb_array.v"
+    "rtl/tlb_array.v",
+    "rtl/walk_cache.v",
+    "rtl/walk_tracker.v",
+    "rtl/walker.v"
   ],
   "inc": [],
   "clocks": [

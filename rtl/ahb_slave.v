@@ -134,9 +134,15 @@ module ahb_slave (
         WORD_FIRST_HIGH: request_first[35:32] <= ahb_hwdata[3:0];
         WORD_LAST_LOW:   request_last[31:0] <= ahb_hwdata;
         WORD_LAST_HIGH:  request_last[35:32] <= ahb_hwdata[3:0];
+        4'd0: request_word[31:0] <= ahb_hwdata;
+        4'd1: request_word[63:32] <= ahb_hwdata;
+        4'd2: request_word[95:64] <= ahb_hwdata;
+        4'd3: request_word[127:96] <= ahb_hwdata;
+        4'd4: request_word[159:128] <= ahb_hwdata;
+        4'd5: request_word[191:160] <= ahb_hwdata;
+        4'd6: request_word[223:192] <= ahb_hwdata;
+        4'd7: request_word[255:224] <= ahb_hwdata;
         default: begin
-          if (!write_word[3])
-            request_word[32 * write_word[2:0] +: 32] <= ahb_hwdata;
         end
       endcase
     end
@@ -158,7 +164,15 @@ module ahb_slave (
       WORD_LAST_LOW:   stored_value = request_last[31:0];
       WORD_LAST_HIGH:  stored_value = {28'd0, request_last[35:32]};
       WORD_STATUS:     stored_value = {29'd0, core_unavailable, error, command_busy};
-      default:         stored_value = word[3] ? 32'd0 : request_word[32 * word[2:0] +: 32];
+      4'd0:            stored_value = request_word[31:0];
+      4'd1:            stored_value = request_word[63:32];
+      4'd2:            stored_value = request_word[95:64];
+      4'd3:            stored_value = request_word[127:96];
+      4'd4:            stored_value = request_word[159:128];
+      4'd5:            stored_value = request_word[191:160];
+      4'd6:            stored_value = request_word[223:192];
+      4'd7:            stored_value = request_word[255:224];
+      default:         stored_value = 32'd0;
     endcase
   end
 
