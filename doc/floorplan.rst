@@ -148,11 +148,11 @@ Signals use M1 to M7, and M8 and M9 carry only power. The block's supply pins ar
    * - M8
      - horizontal straps
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
    * - M9
      - vertical straps and supply pins
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
 
 The M5 straps cross every macro and reach its M4 supply bars through vias. M8 runs parallel to M6, so it is fed from the M5 straps by stacked vias, with a cut pitch of 0.078 um that keeps the via spacing rules. The M8 to M9 vias use a cut pitch of 0.114 um.
 

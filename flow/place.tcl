@@ -8,9 +8,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # global placement, timing driven
 global_placement -timing_driven -routability_driven -density $placement_density -pad_left $cell_padding -pad_right $cell_padding
 
-# port buffers and scan chains
-buffer_ports
+# port buffers, the scan inputs buffered once their chains exist
+buffer_ports -outputs
 source flow/scan_chains.tcl
+buffer_ports -inputs
 
 # every endpoint timed, the scan inputs now included
 utl::teeStringBegin
@@ -27,7 +28,7 @@ repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 # repair_design skips nets that case analysis holds constant, so scan_en is released while it runs, to give its 11,000 loads a buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # legalization, with the new cells on the supplies

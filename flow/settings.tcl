@@ -47,6 +47,7 @@ set supply_pin_layer M9
 # placement
 set placement_density 0.62
 set cell_padding 0
+set repair_margin 10
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
