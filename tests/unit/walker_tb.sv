@@ -811,6 +811,26 @@ module walker_tb;
     drain("fill withdrawn by marking");
     check(fills.size() == 0, "withdrawn fill of a marked tracker is dropped");
 
+    // an aborted scan ends at once and lets the held fill go
+    clear_counts();
+    array_scanning = 1'b1;
+    map_page(16'h0006, 36'h0_0040_004, 32'h0C00_0004, 8'h02, 3'b111);
+    map_permission(16'h0006, 2'd0, 36'h0_0040_004, {16{3'b111}});
+    miss(16'h0006, 2'd0, 36'h0_0040_004, 2'd0);
+    start = cycle;
+    while (!fill_valid && cycle - start < 400)
+      step();
+    pulse_scan(3'd2, 16'h0006, 2'd0, 36'd0, 36'd0);
+    step(40);
+    check(!fill_valid && !walk_scan_done, "fill held while the scan runs");
+    scan_abort = 1'b1;
+    step();
+    scan_abort = 1'b0;
+    check(walk_scan_done, "walk_scan_done follows scan_abort");
+    array_scanning = 1'b0;
+    drain("fill after an aborted scan");
+    check(fills_of(16'h0006, 36'h0_0040_004) == 1 && !marked_busy, "aborted scan marks nothing and the fill goes");
+
     // walk-cache scan by VMID clears only that VMID
     map_page(16'h0008, 36'h0_0080_001, 32'h0E00_0001, 8'h04, 3'b111);
     map_page(16'h0008, 36'h0_0080_002, 32'h0E00_0002, 8'h04, 3'b111);
