@@ -6,10 +6,19 @@ link_design $design_name
 # outline from the synthesized area
 lassign [instance_areas] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-# the core grows in steps common to the rows and the M4 tracks
+# The core grows in steps common to the rows and the M4 tracks, so width and height are the pair of steps nearest both the area and the ratio.
 set grid 2.16
-set core_width [expr {$grid * round(sqrt($core_area * $aspect_ratio) / $grid)}]
-set core_height [expr {$grid * round(sqrt($core_area / $aspect_ratio) / $grid)}]
+set best inf
+set width_steps [expr {round(sqrt($core_area * $aspect_ratio) / $grid)}]
+set height_steps [expr {round(sqrt($core_area / $aspect_ratio) / $grid)}]
+foreach width [lmap step {-2 -1 0 1 2} {expr {$grid * ($width_steps + $step)}}] {
+    foreach height [lmap step {-2 -1 0 1 2} {expr {$grid * ($height_steps + $step)}}] {
+        set miss [expr {hypot($width * $height / $core_area - 1, $width / $height / $aspect_ratio - 1)}]
+        if {$miss < $best} {
+            lassign [list $miss $width $height] best core_width core_height
+        }
+    }
+}
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 set core_left $core_margin

@@ -9,3 +9,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 004,12,placement,46936,50487,75.0,0.0,12.7,30.3,,34992,55.4,004_walk_trackers_12.rst
 005,16,placement,55146,59385,104.1,0.0,12.7,47.3,,37003,55.9,005_walk_trackers_16.rst
 006,12,placement,46936,51298,74.0,0.0,12.7,30.3,,34992,55.9,006_placement_repairs.rst
+007,12,placement,46936,51431,3.0,0.0,12.7,26.2,,34992,55.9,007_reset_to_outputs.rst

@@ -50,7 +50,7 @@ set faults {}
 if {abs($starting - $target_utilization) > 0.01} {
     lappend faults [format "starting utilization %.1f%% is not %.0f%%" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
 }
-if {abs($core_width / $core_height - $aspect_ratio) > 0.01} {
+if {abs($core_width / $core_height / $aspect_ratio - 1) > 0.01} {
     lappend faults [format "aspect ratio %.3f is not 4:3" [expr {$core_width / $core_height}]]
 }
 if {$placed > $placed_utilization_limit} {
