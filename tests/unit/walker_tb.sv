@@ -607,6 +607,19 @@ module walker_tb;
     scan_start = 1'b0;
   endtask
 
+  // a walk of VMID 6 that ends with its fill requested while the arrays refuse fills
+  task automatic walk_to_held_fill(bit [35:0] page);
+    int start;
+    clear_counts();
+    array_scanning = 1'b1;
+    map_page(16'h0006, page, {20'h0C00_0, page[11:0]}, 8'h02, 3'b111);
+    map_permission(16'h0006, 2'd0, page, {16{3'b111}});
+    miss(16'h0006, 2'd0, page, 2'd0);
+    start = cycle;
+    while (!fill_valid && cycle - start < 400)
+      step();
+  endtask
+
   task automatic pulse_mark();
     mark_trackers = 1'b1;
     step();
@@ -792,14 +805,7 @@ module walker_tb;
     check(primary_reads == 4, "marked tracker left no walk-cache entry");
 
     // a finished walk whose fill was not taken is withdrawn and dropped
-    clear_counts();
-    array_scanning = 1'b1;
-    map_page(16'h0006, 36'h0_0040_003, 32'h0C00_0003, 8'h02, 3'b111);
-    map_permission(16'h0006, 2'd0, 36'h0_0040_003, {16{3'b111}});
-    miss(16'h0006, 2'd0, 36'h0_0040_003, 2'd0);
-    start = cycle;
-    while (!fill_valid && cycle - start < 400)
-      step();
+    walk_to_held_fill(36'h0_0040_003);
     pulse_scan(3'd4, 16'h0006, 2'd0, 36'h0_0040_000, 36'h0_0040_000);
     check(!fill_valid, "untaken fill withdrawn after scan_start");
     start = cycle;
@@ -812,14 +818,7 @@ module walker_tb;
     check(fills.size() == 0, "withdrawn fill of a marked tracker is dropped");
 
     // an aborted scan ends at once and lets the held fill go
-    clear_counts();
-    array_scanning = 1'b1;
-    map_page(16'h0006, 36'h0_0040_004, 32'h0C00_0004, 8'h02, 3'b111);
-    map_permission(16'h0006, 2'd0, 36'h0_0040_004, {16{3'b111}});
-    miss(16'h0006, 2'd0, 36'h0_0040_004, 2'd0);
-    start = cycle;
-    while (!fill_valid && cycle - start < 400)
-      step();
+    walk_to_held_fill(36'h0_0040_004);
     pulse_scan(3'd2, 16'h0006, 2'd0, 36'd0, 36'd0);
     step(40);
     check(!fill_valid && !walk_scan_done, "fill held while the scan runs");
