@@ -243,6 +243,7 @@ module walker #(
   reg [2*T-1:0] match_leader_select;
   reg       match_previous;
   reg       previous_tracker;
+  reg       previous_new;
   reg [5:0] previous_number;
 
   wire       leader_hit;
@@ -403,10 +404,12 @@ module walker #(
       destination = queued_tracker;
     end else if (match_leader_hit) begin
       group_leader = match_leader;
-    end else if (match_previous && previous_tracker) begin
+    end else if (match_previous && previous_tracker && previous_new) begin
+      // a tracker that the previous miss merely joined is matched at S4 while it is
+      // open, so following the previous miss there would join a closed tracker
       join_tracker = 1'b1;
       destination = previous_number[4:0];
-    end else if (match_previous) begin
+    end else if (match_previous && !previous_tracker) begin
       group_leader = previous_number;
     end else if (direct_available) begin
       new_tracker = 1'b1;
@@ -442,6 +445,7 @@ module walker #(
 
   always @(posedge walker_clk) begin
     if (s5_miss) begin
+      previous_new <= new_tracker;
       previous_tracker <= write_assigned;
       previous_number <= new_leader ? write_index : write_link;
     end
