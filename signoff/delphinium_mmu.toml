@@ -54,3 +54,13 @@ reason = "lockup latch where a scan chain passes from hclk to clk registers"
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n is asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_crossing.request$*", "command_crossing.acknowledge$*", "maintenance.core_clearing$*"]
+reason = "the command crossing's request and acknowledge, and the core domain's reset and clear state, each reach the other clock through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.request_*"]
+reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
