@@ -1,7 +1,3 @@
-# Scan chains are stitched by location after global placement. Every scan flop joins one of
-# the chains, hclk flops ahead of clk flops, so that at most one chain changes clock, and it
-# does so through a lockup latch.
-
 set block [ord::get_db_block]
 
 proc centre {inst} {
@@ -64,7 +60,7 @@ foreach inst $scan_flops {
     }
 }
 
-# chain lengths within one flop of each other
+# Chain lengths stay within one flop of each other. The hclk flops come first in the order, so that only one chain passes from hclk to clk.
 set total [llength $scan_flops]
 set chain_count $scan_chain_count
 set shortest [expr {$total / $chain_count}]

@@ -71,6 +71,7 @@ foreach cell [tee -q -s result.string select -list t:SDFH* t:ICG* n:*inferred_ga
 yosys cd ..
 opt_clean -purge
 
+# tie cells and feed-through buffers
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 check -assert -mapped
