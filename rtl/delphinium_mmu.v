@@ -1,5 +1,5 @@
 module delphinium_mmu #(
-  parameter WALK_TRACKERS = 16
+  parameter WALK_TRACKERS = 12
 ) (
   input  wire         clk,
   input  wire         hclk,
