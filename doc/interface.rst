@@ -469,6 +469,6 @@ The outcome where requests meet on one page or resource is given below. Where th
 Reset behaviour
 ---------------
 
-A core-domain reset (``rst_n`` low) empties the request skid buffers, the lookup pipeline, the response queues and the walker, discards every request and response in flight, and clears the VMID match array, so every context must be committed again. The context words themselves are kept but unused until committed. While ``rst_n`` is low every ``coreN_req_ready``, ``desc_req_valid`` and ``desc_rsp_ready`` is low and every ``coreN_rsp_valid`` is low. After the release the unit clears the valid bit of every TLB, permission-cache and walk-cache entry, which takes at most 540 cycles of ``clk``, and only then raises ``coreN_req_ready`` and ``desc_rsp_ready``. A request offered in the first cycle in which ready is high is taken. A command in progress at the core reset ends with ``STATUS.error`` set and busy cleared, and ``COMMAND`` writes are refused while the core domain is in reset or clearing.
+A core-domain reset (``rst_n`` low) empties the request skid buffers, the lookup pipeline, the response queues and the walker, discards every request and response in flight, and clears the VMID match array, so every context must be committed again. The context words themselves are kept but unused until committed. While ``rst_n`` is low every ``coreN_req_ready`` and ``coreN_rsp_valid`` is low, from the assertion on, and ``desc_req_valid`` and ``desc_rsp_ready`` are low from the first ``clk`` edge of the reset on. After the release the unit clears the valid bit of every TLB, permission-cache and walk-cache entry, which takes at most 540 cycles of ``clk`` (522 in the testbench), and only then raises ``coreN_req_ready`` and ``desc_rsp_ready``. A request offered in the first cycle in which ready is high is taken. A command in progress at the core reset ends with ``STATUS.error`` set and busy cleared, and ``COMMAND`` writes are refused while the core domain is in reset or clearing.
 
 A fabric-domain reset (``ahb_hresetn`` low) resets every AHB register to the values in the register map. The core domain keeps translating. A command in progress is abandoned by the core domain: a commit that has not yet written its slot is dropped, and an invalidation stops at the set it has reached, leaving the sets already cleared clear. A transfer in the first ``hclk`` cycle after the release is taken.

@@ -65,8 +65,8 @@ Parameters
      - Value
      - Use
    * - ``WALK_TRACKERS``
-     - 16 (12 to 24)
-     - Walks in flight. Sets the placed cell count and is fixed after the first synthesis.
+     - 12 (12 to 24 allowed)
+     - Walks in flight. It sets the placed cell count most, so it was chosen after the first synthesis as the value whose placed count lies nearest 48,000 (runs/004 and runs/008).
    * - miss table
      - 2 x ``WALK_TRACKERS``
      - Requests waiting for a walk
@@ -122,6 +122,8 @@ Unused bits are written as zero. The macros give unknown read data after a cycle
 
 A fill never leaves two ways of one set with matching tags. Before it writes, it reads the set and compares the tags (valid, VMID, plane and the IPA tag, generation ignored). A way whose tag matches is overwritten. Otherwise the lowest invalid way is chosen, and when every way is valid, the way named by a free-running two-bit (TLB) or one-bit (permission cache, walk cache) replacement counter. Only one fill of an array is in progress at a time and no scan runs between its read and its write, so nothing else writes the set in between. Since at most one way matches, the way select is an AND-OR of the ways.
 
+A fill is taken in a cycle in which ``fill_valid`` and ``fill_ready`` are both high, and a taken fill is read and written before any scan that starts in or after that cycle. ``fill_ready`` is low from ``scan_start`` until ``mark_trackers``, ``scan_abort`` or the end of the clear after a core reset, while a fill is in progress, and in the cycle of ``fill_done``. The walker withdraws a fill that has not been taken from the cycle after ``scan_start`` until its marking sweep has ended, and raises it again only if its tracker was not marked. Walk-cache fills are held in the same window. Without this, a fill queued during the scan could be written after the scan and before the marking, and leave a stale entry.
+
 Lookup pipeline
 ---------------
 
@@ -160,7 +162,7 @@ A lookup hits when the TLB hits, the permission cache hits, and the two entries 
 The arbiter issues a lookup only when two credits are available, so the pipeline never stalls once a lookup is inside it:
 
 - The core's response queue has a free slot beyond those already reserved. A slot is reserved when a lookup enters S1 and stays reserved until that lookup's response is written, at S5 for a hit and by the walker's answer for a miss. A walk answer therefore always finds its slot, and a full queue of one core never delays another core.
-- The miss table has more free entries than there are lookups in S1 to S5. An entry is taken by each miss at S5 and freed when the walker answers it.
+- The miss table has more free entries than there are lookups in S1 to S5. An entry is taken by each miss at S5 and freed when the walker answers it. Since ``miss_table_free`` is a register that counts a miss taken at S5 by the third cycle after it, the credit also counts the misses of the two cycles after S5, and an entry freed by an answer is offered one cycle later.
 
 When the credits run out, the skid buffers fill and ready falls.
 
@@ -190,7 +192,11 @@ Each tracker works through these steps:
 
 A tracker is open to new misses while it walks and for the hold window after its fill has been written. A lookup that read the array before the fill therefore still finds the tracker and no second walk of the page starts. A tracker closes when its hold window ends, when it ends in a translation or tree-synchronization fault (which is not cached), and when an invalidation marks it. A closed tracker is not matched at S4. A miss that matched it in S4 before it closed still joins it. It retires once it is closed, has answered every waiting request, and no joining miss is in S5. A later miss to the same page starts a new walk.
 
-Descriptor reads carry the tracker number as their ID. Each tracker has one read outstanding at most, and the request port is shared by round robin. A read error ends the walk with a translation fault. The realm context macro is read for one tracker at a time.
+Descriptor reads carry the tracker number as their ID. Each tracker has one read outstanding at most, and the request port is shared by round robin. A read error ends the walk with a translation fault. The realm context macro is read for one tracker at a time, so a new walk can start every four cycles.
+
+Free trackers are reserved one cycle ahead, one for the miss table and one for a miss at S5, to keep allocation off the S5 path. When exactly one tracker is free, the miss table gets it, and a new miss at S5 waits in the miss table as the leader of its page. Such a miss then reads the auxiliary tree even when it carried a permission-cache hit.
+
+The walk cache lies inside the walker under its clock gate. A walk-cache lookup during a walk-cache scan counts as a miss. A plane-scope scan reads every walk-cache set and writes none, because the walk cache holds primary-tree descriptors only.
 
 Realm contexts and maintenance
 ------------------------------
@@ -199,7 +205,11 @@ A context commit crosses to the core domain, which writes the context macro and 
 
 An invalidation runs a scan of the three arrays in parallel, one set every two cycles (a read, then a write of the cleared tags), over 256 sets (the walk cache scans its 128 sets in the first half). Lookups and fills are held off for the whole scan. The scope of each command is given in the interface document. Trackers are marked against the whole of what they could fill: a range command marks a tracker whose 2 MB span overlaps the range, since its fills of the TLB, the permission cache and the walk cache all lie within that span.
 
-When the scan ends, every allocated tracker in scope is marked and closed. A marked tracker finishes its walk and answers its waiting requests, but fills nothing. Trackers allocated after the scan ends start their walks after every array has been cleared, so they are not marked.
+When the scan ends, every allocated tracker in scope is marked and closed. The walker marks them in a sweep of one tracker per cycle, which lasts ``WALK_TRACKERS`` + 3 cycles after ``mark_trackers``, with ``marked_busy`` high from the cycle after the pulse. A marked tracker finishes its walk and answers its waiting requests, but fills nothing. Trackers allocated after the scan ends start their walks after every array has been cleared, so they need no mark; one allocated during the sweep may be marked as well, which costs it only its fill. The scope signals stay stable from ``scan_start`` until the command completes.
+
+The scan reads a set in every other cycle and writes its cleared tags (all zero) three cycles after the read, so 256 sets take 514 cycles. ``array_scan_done`` pulses one cycle after the last write, or one cycle after ``scan_abort`` when a scan was pending or running; writes still in flight at an abort are dropped. ``scan_abort`` is also sent when a command is abandoned after its scans ended and before ``mark_trackers``, so that the fill window reopens. ``marked_busy`` and ``drain_busy`` follow their pulses within two cycles, and maintenance samples them from the third cycle.
+
+The clear after a core reset took 522 cycles from the release of ``rst_n`` to ready, and an idle invalidate-all 557 cycles from the AHB write to busy falling, in the testbench run ``test=review``.
 
 A command completes, and ``STATUS.busy`` falls, when all of these hold:
 
@@ -214,9 +224,11 @@ After a core reset the same engine runs an invalidate-all scan before any port a
 Command crossing
 ----------------
 
-The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy once the acknowledge has fallen again.
+The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. It raises a new request only once the previous acknowledge has fallen. ``STATUS.busy`` is set by the accepted write and falls when the acknowledge of its request is seen, so a ``COMMAND`` written right after busy reads 0, or right after a fabric reset, can never take an old acknowledge as its own. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy once the acknowledge has fallen again.
 
 If the request falls before the acknowledge, because of a fabric reset, the clk side abandons the command (a commit not yet written is dropped, and a scan stops at its current set) and waits for a new request. The core domain's reset-and-clear state crosses to hclk through a ``sync_cell``. While it is set, the AHB side ends a waiting command with ``STATUS.error`` and refuses every ``COMMAND`` write with ERROR.
+
+While a commit is pending, ``context_grant`` stays low for at most two cycles, so the commit writes the macro and the VMID entry in a cycle with no walker read.
 
 The payload crossing is qualified by the synchronized request. The payload registers are stable for at least two ``clk`` cycles before they are copied, and each crossing path is bounded to one ``clk`` period.
 
@@ -276,7 +288,9 @@ Coarse clock gates sit high in the tree. Each is a ``clock_gate`` wrapper around
      - VMID match array
      - a commit write, reset
 
-With no requests, every coarse gate is closed, and only the port valid registers, the gate enables and the synchronizers are clocked.
+Each skid entry has a leaf gate of its own, and each response queue's head register has its own gate, so that ``coreN_rsp_ready`` drives a single enable. The lookup gate stays open while the miss-table credit is zero, so that the credit never goes stale. With no requests, every coarse gate is closed, and only the port valid registers, the gate enables and the synchronizers are clocked.
+
+``coreN_req_ready`` and ``coreN_rsp_valid`` are registers ANDed with the output of ``reset_sync``, so they fall as soon as ``rst_n`` is asserted, even with ``clk`` stopped. This adds a path from ``rst_n`` through the asynchronous clear of ``reset_sync`` to these outputs, which the constraints bound. ``desc_req_valid`` and ``desc_rsp_ready`` are plain registers with synchronous reset, so they fall at the first ``clk`` edge of the reset. The cluster cache is reset with the core domain, so it takes no transfer in that cycle.
 
 Scan uses 24 chains balanced to within one flop, on ``scan_in[23:0]``, ``scan_out[23:0]`` and ``scan_en``. A chain that passes from hclk to clk registers does so through a lockup latch, and no chain ends on a synchronizer's first stage. The two ``reset_sync`` flops are the only flops outside the chains. Scan ports stand in the RTL with outputs tied low until scan is inserted.
 
