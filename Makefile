@@ -103,10 +103,10 @@ check-floorplan-bad: $(FLOW)/5_place.odb
 	if CASE=tests/cases/misplaced_floorplan.tcl $(OPENROAD) tests/checks/floorplan_scan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "the check passed a spoiled floorplan"; exit 1; \
 	fi
-	grep -E "^(pass|FAIL|  )|passed" $(LOGS)/check_floorplan_bad.log
 	for planted in "FAIL macros" "FAIL pins" "FAIL keep-outs" "FAIL scan"; do \
-	  grep -q "^$$planted" $(LOGS)/check_floorplan_bad.log || { echo "the check missed: $$planted"; exit 1; }; \
+	  grep -q "^$$planted" $(LOGS)/check_floorplan_bad.log || { echo "the check missed the spoiled case's $${planted#FAIL }"; exit 1; }; \
 	done
+	echo "the check failed the spoiled case on its macros, pins, keep-outs and scan chains, as it must"
 
 # The image is drawn by OpenROAD's viewer, which needs a display.
 picture: doc/placed.png
