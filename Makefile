@@ -106,7 +106,7 @@ check-floorplan-bad: $(FLOW)/5_place.odb
 	for planted in "FAIL macros" "FAIL pins" "FAIL keep-outs" "FAIL scan"; do \
 	  grep -q "^$$planted" $(LOGS)/check_floorplan_bad.log || { echo "the check missed the spoiled case's $${planted#FAIL }"; exit 1; }; \
 	done
-	echo "the check failed the spoiled case on its macros, pins, keep-outs and scan chains, as it must"
+	@echo "the check failed the spoiled case on its macros, pins, keep-outs and scan chains, as it must"
 
 # The image is drawn by OpenROAD's viewer, which needs a display.
 picture: doc/placed.png
