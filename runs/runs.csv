@@ -10,5 +10,6 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 005,16,placement,55146,59385,104.1,0.0,12.7,47.3,,37003,55.9,005_walk_trackers_16.rst
 006,12,placement,46936,51298,74.0,0.0,12.7,30.3,,34992,55.9,006_placement_repairs.rst
 007,12,placement,46936,51431,3.0,0.0,12.7,26.2,,34992,55.9,007_reset_to_outputs.rst
-008,16,placement,55988,60845,107.3,0.0,13.4,15.3,,37484,55.8,008_committed_rtl.rst
+008,16,placement,55988,60845,107.3,0.0,13.4,15.3,,37483,55.8,008_committed_rtl.rst
 009,16,placement,55988,60836,109.5,0.0,12.5,12.0,,37483,55.8,009_repository_flow.rst
+010,12,placement,47552,51970,50.1,0.0,12.7,29.5,,34992,56.0,010_walk_trackers_12_head.rst
