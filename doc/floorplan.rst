@@ -3,7 +3,7 @@ Delphinium-MMU floorplan
 
 The block is a rectangle of 4:3 whose core holds the standard cells at 54% utilization together with 17 macros. The twelve 256x64 macros of the TLB and the permission cache form an array in the middle, the request and response logic of the four cores lies in a band south of it under the core pins, and the walker with its walk cache and the realm context fills the north. The flow finds every macro by its instance name, so the placement below follows from the scripts in ``flow/`` and the synthesized netlist alone.
 
-Figures in this document come from runs 004 and 006 (``runs/004_walk_trackers_12.rst``, ``runs/006_placement_repairs.rst``), with ``WALK_TRACKERS`` at 12. They rest on the kit's typical-only macro views and on placement estimates of the wires, so they are estimates.
+Figures in this document come from run 010 (``runs/010_walk_trackers_12_head.rst``), with ``WALK_TRACKERS`` at 12. They rest on the kit's typical-only macro views and on placement estimates of the wires, so they are estimates.
 
 .. figure:: placed.png
 
@@ -12,7 +12,7 @@ Figures in this document come from runs 004 and 006 (``runs/004_walk_trackers_12
 Outline
 -------
 
-The core area is the synthesized standard-cell area plus the macro area, over 0.54. Width and height follow from the 4:3 ratio and are rounded to 2.16 um, the smallest step that is a whole number of rows (0.27 um) and of M4 tracks (0.048 um). The die adds 2.16 um on every side for the pins.
+The core area is the synthesized standard-cell area plus the macro area, over 0.54. Width and height are whole multiples of 2.16 um, the smallest step that is a whole number of rows (0.27 um) and of M4 tracks (0.048 um), and the flow takes the pair nearest both the area and the 4:3 ratio. The die adds 2.16 um on every side for the pins.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ The core area is the synthesized standard-cell area plus the macro area, over 0.
    * - Macro area
      - 12 x 16.72 x 42.0 + 4 x 16.72 x 21.6 + 33.25 x 46.8 = 11,427.6 um2
    * - Standard-cell area after synthesis
-     - 7,481.9 um2
-   * - Core area, (7,481.9 + 11,427.6) / 0.54
-     - 35,017.6 um2
+     - 7,518.4 um2
+   * - Core area, (7,518.4 + 11,427.6) / 0.54
+     - 35,085.2 um2
    * - Core
-     - 216.00 x 162.00 um (54.0% starting utilization)
+     - 216.00 x 162.00 um (54.1% starting utilization)
    * - Die
      - 220.32 x 166.32 um
 
@@ -159,4 +159,4 @@ The M5 straps cross every macro and reach its M4 supply bars through vias. M8 ru
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.62. Port buffers are added after it, and the 24 scan chains are stitched by location. Each constant input then gets its own tie cell, and ``repair_design`` mends slew and capacitance, with the scan enable released from case analysis so that it gets a buffer tree. In run 006 the placed design holds 51,298 standard cells besides 5,564 tap and end cells, at 55.9% utilization of the core, has no slew, capacitance or fanout violation, and meets setup at the slow corner in mode ``func`` by 74.0 ps with ideal clocks.
+Global placement is timing driven at a target density of 0.62. Output buffers are added after it, the 24 scan chains are stitched by location, and input buffers follow. Each constant input then gets its own tie cell, and ``repair_design`` mends slew and capacitance with a margin of 10%, with the scan enable released from case analysis so that it gets a buffer tree. In run 010 the placed design holds 51,970 standard cells besides the tap and end cells, at 56.0% utilization of the core, has no slew, capacitance or fanout violation, and meets setup at the slow corner in mode ``func`` by 50.1 ps with ideal clocks.
