@@ -7,7 +7,7 @@ Figures in this document come from run 010 (``runs/010_walk_trackers_12_head.rst
 
 .. figure:: placed.png
 
-   The placed design of run 004, drawn by ``make picture``: macros in green, standard cells in grey, pins in red.
+   The placed design of run 010, drawn by ``make picture``: macros in green, standard cells in grey, pins in red.
 
 Outline
 -------
