@@ -1,7 +1,7 @@
 Run 010: 12 walk trackers on commit 24e4983
 ===========================================
 
-A clean clone of commit 24e4983, with ``WALK_TRACKERS`` set to 12 in the clone's copy of ``rtl/delphinium_mmu.v`` and nothing else changed, went through ``make place`` and ``make check-floorplan``. It brings runs 004 to 007 up to the present RTL and flow for the choice of the tracker count.
+A clean clone of commit 24e4983, whose RTL sets ``WALK_TRACKERS`` to 12, went through ``make place`` and ``make check-floorplan``. It brings runs 004 to 007 up to the present RTL and flow for the choice of the tracker count.
 
 ::
 
