@@ -119,3 +119,46 @@ clean-flow:
 
 # stages after placement
 -include flow/backend.mk
+
+# continuous integration: function checks, the flow through placement and the checks of the placed design
+CI_THREADS ?= 6
+CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-xcheck ci-xcheck-bad
+
+.PHONY: ci $(CI_STEPS) model model-faults
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/delphinium_mmu.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci-function
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-early: ci-place
+	$(MAKE) --no-print-directory early
+
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-floorplan-bad: ci-place
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+ci-xcheck:
+	bash tests/xcheck/run.sh
+
+ci-xcheck-bad:
+	bash tests/xcheck/run.sh --expect-fail tests/cases/xcheck_floating_reset.args
+
+# protocol models, outside continuous integration
+model:
+	$(MAKE) --no-print-directory -C model
+
+model-faults:
+	$(MAKE) --no-print-directory -C model faults
