@@ -486,3 +486,47 @@ Memories
      - Realm contexts
 
 Each macro sits behind a wrapper (``sram_256x64``, ``sram_128x64``, ``sram_64x256``) whose instance carries the name above. The macros are single-port and write whole words. Their pins lie on the left edge on M4, and M1 to M4 are blocked over them. Their Liberty is typical only, so paths to and from them carry a 10% derate, and every figure that rests on them is an estimate. The project's own simulation models stand in for the kit's, which either OR a write into the old word or are empty.
+
+Port timing and budgets
+-----------------------
+
+Port budgets count from the mean clock arrival at the registers. Every port input is captured by a register beside its pin, and every output is driven by a register, with two exceptions. The ready inputs ``coreN_rsp_ready`` and ``desc_req_ready`` drive the load enables of the output registers that they release, since a registered ready would need a second output register for every response and descriptor field. ``coreN_req_ready`` and ``coreN_rsp_valid`` are ANDed with the reset (see Clocks, resets and modes). Both kinds of path are timed against the port budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Figure
+   * - core port, inside the block
+     - 1111 - 440 - 30 = 641 ps
+   * - descriptor port, inside the block
+     - 1111 - 560 - 30 = 521 ps
+   * - AHB port, inside the block
+     - 2222 - 1000 - 50 = 1172 ps
+   * - scan ports in mode ``func``, outside the block
+     - 555 ps, half the period (the ports are idle in functional operation)
+   * - every port in mode ``shift``, outside the block
+     - 4000 ps of the 10 ns tester period
+   * - S2, macro clock to read register
+     - 218 ps typical x 1.1 derate = 240 ps, before wire and setup
+   * - macro input hold
+     - 50 ps x 1.1 + 8 ps = 63 ps, before skew
+   * - setup margin kept at freeze for the ECO
+     - 50 ps at the slow corner, in mode ``func``
+
+The crossings between ``clk`` and ``hclk`` (the request and acknowledge synchronizers, the reset-and-clear synchronizer and the qualified payload) are bounded to one ``clk`` period with ``set_max_delay -ignore_clock_latency``, and their hold checks are removed, since the two clocks have no fixed phase. ``rst_n`` is bounded the same way into ``reset_sync``.
+
+Floorplan
+---------
+
+The floorplan, the outline derivation and the macro placement are given in floorplan.rst. The core is a 4:3 rectangle whose area is the synthesized standard-cell area plus the 11,427.6 um2 of macros, over 0.54. With 12 trackers this gives a core of 216.00 x 162.00 um (run 010).
+
+Power grid and layers
+---------------------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9. M5 straps cross every macro to reach its M4 supply pins. Static IR drop is at most 2.5% per rail, with 3 mW for each 256x64 and 64x256 macro and 1.5 mW for each 128x64, which is 39 mW of macro power in all.
+
+Verification
+------------
+
+The testbench, its runs and what each covers are described in verification.rst, and the protocol models in model.rst. The review findings and the test or run that covers each are in design_review.rst.
