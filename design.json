@@ -73,7 +73,9 @@
       "+test=reset +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=contexts",
+      "+test=walks"
     ]
   },
   "spec": "doc/plan.rst",

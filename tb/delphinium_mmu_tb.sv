@@ -205,6 +205,7 @@ module delphinium_mmu_tb;
   longint      window_accepts = 0;
   longint      window_responses = 0;
   longint      window_cycles = 0;
+  longint      window_core_accepts[4] = '{0, 0, 0, 0};
   bit          latency_open = 0;
   longint      latency_worst = 0;
   longint      serial_cycle[int];
@@ -332,8 +333,10 @@ module delphinium_mmu_tb;
         last_key[core] = driven[core].key;
         driving[core] = 0;
         core_accepts[core]++;
-        if (window_open)
+        if (window_open) begin
           window_accepts++;
+          window_core_accepts[core]++;
+        end
       end else if (rst_n && req_valid[core])
         core_stalls[core]++;
     end
@@ -1063,8 +1066,9 @@ module delphinium_mmu_tb;
     shuffle_hot(32);
   endtask
 
-  // realms that share one IPA layout, one per core and plane
-  bit [15:0] shared_vmid[4] = '{16'h0111, 16'h0222, 16'h0344, 16'h0488};
+  // realms that share one IPA layout, one per core and plane. The VMIDs put four pages in each
+  // TLB set from 40h to 7Fh and two groups in each of eight permission sets, so every way is used.
+  bit [15:0] shared_vmid[4] = '{16'h0111, 16'h0252, 16'h03A1, 16'h04E2};
 
   task automatic build_shared_realms(int pages);
     int tlb_use[int];
@@ -1147,14 +1151,26 @@ module delphinium_mmu_tb;
       mismatch($sformatf("%0d descriptor reads in the window where every lookup should hit", cache.reads - reads_before));
     lookups = window_accepts * 1000 / window_cycles;
     hits = window_responses * 1000 / window_cycles;
-    $display("four busy ports: %0d lookups and %0d responses in %0d cycles", window_accepts, window_responses, window_cycles);
+    $display("four busy ports: %0d lookups and %0d responses in %0d cycles, per port %0d %0d %0d %0d", window_accepts,
+             window_responses, window_cycles, window_core_accepts[0], window_core_accepts[1], window_core_accepts[2],
+             window_core_accepts[3]);
     $display("FIGURE lookups_per_kcycle %0d", lookups);
     $display("FIGURE hits_per_kcycle %0d", hits);
+    if (lookups < 1000 || hits < 1000)
+      mismatch($sformatf("four busy ports gave %0d lookups and %0d hits per 1000 cycles, expected 1000 of each", lookups,
+                         hits));
+
+    // every port holds a request and has credit, so round robin takes each once in every four lookups
+    for (int core = 0; core < 4; core++)
+      if (window_core_accepts[core] * 4 < window_cycles - 8 || window_core_accepts[core] * 4 > window_cycles + 8)
+        mismatch($sformatf("port %0d took %0d of %0d lookups with all four ports busy, expected one in four", core,
+                           window_core_accepts[core], window_accepts));
     stop_traffic();
     drain();
 
     // one busy port
     cycles(20);
+    reads_before = cache.reads;
     traffic_mode[0] = TRAFFIC_OWN;
     latency_open = 1;
     cycles(1500);
@@ -1163,7 +1179,9 @@ module delphinium_mmu_tb;
     latency_open = 0;
     $display("FIGURE hit_latency_cycles %0d", latency_worst);
     if (latency_worst > 6)
-      $display("note: hit latency %0d cycles exceeds the 6-cycle bound", latency_worst);
+      mismatch($sformatf("hit latency %0d cycles with one busy port, expected at most 6", latency_worst));
+    if (cache.reads != reads_before)
+      mismatch($sformatf("%0d descriptor reads while one port looked up cached pages", cache.reads - reads_before));
   endtask
 
   // idle
@@ -1759,6 +1777,43 @@ module delphinium_mmu_tb;
     end
   endtask
 
+  // after an invalidation, entries outside its scope still hit and entries inside it are walked again
+  task automatic invalidation_scope(bit [2:0] kind, int owner, bit [1:0] plane = 0, int first = 0, int last = 0);
+    invalidation command;
+    bit refilled[bit [40:0]];
+    command.kind = kind;
+    command.vmid = shared_vmid[owner];
+    command.plane = plane;
+    command.first = SPAN_SHARED + 36'(first);
+    command.last = SPAN_SHARED + 36'(last);
+    invalidate(kind, command.vmid, plane, command.first, command.last);
+    for (int core = 0; core < 4; core++)
+      foreach (own_keys[core][i]) begin
+        lookup_key key = own_keys[core][i];
+        bit [40:0] leaf = primary_leaf(realms[core], key.page);
+        bit [40:0] group = auxiliary_leaf(realms[core], key.plane, key.page);
+        int leaf_reads = cache.reads_of(leaf);
+        int group_reads = cache.reads_of(group);
+        string what = $sformatf("invalidation %0d of VMID %04h", kind, command.vmid);
+
+        // the first walk in a cleared group fills its permission entry again for the pages after it
+        if (model.covers(0, command, key)) begin
+          check_lookup(core, key, ACCESS_READ, {what, ", page in scope"});
+          if (cache.reads_of(leaf) == leaf_reads)
+            mismatch($sformatf("%s: %s hit after its TLB entry was removed", what, key_text(key)));
+          refilled[group] = 1;
+        end else if (model.covers(1, command, key) && !refilled.exists(group)) begin
+          check_lookup(core, key, ACCESS_READ, {what, ", group in scope"});
+          if (cache.reads_of(group) == group_reads)
+            mismatch($sformatf("%s: %s hit after its permission entry was removed", what, key_text(key)));
+          refilled[group] = 1;
+        end else if (model.covers(1, command, key))
+          check_lookup(core, key, ACCESS_READ, {what, ", group in scope"});
+        else
+          check_lookup(core, key, ACCESS_READ, {what, ", page out of scope"}, 1);
+      end
+  endtask
+
   task automatic invalidation_timing();
     lookup_key key = own_keys[2][5];
     realm owner = realms[2];
@@ -1821,6 +1876,11 @@ module delphinium_mmu_tb;
     drain();
     cycles(3000);
     request_each_port();
+    for (int core = 0; core < 4; core++)
+      invalidation_scope(COMMAND_RANGE, core, 0, 16 * core + 5, 16 * core + 9);
+    invalidation_scope(COMMAND_PLANE, 0, 2);
+    invalidation_scope(COMMAND_PLANE, 2, 2);
+    invalidation_scope(COMMAND_VMID, 3);
     same_page_misses();
     miss_table_full();
     invalidation_with_walks(COMMAND_VMID);
@@ -1998,6 +2058,213 @@ module delphinium_mmu_tb;
     invalidation_under_load();
   endtask
 
+  // realm contexts: each slot alone, then two valid slots holding one VMID
+
+  localparam bit [35:0] SPAN_SLOTS = 36'h0_0030_0000;
+  realm slot_realm[64];
+  realm slot_content[64];
+  int   slot_pages = 0;
+  int   twins = 0;
+
+  function automatic bit [15:0] slot_vmid(int slot);
+    return 16'h5000 + 16'(slot);
+  endfunction
+
+  task automatic commit_slot(realm r);
+    slot_content[r.slot] = r;
+    commit(r);
+  endtask
+
+  // a page never looked up before, mapped to its own address in every tree that holds the VMID
+  task automatic check_slot_lookup(bit [15:0] vmid, string what);
+    lookup_key key = make_key(vmid, 2'(slot_pages % 4), SPAN_SLOTS + 36'(slot_pages));
+    slot_pages++;
+    foreach (slot_content[slot])
+      if (slot_content[slot].vmid == vmid)
+        map_full(slot_content[slot], key.page);
+    check_lookup(slot_pages % 4, key, random_access(4'b1111), what);
+  endtask
+
+  task automatic duplicate_pair(int low, int high);
+    realm twin = new_realm(slot_vmid(low), 6'(high), 8'(8'h80 + twins));
+    realm hidden = slot_realm[low];
+    twins++;
+    commit_slot(twin);
+    check_slot_lookup(slot_vmid(low), $sformatf("VMID of slot %0d also in slot %0d", low, high));
+    check_slot_lookup(slot_vmid(high), $sformatf("VMID of slot %0d after the slot was given another", high));
+    hidden.valid = 0;
+    commit_slot(hidden);
+    check_slot_lookup(slot_vmid(low), $sformatf("VMID in slot %0d with slot %0d invalid", high, low));
+    commit_slot(slot_realm[low]);
+    check_slot_lookup(slot_vmid(low), $sformatf("VMID of slot %0d valid again beside slot %0d", low, high));
+    commit_slot(slot_realm[high]);
+  endtask
+
+  task automatic test_contexts();
+    int across[12] = '{0, 63, 6, 14, 7, 55, 15, 48, 31, 32, 54, 62};
+    power_on();
+
+    // even slots at generation 0, where a permission-cache miss carries an entry of the same generation
+    for (int slot = 0; slot < 64; slot++) begin
+      slot_realm[slot] = new_realm(slot_vmid(slot), 6'(slot), slot % 2 == 0 ? 8'h00 : 8'(slot));
+      commit_slot(slot_realm[slot]);
+    end
+    for (int slot = 0; slot < 64; slot++)
+      check_slot_lookup(slot_vmid(slot), $sformatf("VMID of slot %0d alone", slot));
+
+    for (int low = 0; low < 63; low++)
+      duplicate_pair(low, low + 1);
+    for (int pair = 0; pair < 12; pair += 2)
+      duplicate_pair(across[pair], across[pair + 1]);
+  endtask
+
+  // walks on every tracker
+
+  localparam int WALK_TRACKERS = 12;
+  localparam int WALK_PAGES = WALK_TRACKERS + 4;
+  realm walk_realm;
+
+  // each region has its own level-0 entry, so an error placed on its path reaches no other region
+  function automatic lookup_key walk_key(int region, int index);
+    return make_key(walk_realm.vmid, 2'(index % 4), {9'(9'h100 + region), 27'd0} + 36'(16 * index));
+  endfunction
+
+  function automatic bit [40:0] walk_descriptor(lookup_key key, bit auxiliary, int level);
+    bit [31:0] root = auxiliary ? walk_realm.auxiliary_root[key.plane] : walk_realm.primary_root;
+    if (level == 3)
+      return auxiliary ? auxiliary_leaf(walk_realm, key.plane, key.page) : primary_leaf(walk_realm, key.page);
+    return descriptor_address(model.table_at(root, key.page, level), level_index(key.page, level));
+  endfunction
+
+  task automatic wait_leaf_reads(int region, int count);
+    int waited = 0;
+    int seen;
+    do begin
+      cycles(1);
+      seen = 0;
+      for (int i = 0; i < WALK_PAGES; i++)
+        if (cache.reads_of(primary_leaf(walk_realm, walk_key(region, i).page)) > 0)
+          seen++;
+      waited++;
+    end while (seen < count && waited < 3000);
+    if (seen < count)
+      mismatch($sformatf("only %0d of %0d walks reached their leaf", seen, count));
+  endtask
+
+  // later misses to a page join its walk, on whichever tracker holds it
+  task automatic coalesce_on_every_tracker();
+    int serials[$];
+    cache.ids_read = 0;
+    for (int i = 0; i < WALK_PAGES; i++)
+      cache.address_delay[primary_leaf(walk_realm, walk_key(0, i).page)] = 300;
+    @(negedge clk);
+    for (int i = 0; i < WALK_PAGES; i++)
+      serials.push_back(enqueue(i % 4, walk_key(0, i), ACCESS_READ));
+    wait_leaf_reads(0, WALK_TRACKERS);
+    @(negedge clk);
+    for (int i = 0; i < WALK_PAGES; i++)
+      for (int other = 1; other < 3; other++)
+        serials.push_back(enqueue((i + other) % 4, walk_key(0, i), random_access(4'b1111)));
+    foreach (serials[i])
+      wait_answer(serials[i]);
+    cache.address_delay.delete();
+    if ($countones(cache.ids_read) != WALK_TRACKERS)
+      mismatch($sformatf("walks of %0d pages read with %0d tracker numbers, expected %0d", WALK_PAGES,
+                         $countones(cache.ids_read), WALK_TRACKERS));
+    for (int i = 0; i < WALK_PAGES; i++) begin
+      bit [40:0] leaf = primary_leaf(walk_realm, walk_key(0, i).page);
+      if (cache.reads_of(leaf) != 1)
+        mismatch($sformatf("page %09h walked %0d times under three misses, expected one walk",
+                           walk_key(0, i).page, cache.reads_of(leaf)));
+    end
+    cycles(20);
+    for (int i = 0; i < WALK_PAGES; i++)
+      check_lookup(i % 4, walk_key(0, i), ACCESS_READ, "page after a coalesced walk", 1);
+  endtask
+
+  // a read error at one level of the primary or auxiliary tree, on every tracker
+  task automatic errors_on_every_tracker(int region, bit auxiliary, int level);
+    int serials[$];
+    translation_result expected[$];
+    for (int i = 0; i < WALK_PAGES; i++) begin
+      lookup_key key = walk_key(region, i);
+      if (auxiliary)
+        for (int plane = 0; plane < 4; plane++) begin
+          lookup_key other = key;
+          other.plane = 2'(plane);
+          model.set_error_mode(walk_descriptor(other, 1, level), ERROR_ALWAYS);
+        end
+      else
+        model.set_error_mode(walk_descriptor(key, 0, level), ERROR_ALWAYS);
+    end
+    cache.ids_failed = 0;
+    @(negedge clk);
+    for (int i = 0; i < WALK_PAGES; i++) begin
+      expected.push_back(model.translate_now(walk_key(region, i), ACCESS_READ));
+      if (expected[i] != fault_result(FAULT_TRANSLATION))
+        mismatch($sformatf("page %09h has no read error on its path", walk_key(region, i).page));
+      serials.push_back(enqueue(i % 4, walk_key(region, i), ACCESS_READ));
+    end
+    foreach (serials[i])
+      expect_answer(serials[i], expected[i], $sformatf("read error at %s level %0d", auxiliary ? "auxiliary" : "primary",
+                                                       level));
+    if ($countones(cache.ids_failed) != WALK_TRACKERS)
+      mismatch($sformatf("read errors at %s level %0d reached %0d tracker numbers, expected %0d",
+                         auxiliary ? "auxiliary" : "primary", level, $countones(cache.ids_failed), WALK_TRACKERS));
+  endtask
+
+  // an invalidation while every tracker waits on a held leaf, after the pages were remapped. Pages
+  // still waiting for a tracker walk the new tables after the command, so only walks in flight must
+  // have answered before busy falls.
+  task automatic invalidation_on_every_tracker();
+    int serials[$];
+    bit in_flight[$];
+    for (int i = 0; i < WALK_PAGES; i++)
+      cache.address_delay[primary_leaf(walk_realm, walk_key(1, i).page)] = 400;
+    @(negedge clk);
+    for (int i = 0; i < WALK_PAGES; i++)
+      serials.push_back(enqueue(i % 4, walk_key(1, i), ACCESS_READ));
+    for (int i = 0; i < 6; i++)
+      serials.push_back(enqueue((i + 1) % 4, walk_key(1, i), ACCESS_READ));
+    wait_leaf_reads(1, WALK_TRACKERS);
+    foreach (serials[i]) begin
+      in_flight.push_back(cache.reads_of(primary_leaf(walk_realm, walk_key(1, i % WALK_PAGES).page)) > 0);
+      if (!serial_cycle.exists(serials[i]))
+        mismatch($sformatf("request serial %0d not accepted while %0d walks wait", serials[i], WALK_TRACKERS));
+    end
+    for (int i = 0; i < WALK_PAGES; i++)
+      map_page(walk_realm, walk_key(1, i).page, fresh_pa(), 8'($urandom), 3'b111);
+    invalidate(COMMAND_VMID, walk_realm.vmid);
+    foreach (serials[i])
+      if (in_flight[i] && !board.answers.exists(serials[i]))
+        mismatch($sformatf("invalidation completed before the answer of serial %0d was taken", serials[i]));
+    drain();
+    cache.address_delay.delete();
+    for (int i = 0; i < WALK_PAGES; i++)
+      check_lookup(i % 4, walk_key(1, i), ACCESS_READ, "page remapped while every tracker walked it");
+    for (int i = 0; i < WALK_PAGES; i++)
+      check_lookup((i + 2) % 4, walk_key(1, i), ACCESS_READ, "remapped page hits", 1);
+  endtask
+
+  task automatic test_walks();
+    power_on();
+    walk_realm = new_realm(16'h0C0C, 33, 8'h44);
+    for (int region = 0; region < 10; region++)
+      for (int i = 0; i < WALK_PAGES; i++)
+        map_full(walk_realm, walk_key(region, i).page);
+    commit(walk_realm);
+    coalesce_on_every_tracker();
+    invalidation_on_every_tracker();
+
+    // reads slow enough that all trackers hold a walk when the first error returns
+    cache.delay_min = 80;
+    cache.delay_max = 120;
+    for (int level = 0; level < 4; level++)
+      errors_on_every_tracker(2 + level, 0, level);
+    for (int level = 0; level < 4; level++)
+      errors_on_every_tracker(6 + level, 1, level);
+  endtask
+
   // run selection
 
   initial begin
@@ -2031,6 +2298,14 @@ module delphinium_mmu_tb;
       "cases": begin
         watchdog_cycles = 200000;
         test_cases();
+      end
+      "contexts": begin
+        watchdog_cycles = 200000;
+        test_contexts();
+      end
+      "walks": begin
+        watchdog_cycles = 200000;
+        test_walks();
       end
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase

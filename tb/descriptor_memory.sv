@@ -44,6 +44,8 @@ module descriptor_memory (
   longint      last_read_cycle = -1;
 
   int reads = 0;
+  bit [31:0] ids_read = 0;
+  bit [31:0] ids_failed = 0;
   int errors_returned = 0;
   int reordered = 0;
   int stalled_cycles = 0;
@@ -127,6 +129,7 @@ module descriptor_memory (
         read.order = order++;
         pending.push_back(read);
         reads++;
+        ids_read[desc_req_id] = 1;
         last_read_cycle = cycle;
         if (reads_at.exists(desc_req_addr))
           reads_at[desc_req_addr]++;
@@ -155,6 +158,8 @@ module descriptor_memory (
           desc_rsp_id <= pending[pick].id;
           desc_rsp_error <= pending[pick].error;
           errors_returned += pending[pick].error;
+          if (pending[pick].error)
+            ids_failed[pending[pick].id] = 1;
           pending.delete(pick);
           presenting = 1;
         end
