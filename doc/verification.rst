@@ -66,7 +66,7 @@ Besides the scoreboard, the bench checks these rules at the ports in every run:
 Runs
 ----
 
-The runs are listed in the ``bench`` entry of ``design.json`` and are named after their plusargs. Together they simulate in under 3 s on Verilator.
+The runs are listed in the ``bench`` entry of ``design.json`` and are named after their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ The runs are listed in the ``bench`` entry of ``design.json`` and are named afte
    * - Run
      - Content
    * - ``test=workload``
-     - Four realms that share one IPA layout, one per core and plane, 64 pages each. After warm-up, four busy ports for 4,000 cycles, all hitting, with no descriptor read allowed, then one busy port for 1,500 cycles. Prints the throughput and latency figures. Its activity is the one used for power.
+     - Four realms that share one IPA layout, one per core and plane, 64 pages each. Their VMIDs put four pages in each TLB set from 40h to 7Fh and two groups in each of eight permission-cache sets, so every way of those sets holds an entry. After warm-up, four busy ports for 4,000 cycles, all hitting, then one busy port for 1,500 cycles. The run fails on a descriptor read in either phase, on fewer than 1,000 lookups or hits per 1,000 cycles with four busy ports, on a port whose share of those lookups differs from one in four by more than two, and on a hit of the single port that takes more than 6 cycles. Prints the throughput and latency figures. Its activity is the one used for power.
    * - ``test=idle``
      - The same realms, warm-up, then 20,000 cycles with clocks running and no request (``FIGURE idle_begin_ns`` and ``idle_end_ns`` bound the window). Then one request on every port in the same cycle and one on each port alone.
    * - ``test=review``
@@ -85,6 +85,10 @@ The runs are listed in the ``bench`` entry of ``design.json`` and are named afte
      - Register map, refused opcodes, command while busy, argument writes while busy. A core reset in the middle of each command kind, with every port offering a request through the reset and the clear. A fabric reset in the middle of each command kind, and in a VMID invalidation that waits on a marked walk or on a held response, each released with a write in the first ``hclk`` cycle, a read-back and a following command whose effect is checked. A reset with ``clk`` stopped. A reset while a core holds responses back.
    * - ``test=random seed=1`` to ``seed=3``
      - Six realm slots with the special cases of the VMID match (a VMID in two slots, a slot with the valid bit clear, a VMID never committed, a plane out of synchronization). Pages unmapped, with the page bit clear, under an invalid level 0 or level 2, under a level-2 descriptor that is not a table, with read errors always or sometimes, and auxiliary groups and paths missing. Random traffic from all cores with coalescing, random response backpressure, descriptor backpressure, delays and reordering. Forty operations in mid-traffic: leaf changes followed by an invalidation of each kind or none, moves of a realm to new trees and a new generation, planes put out of and back into synchronization, plain recommits, long response holds and new traffic settings. A final invalidate-all and a check of sampled pages against the current tables. Each run fails if it did not return every fault code, a descriptor error, reordering and backpressure, every invalidation kind and a long hold.
+   * - ``test=contexts``
+     - A realm in each of the 64 context slots, the even ones at generation 0, and a first lookup of a new page of each. Then, for every pair of adjacent slots and six pairs across groups of eight (0 and 63, 6 and 14, 7 and 55, 15 and 48, 31 and 32, 54 and 62), the lower slot's VMID is committed into the upper slot with other trees, and new pages are looked up: the lower slot must win, the upper slot's own VMID must give a translation fault, and with the lower slot committed invalid the upper slot must be used. Every page is mapped in each tree that holds its VMID, to its own address, and judged exactly.
+   * - ``test=walks``
+     - Sixteen pages walked at once, which is every one of the 12 trackers plus four misses waiting for one. With the leaves held 300 cycles, two more misses to each page must join its walk, so each leaf is read once, and every tracker number must appear on the descriptor channel. With the leaves held 400 cycles and the pages remapped, a VMID invalidation must wait for every walk in flight, and the pages then return their new translations and hit. A read error at each level of the primary tree and of the auxiliary tree, in turn, on sixteen pages at once, must give a translation fault on each and reach all 12 tracker numbers.
 
 Review findings
 ---------------
@@ -97,7 +101,7 @@ Review findings
      - Check
    * - 1, back-to-back hits of other VMIDs
      - ``workload``, ``review``
-     - Four cores of four VMIDs hit every cycle, in different sets, each response judged by the scoreboard
+     - Four cores of four VMIDs hit every cycle, each response judged by the scoreboard
    * - 2, miss table full
      - ``review``
      - 180 distinct misses from four cores with 60 to 120 cycles per read. Every request answered, and the ports seen to stall. The internal assertion that S5 never finds the table full is not reachable from the ports.
@@ -105,8 +109,8 @@ Review findings
      - ``review``
      - Six misses to one page from one core and twelve to another page from four cores. Exactly one read of each page's leaf, then hits. At most one way per set is checked only through the results.
    * - 4, invalidation with walks in flight
-     - ``review``
-     - For VMID, plane and range: walks held in flight 300 cycles, their pages and warm pages remapped, invalidation, every answer taken before busy fell, then only the new translations
+     - ``review``, ``walks``
+     - For VMID, plane and range: walks held in flight 300 cycles, their pages and warm pages remapped, invalidation, every answer taken before busy fell, then only the new translations. The same for a VMID invalidation with all 12 trackers walking.
    * - 5, idle gap then a request on each port
      - ``idle``, ``review``
      - Requests after 20,000 and 3,000 idle cycles, judged exactly
@@ -127,10 +131,10 @@ Review findings
      - Skew, hold and ECO timing are judged on the layout
    * - 12, four VMIDs sharing an IPA layout
      - ``workload``
-     - No descriptor read while four realms with one layout hit
+     - No descriptor read while four realms with one layout hit, with all four TLB ways and both permission-cache ways of their shared sets in use
    * - 13, invalidation timing and result
      - ``review``
-     - Invalidate all takes at least 512 cycles (a scan of 256 sets at two cycles each) and the page changed before it returns its new translation, then hits
+     - Invalidate all takes at least 512 cycles (a scan of 256 sets at two cycles each) and the page changed before it returns its new translation, then hits. After a range invalidation of each realm's pages 5 to 9, a plane invalidation that matches no entry, one that matches a realm, and a VMID invalidation, every warm page is looked up. A page outside the scope must hit within 6 cycles with no descriptor read. A page inside it must read its leaf again, and the first page of a group whose permission entry was in scope must read the group's descriptor again.
    * - 14, generation change with a valid permission entry
      - ``review``
      - After a move to a new generation, the walk of a page of a cached group reads the auxiliary leaf, and the page then hits
@@ -163,7 +167,7 @@ Directed cases
 Results
 -------
 
-The runs above, built with Verilator 5.046 by ``verilator --binary --timing``, all pass except ``test=cases``.
+The eleven runs above, built with Verilator 5.046 by ``verilator --binary --timing``, all pass in the bench check of ``signoff run signoff/delphinium_mmu.toml --only design,bench``. Their Verilator wall times in that check add up to 3.0 s.
 
 .. list-table:: Figures of ``test=workload``
    :header-rows: 1
@@ -181,9 +185,36 @@ The runs above, built with Verilator 5.046 by ``verilator --binary --timing``, a
      - at most 6
      - 6
 
-The ``review`` run measures an idle invalidate-all at 556 to 557 cycles from the ``COMMAND`` write to busy read low, and every ``reset`` run a clear of 522 cycles.
+In the same check every port took 1,000 of the 4,000 lookups of the window, the ``review`` run measures an idle invalidate-all at 557 cycles from the ``COMMAND`` write to busy read low, and every ``reset`` run a clear of 522 cycles.
 
-``test=cases`` fails in case 3. The VMID invalidation is still busy after 3,000 ``hclk`` cycles while the four cores look up P. In that time the leaf of P is not read again, and lookups of P keep receiving the address P had before the command. Busy falls 40 cycles after the cores stop. This shows new misses of P joining the tracker that the invalidation has marked, although a marked tracker is closed and a closed tracker is not matched at S4 (plan, Walker), so the command never completes under steady lookups. Cases 1, 2, 4 and 5 pass.
+Mutants and coverage
+--------------------
+
+``signoff run signoff/delphinium_mmu.toml --only mutants`` catches 26 of 30 mutants in the main draw and 19 of 20 in the control draw, with ``WALK_TRACKERS`` at 12. Before the workload filled every way and the ``contexts`` and ``walks`` runs were added, it caught 19 and 17. No survivor breaks a rule that the specification states at the ports. Mutants 4, 28 and 92 were judged equivalent from the RTL, without a proof, and 9 and 15 change only timing that the specification leaves free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 4
+     - The maintenance clock gate is always enabled
+     - Every register behind the gate holds its value in the cycles that the wider enable adds, so only power changes.
+   * - 9
+     - Tracker 4 is never above the walk-cache fill arbiter's pointer
+     - Only the order of walk-cache fills changes. The specification fixes no order for them, and a later fill only saves descriptor reads.
+   * - 15
+     - A table descriptor never takes the bypass to the descriptor request port
+     - The next read of a walk leaves one cycle later through the arbiter. The specification bounds no walk latency.
+   * - 28
+     - Tracker 3 may retire before it is done
+     - A tracker holds miss-table entries from the cycle after its allocation until they are answered, and they are answered only once it is done, so the retire condition never changes.
+   * - 92 (control)
+     - A read error at the auxiliary leaf of tracker 11 also counts as a leaf
+     - The error already ends the walk with a translation fault and no fill, and the permission fields it loads are reloaded before the tracker's next fill.
+
+``signoff run signoff/delphinium_mmu.toml --only coverage`` reaches 99.3% of the RTL's lines and 99.0% of its branches over all runs.
 
 Four-state check
 ----------------
