@@ -162,3 +162,4 @@ model:
 
 model-faults:
 	$(MAKE) --no-print-directory -C model faults
+-include tests/checks/checks.mk
