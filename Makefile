@@ -158,8 +158,8 @@ ci-xcheck-bad:
 
 # protocol models, outside continuous integration
 model:
-	$(MAKE) --no-print-directory -C model
+	$(MAKE) --no-print-directory -C model model
 
 model-faults:
-	$(MAKE) --no-print-directory -C model faults
+	$(MAKE) --no-print-directory -C model model-faults
 -include tests/checks/checks.mk
