@@ -1,6 +1,7 @@
 CHECKS := build/checks
 CHECK_CASE ?=
 CHECK_DB ?= $(FLOW)/8_final.odb
+CHECK_SYNTH ?= $(FLOW)/1_synth.v
 CHECK_SPEF_slow ?= $(FLOW)/8_final_slow.spef
 CHECK_SPEF_fast ?= $(FLOW)/8_final_fast.spef
 CHECK_THREADS ?= 3
@@ -94,7 +95,7 @@ check-slvt: $(CHECKS)/database.sum
 	$(call session,slvt_share.tcl,$(CHECKS)/slvt.log,)
 
 check-utilization: $(CHECKS)/database.sum
-	$(call session,utilization.tcl,$(CHECKS)/utilization.log,SYNTH_NETLIST=$(FLOW)/1_synth.v)
+	$(call session,utilization.tcl,$(CHECKS)/utilization.log,SYNTH_NETLIST=$(CHECK_SYNTH))
 
 check-banned: $(CHECKS)/database.sum $(KIT)/kit.stamp
 	$(call session,banned_cells.tcl,$(CHECKS)/banned.log,)
