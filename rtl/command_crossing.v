@@ -32,6 +32,9 @@ module command_crossing (
 
   reg  waiting;
   reg  request;
+  reg  [1:0] reset_hold;
+  reg  settling;
+  reg  settle_count;
   reg  acknowledge;
   reg  running;
   wire request_seen;
@@ -39,6 +42,18 @@ module command_crossing (
 
   // hclk side
   wire complete = request && acknowledge_seen;
+
+  // The clk side can still raise the acknowledge of a command abandoned by a fabric reset
+  // while the acknowledge synchronizer shows it low, so no request rises before the fourth
+  // hclk edge after the reset.
+  wire request_allowed = reset_hold == 2'd3;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn)
+      reset_hold <= 2'd0;
+    else if (!request_allowed)
+      reset_hold <= reset_hold + 2'd1;
+  end
 
   // A new request is raised only once the previous acknowledge has fallen, so that an
   // acknowledge left over from before a fabric reset is never taken for the new command.
@@ -48,11 +63,11 @@ module command_crossing (
       request <= 1'b0;
     end else if (command_issue) begin
       waiting <= 1'b1;
-      request <= !acknowledge_seen;
+      request <= !acknowledge_seen && request_allowed;
     end else if (complete || (waiting && core_unavailable)) begin
       waiting <= 1'b0;
       request <= 1'b0;
-    end else if (waiting && !acknowledge_seen) begin
+    end else if (waiting && !acknowledge_seen && request_allowed) begin
       request <= 1'b1;
     end
   end
@@ -84,20 +99,35 @@ module command_crossing (
 
   assign command_take = request_seen && !running && !acknowledge && command_idle;
 
+  // A fabric reset can clear the payload while the synchronized request still shows high,
+  // so the copy is used only if the request is still seen in the two cycles after it.
+  wire confirm = settling && settle_count && request_seen;
+
   always @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
+      settling <= 1'b0;
+      settle_count <= 1'b0;
       acknowledge <= 1'b0;
       command_start <= 1'b0;
       command_abort <= 1'b0;
     end else begin
-      command_start <= command_take;
-      command_abort <= running && !request_seen;
+      command_start <= confirm;
+      command_abort <= running && !settling && !request_seen;
 
-      if (command_take)
+      if (command_take) begin
         running <= 1'b1;
-      else if (!request_seen || command_done)
+        settling <= 1'b1;
+        settle_count <= 1'b0;
+      end else if (settling && !request_seen) begin
         running <= 1'b0;
+        settling <= 1'b0;
+      end else if (settling) begin
+        settle_count <= 1'b1;
+        settling <= !settle_count;
+      end else if (!request_seen || command_done) begin
+        running <= 1'b0;
+      end
 
       if (running && request_seen && command_done)
         acknowledge <= 1'b1;
