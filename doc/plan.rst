@@ -71,8 +71,8 @@ Parameters
      - 2 x ``WALK_TRACKERS``
      - Requests waiting for a walk
    * - response queue depth
-     - 8 per core
-     - Enough for one core alone to issue every cycle with five lookups in S1 to S5
+     - 8 per core, first in first out
+     - Enough for one core alone to issue every cycle with five lookups in S1 to S5. The drain countdown relies on the order.
    * - tracker hold window
      - 6 cycles
      - Time a tracker stays visible to the S4 match after its fill is written
@@ -178,7 +178,7 @@ A scan starts only when no fill is between its read and its write.
 Walker
 ------
 
-Misses are coalesced by page. A tracker owns one walk, keyed by VMID, plane and IPA page. At S4 the page of every lookup is compared with the open trackers, with the miss in S5 and with the misses waiting in the miss table without a tracker. A miss that matches joins that walk. A miss that matches nothing takes a free tracker at S5, or waits in the miss table when none is free. A tracker allocated from the miss table takes every waiting entry of its page.
+Misses are coalesced by page. A tracker owns one walk, keyed by VMID, plane and IPA page. At S4 the page of every lookup is compared with the open trackers, with the miss in S5 and with the misses waiting in the miss table without a tracker. A miss that matches joins that walk. A miss that matches nothing takes a free tracker at S5, or waits in the miss table when none is free. A tracker allocated from the miss table takes every waiting entry of its page, and also a miss of its page that enters the miss table in the same cycle. A miss that matched a waiting entry, or the miss ahead of it, at S4 joins at S5 a tracker that its page has been given since, and waits only if there is none.
 
 Each tracker works through these steps:
 
@@ -187,7 +187,7 @@ Each tracker works through these steps:
 3. Walk-cache lookup of the level-2 descriptor. A hit with the current primary generation skips levels 0 to 2.
 4. Primary descriptor reads, from level 0 or from level 3.
 5. Auxiliary descriptor reads, levels 0 to 2 and the permission descriptor, unless the miss carried a permission-cache hit whose generation equals the slot's auxiliary generation. Trackers allocated from the miss table always read the auxiliary tree.
-6. Fill of the TLB and permission cache through S1, and of the walk cache directly, when the walk ended without a translation or tree-synchronization fault. The permission cache is filled only from a valid permission descriptor that was read, and the walk cache only from a level-2 descriptor that was read.
+6. Fill of the TLB and permission cache through S1, and of the walk cache directly, when the walk ended without a translation or tree-synchronization fault. The walk cache is written with the fill, never when the level-2 descriptor arrives, so a descriptor read before an invalidation cannot reach the walk cache after its scan has passed. The permission cache is filled only from a valid permission descriptor that was read, and the walk cache only from a level-2 descriptor that was read.
 7. Answers to every waiting request of the tracker, one per cycle over the walker's answer port, each checked against its own access type.
 
 A tracker is open to new misses while it walks and for the hold window after its fill has been written. A lookup that read the array before the fill therefore still finds the tracker and no second walk of the page starts. A tracker closes when its hold window ends, when it ends in a translation or tree-synchronization fault (which is not cached), and when an invalidation marks it. A closed tracker is not matched at S4. A miss that matched it in S4 before it closed still joins it. It retires once it is closed, has answered every waiting request, and no joining miss is in S5. A later miss to the same page starts a new walk.
@@ -226,11 +226,15 @@ Command crossing
 
 The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. It raises a new request only once the previous acknowledge has fallen. ``STATUS.busy`` is set by the accepted write and falls when the acknowledge of its request is seen, so a ``COMMAND`` written right after busy reads 0, or right after a fabric reset, can never take an old acknowledge as its own. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy once the acknowledge has fallen again.
 
+After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low, and a command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command. The clk side copies the payload when it takes a request and acts on the copy only if the synchronized request is still high in the two clk cycles after the copy, because a fabric reset can clear the argument registers while the synchronized request still reads high. Otherwise the copy is discarded without effect.
+
 If the request falls before the acknowledge, because of a fabric reset, the clk side abandons the command (a commit not yet written is dropped, and a scan stops at its current set) and waits for a new request. The core domain's reset-and-clear state crosses to hclk through a ``sync_cell``. While it is set, the AHB side ends a waiting command with ``STATUS.error`` and refuses every ``COMMAND`` write with ERROR.
 
 While a commit is pending, ``context_grant`` stays low for at most two cycles, so the commit writes the macro and the VMID entry in a cycle with no walker read.
 
-The payload crossing is qualified by the synchronized request. The payload registers are stable for at least two ``clk`` cycles before they are copied, and each crossing path is bounded to one ``clk`` period.
+The payload crossing is qualified by the synchronized request. Outside a fabric reset the payload registers are stable for at least two ``clk`` cycles before they are copied, and each crossing path is bounded to one ``clk`` period. A command that ends with ``STATUS.error`` may have taken effect, since a commit written before a reset is kept. Repeating it is safe, because every command is idempotent.
+
+The two rules above came from counterexamples of the message model (model.rst), and the first version of the RTL broke both.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,109 @@
+Design review table
+===================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added cases 15 to 19. Each row gives the failing case as found, its severity, the change made to the plan or specification, and the test or run that would fail if the fault came back. Bench runs are named by their plusargs (see verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 28 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - Two hits enter S1 in consecutive cycles. With only hit vectors registered at S3, the second lookup's words overwrite the S2 registers, so S4 applies the first lookup's hit vector to the second lookup's data and returns another VMID's address.
+     - S3 selects the way within each channel and registers the selected entry together with its hit bit.
+     - bench ``test=workload`` and ``test=review``: four cores of four VMIDs hit in consecutive cycles, each response judged by the reference model
+   * - 2
+     - high
+     - Miss table of 32 entries with 27 in use. With the credit checked at the ports against S1 to S5 only, several ports and both skid entries accept in the same cycles, eight misses reach S5 with five free entries, and a response is lost.
+     - Both credits are charged where a lookup enters S1. The skid buffers fill and ready falls.
+     - bench ``test=review``: 180 distinct misses from four cores with slow descriptor reads, every request answered and the ports seen to stall. The assertion at S5 is not reachable from the ports, so only its effect is checked.
+   * - 3
+     - high
+     - Two misses to one page in consecutive cycles. The second does its S4 match before the first has a tracker, starts a second walk, and the page fills two TLB ways. Misses waiting without a tracker have the same hole.
+     - The S4 match also covers the miss in S5 and the waiting misses, and a tracker allocated from the miss table takes every waiting entry of its page.
+     - Murphi pipeline model; bench ``test=review``: same-page misses in consecutive cycles from one core and from four, exactly one leaf read per page
+   * - 4
+     - high
+     - Invalidation by VMID at cycle T. A lookup misses at T+20 in a set already cleared, takes a tracker that is not marked, walks through a walk-cache entry not yet cleared, and refills the set with the old address after status reads done.
+     - Lookups and fills are held off during the scan. Every tracker in scope is marked when the scan ends and fills nothing. The command completes only when the marked trackers have retired.
+     - Murphi pipeline model; bench ``test=review``: VMID, plane and range invalidations with walks held in flight and pages remapped, then only new translations
+   * - 5
+     - high
+     - Unit idle with every gate closed and ready high. A request is accepted, but only the valid register is clocked, so the lookup runs on the previous request's IPA and ID.
+     - The skid data registers load under a leaf gate enabled by the handshake.
+     - bench ``test=idle`` and ``test=review``: requests on every port after 20,000 and 3,000 idle cycles, judged exactly
+   * - 6
+     - high
+     - At idle about 1,600 flops stay clocked (skid data and the VMID match array), against about 4,400 clocked at full load, so idle power exceeds 15%.
+     - Leaf gates on the skid data, and a commit-only clock on the VMID match array.
+     - idle power script on the routed design, with the activity of ``test=idle`` and ``test=workload`` (not yet run on a routed design)
+   * - 7
+     - high
+     - ``ahb_hresetn`` passes through a two-flop synchronizer, so the slave is still in reset at the first hclk edge after release and drops the first NONSEQ transfer.
+     - ``ahb_hresetn`` is released on an hclk edge, so it is timed as an AHB input and used directly.
+     - bench ``test=reset``: AHB write in the first hclk cycle after the release, then read back
+   * - 8
+     - high
+     - A fabric reset during a long invalidation drops the request. A new command raises it again, the old command's acknowledge is taken as the new one's, and the new command never runs. A core reset during a commit leaves the AHB side unable to tell reset from busy.
+     - The clk side copies the payload and abandons the command if the request falls first. The core's reset-and-clear state crosses to hclk, and the AHB side then ends a waiting command with an error.
+     - Murphi message model; bench ``test=reset``: each reset alone in every command kind, then a command that must take effect
+   * - 9
+     - high
+     - ``rst_n`` is released before ``clk`` starts, with synchronous-reset flops as the synchronizer, so the core domain never enters reset. A response queue behind a closed gate keeps old responses through a reset.
+     - ``reset_sync`` uses two non-scan flops with asynchronous reset, and every clock gate is held open during reset.
+     - bench ``test=reset``: reset with ``clk`` stopped, and a reset while a core holds a full queue, with no response after it
+   * - 10
+     - medium
+     - Macro clocks made 29 ps early at the fast corner cost about 56 ps at the slow corner, leaving 24 ps of the 80 ps skew for the flops.
+     - Macro clock pins are balanced with the flops, at most 10 ps early, and hold at the macro inputs is met with delay cells counted in the cell budget.
+     - skew script and hold report on the routed design (not yet run)
+   * - 11
+     - medium
+     - A 10 to 15% rise in wire capacitance adds 33 to 50 ps to a 30-stage path, and an SLVT flop replaced by LVT adds 13 ps, against 25 ps of margin.
+     - 50 ps of setup margin at the slow corner at freeze, flops and clock gates in LVT from synthesis, and timing repair inside the ECO.
+     - frozen and ECO sign-off runs (not yet run)
+   * - 12
+     - medium
+     - Four realms using the same 64 KB IPA group map to one permission-cache set of two ways and thrash.
+     - Both set indices are hashed with VMID and plane.
+     - bench ``test=workload``: four realms sharing one IPA layout hit with no descriptor read
+   * - 13
+     - medium
+     - A scan of one set per cycle cannot read, compare and write back on a single-port macro.
+     - The scan takes two cycles a set.
+     - bench ``test=review``: invalidate-all takes at least 512 cycles and the changed page then returns its new translation
+   * - 14
+     - medium
+     - A permission-cache hit with an old generation makes the walker skip the auxiliary fetch, so the page misses on every later lookup.
+     - A generation mismatch counts as a permission-cache miss, and the walker uses a cached permission entry only when its generation equals the context's.
+     - bench ``test=review``: after a generation move, a page of a cached group reads the auxiliary leaf and then hits
+   * - 15
+     - high
+     - Pages A and B share a 64 KB group. B's walk has read the auxiliary leaf that still lets A be written. Software revokes write on A and invalidates A's range, which does not include B, so B's tracker is not marked, and B refills the group's permission entry with A's old write permission. A later write to A hits it and is allowed.
+     - A range command marks every tracker whose 2 MB span overlaps the range, which covers all it could fill in the three arrays.
+     - Murphi pipeline model; bench ``test=cases`` case 1: write to A after the range invalidation gets a permission fault
+   * - 16
+     - high
+     - TLB way 0 holds A at generation 4 with address X. After a move to generation 5, A's walk writes way 1 with Y, so both ways match. An AND-OR select returns X OR Y with generation 5.
+     - Every fill reads the set first and overwrites a way whose tag matches, with no other write to the set in between.
+     - Murphi pipeline model; bench ``test=cases`` case 2: A returns exactly its new address and keeps hitting
+   * - 17
+     - high
+     - A walk of P is marked by an invalidation. The cores keep looking up P every cycle, each miss joins the marked tracker, its list never empties, and the command never completes.
+     - Marked trackers close when the scan ends, and a faulting tracker closes when its result is known. Later misses start a new walk.
+     - Murphi pipeline model; bench ``test=cases`` case 3: busy falls within 3,000 hclk cycles under lookups of P every cycle, and P is walked again
+   * - 18
+     - high
+     - Core 2 holds its response ready low with a hit to page X in its queue. Software unmaps the page and invalidates the VMID, status reads done, X is given to another realm, and core 2 then receives X.
+     - A command completes only after every response queued before the last marked tracker retired has been taken by its core.
+     - bench ``test=cases`` case 4: busy stays set until core 2 takes its held response
+   * - 19
+     - high
+     - The response slot of a miss is no longer counted after S5. A stream of hits from the same core takes every slot, and the walk's answer starves or overwrites a response.
+     - A slot reserved at S1 stays reserved until the response is written, so a walk answer always has its slot.
+     - bench ``test=cases`` case 5: the miss among 1,500 hits is answered
