@@ -1664,6 +1664,121 @@ module delphinium_mmu_tb;
     check_all_registers();
   endtask
 
+  // commit sweeps: a one-cycle fabric reset at each hclk cycle from the COMMAND write on
+  localparam int SWEEP_CYCLES = 24;
+  localparam bit [5:0] TORN_SLOT = 6'd5;
+
+  task automatic push_command(bit [2:0] opcode);
+    ahb_operation operation;
+    @(negedge hclk);
+    operation.write = 1;
+    operation.address = REGISTER_COMMAND;
+    operation.data = {29'd0, opcode};
+    operation.deselect = 0;
+    operation.tag = ahb_next_tag++;
+    ahb_queue.push_back(operation);
+  endtask
+
+  task automatic write_commit_arguments(realm r);
+    bit [255:0] word = realm_word(r);
+    for (int index = 0; index < 8; index++)
+      ahb_write(12'(4 * index), word[32 * index +: 32]);
+    set_target(r.vmid, 0, r.slot);
+  endtask
+
+  // an acknowledge raised for the cut commit must not end the invalidation written just after the release
+  task automatic stale_acknowledge_sweep();
+    lookup_key keys[$];
+    stop_traffic();
+    drain();
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(own_keys[0][i]);
+      check_lookup(0, keys[i], ACCESS_READ, "page before the acknowledge sweep");
+    end
+    for (int offset = 1; offset <= SWEEP_CYCLES; offset++) begin
+      invalidation command;
+      bit [31:0] status;
+      bit completed;
+      foreach (keys[i])
+        map_page(realms[0], keys[i].page, fresh_pa(), 8'($urandom), 3'b111);
+      write_commit_arguments(realms[2]);
+      push_command(COMMAND_COMMIT);
+      repeat (offset) @(negedge hclk);
+      fabric_reset = 1;
+      command.t_write = now_ps();
+      release_fabric_with_write(REGISTER_COMMAND, {29'd0, COMMAND_ALL});
+      command_running = 1;
+      ahb_read(REGISTER_STATUS, status);
+      if (status[2:0] != 3'b001)
+        mismatch($sformatf("invalidate-all written after a fabric reset at cycle %0d of a commit: STATUS read %03b, expected 001",
+                           offset, status[2:0]));
+      wait_idle(3000, command.t_done, status, completed);
+      if (!completed) begin
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (status[2:1] != 0)
+        mismatch($sformatf("invalidate-all after a fabric reset at cycle %0d of a commit ended with STATUS %03b", offset,
+                           status[2:0]));
+      command.kind = COMMAND_ALL;
+      model.invalidation_done(command);
+      invalidations_done[COMMAND_ALL]++;
+      foreach (keys[i])
+        check_lookup(0, keys[i], ACCESS_READ,
+                     $sformatf("remapped page after a fabric reset at cycle %0d of a commit and an invalidate-all", offset));
+    end
+  endtask
+
+  // a commit cut by a fabric reset leaves its slot old or new and every other slot as it was
+  task automatic torn_commit_sweep();
+    realm resident = new_realm(16'h1A1A, TORN_SLOT, 8'h21);
+    realm incoming = new_realm(16'h65E5, TORN_SLOT, 8'hDE);
+    realm low = new_realm(16'h0F0F, 0, 8'h30);
+    realm high = new_realm(16'h0606, TORN_SLOT + 1, 8'h31);
+    lookup_key probes[$];
+    map_full(resident, SPAN_SHARED);
+    map_full(incoming, SPAN_SHARED);
+    map_full(low, SPAN_SHARED);
+    map_full(high, SPAN_SHARED);
+    stop_traffic();
+    drain();
+    commit(low);
+    commit(high);
+    commit(resident);
+    probes.push_back(make_key(low.vmid, 0, SPAN_SHARED));
+    probes.push_back(make_key(high.vmid, 0, SPAN_SHARED));
+    foreach (realms[i])
+      probes.push_back(own_keys[i][0]);
+    for (int offset = 1; offset <= SWEEP_CYCLES; offset++) begin
+      translation_result old_result;
+      translation_result new_result;
+      longint latency;
+      write_commit_arguments(incoming);
+      model.commit_begin(incoming.slot, realm_word(incoming), now_ps());
+      push_command(COMMAND_COMMIT);
+      repeat (offset) @(negedge hclk);
+      fabric_reset = 1;
+      @(negedge hclk);
+      fabric_reset = 0;
+      image_reset();
+      command_running = 0;
+      repeat (20) @(negedge hclk);
+      check_status(3'b000, $sformatf("after a fabric reset at cycle %0d of a commit", offset));
+
+      // flush, then walk through the committed slot and every other slot in use
+      invalidate(COMMAND_ALL, 0);
+      lookup(0, make_key(resident.vmid, 0, SPAN_SHARED), ACCESS_READ, old_result, latency);
+      lookup(1, make_key(incoming.vmid, 0, SPAN_SHARED), ACCESS_READ, new_result, latency);
+      if ((old_result.fault == FAULT_NONE) == (new_result.fault == FAULT_NONE))
+        mismatch($sformatf("slot %0d after a fabric reset at cycle %0d of its commit: old VMID %s, new VMID %s",
+                           TORN_SLOT, offset, result_text(old_result), result_text(new_result)));
+      foreach (probes[i])
+        check_lookup(2, probes[i], ACCESS_READ, $sformatf("VMID %04h after a fabric reset at cycle %0d of a commit to slot %0d",
+                                                         probes[i].vmid, offset, TORN_SLOT));
+      commit(resident);
+    end
+  endtask
+
   task automatic test_reset();
     power_on();
     register_checks();
@@ -1677,6 +1792,8 @@ module delphinium_mmu_tb;
     fabric_reset_late(1);
     reset_with_clock_stopped();
     reset_with_responses_held();
+    stale_acknowledge_sweep();
+    torn_commit_sweep();
     $display("FIGURE clear_cycles %0d", clear_worst);
   endtask
 
@@ -2246,10 +2363,44 @@ module delphinium_mmu_tb;
       check_lookup((i + 2) % 4, walk_key(1, i), ACCESS_READ, "remapped page hits", 1);
   endtask
 
+  // with one tracker free, two misses to one page in consecutive cycles make one walk
+  task automatic leader_waits(int region, bit two_cores);
+    lookup_key key = walk_key(region, WALK_TRACKERS - 1);
+    bit [40:0] leaf = primary_leaf(walk_realm, key.page);
+    int serials[$];
+    int first;
+    int second;
+    longint gap;
+    drain();
+    cycles(50);
+    for (int i = 0; i < WALK_TRACKERS - 1; i++)
+      cache.address_delay[primary_leaf(walk_realm, walk_key(region, i).page)] = 300;
+    @(negedge clk);
+    for (int i = 0; i < WALK_TRACKERS - 1; i++)
+      serials.push_back(enqueue(i % 4, walk_key(region, i), ACCESS_READ));
+    wait_leaf_reads(region, WALK_TRACKERS - 1);
+    cycles(10);
+    first = enqueue(0, key, ACCESS_READ);
+    second = enqueue(two_cores ? 1 : 0, key, ACCESS_READ);
+    serials.push_back(first);
+    serials.push_back(second);
+    foreach (serials[i])
+      wait_answer(serials[i]);
+    cache.address_delay.delete();
+    gap = serial_cycle.exists(first) && serial_cycle.exists(second) ? serial_cycle[second] - serial_cycle[first] : -1;
+    if (two_cores ? (gap < -1 || gap > 1) : gap != 1)
+      mismatch($sformatf("two misses to page %09h from %s taken %0d cycles apart, expected consecutive cycles", key.page,
+                         two_cores ? "two cores" : "one core", gap));
+    if (cache.reads_of(leaf) != 1)
+      mismatch($sformatf("page %09h read its leaf %0d times under two misses from %s with one tracker free, expected once",
+                         key.page, cache.reads_of(leaf), two_cores ? "two cores" : "one core"));
+    check_lookup(2, key, ACCESS_READ, "page after two misses with one tracker free", 1);
+  endtask
+
   task automatic test_walks();
     power_on();
     walk_realm = new_realm(16'h0C0C, 33, 8'h44);
-    for (int region = 0; region < 10; region++)
+    for (int region = 0; region < 12; region++)
       for (int i = 0; i < WALK_PAGES; i++)
         map_full(walk_realm, walk_key(region, i).page);
     commit(walk_realm);
@@ -2263,6 +2414,8 @@ module delphinium_mmu_tb;
       errors_on_every_tracker(2 + level, 0, level);
     for (int level = 0; level < 4; level++)
       errors_on_every_tracker(6 + level, 1, level);
+    leader_waits(10, 0);
+    leader_waits(11, 1);
   endtask
 
   // run selection
