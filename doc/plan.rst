@@ -296,6 +296,8 @@ Each skid entry has a leaf gate of its own, and each response queue's head regis
 
 ``coreN_req_ready`` and ``coreN_rsp_valid`` are registers ANDed with the output of ``reset_sync``, so they fall as soon as ``rst_n`` is asserted, even with ``clk`` stopped. This adds a path from ``rst_n`` through the asynchronous clear of ``reset_sync`` to these outputs, which the constraints bound. ``desc_req_valid`` and ``desc_rsp_ready`` are plain registers with synchronous reset, so they fall at the first ``clk`` edge of the reset. The cluster cache is reset with the core domain, so it takes no transfer in that cycle.
 
+Skew is at most 80 ps over every core-domain sink, flops and macro clock pins together, at the slow and fast corners after routing. The macro clock pins are balanced with the flops and are at most 10 ps early, because an offset bought with tree buffers grows about 1.9 times from the fast corner to the slow one. Hold at the macro inputs is met with delay cells. Idle standard-cell power, with the clocks running and no requests, is at most 15% of the full-load power of the testbench workload, and SLVT cells are at most 32% of all cells.
+
 Scan uses 24 chains balanced to within one flop, on ``scan_in[23:0]``, ``scan_out[23:0]`` and ``scan_en``. A chain that passes from hclk to clk registers does so through a lockup latch, and no chain ends on a synchronizer's first stage. The two ``reset_sync`` flops are the only flops outside the chains. Scan ports stand in the RTL with outputs tied low until scan is inserted.
 
 Unit interfaces
