@@ -2371,6 +2371,8 @@ module delphinium_mmu_tb;
     int first;
     int second;
     longint gap;
+    for (int i = 0; i < WALK_PAGES; i++)
+      map_full(walk_realm, walk_key(region, i).page);
     drain();
     cycles(50);
     for (int i = 0; i < WALK_TRACKERS - 1; i++)
@@ -2400,7 +2402,7 @@ module delphinium_mmu_tb;
   task automatic test_walks();
     power_on();
     walk_realm = new_realm(16'h0C0C, 33, 8'h44);
-    for (int region = 0; region < 12; region++)
+    for (int region = 0; region < 10; region++)
       for (int i = 0; i < WALK_PAGES; i++)
         map_full(walk_realm, walk_key(region, i).page);
     commit(walk_realm);
