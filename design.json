@@ -74,6 +74,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=contexts",
       "+test=walks"
     ]

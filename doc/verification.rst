@@ -82,13 +82,13 @@ The runs are listed in the ``bench`` entry of ``design.json`` and are named afte
    * - ``test=cases``
      - The five directed cases (table below).
    * - ``test=reset``, ``test=reset seed=2``
-     - Register map, refused opcodes, command while busy, argument writes while busy. A core reset in the middle of each command kind, with every port offering a request through the reset and the clear. A fabric reset in the middle of each command kind, and in a VMID invalidation that waits on a marked walk or on a held response, each released with a write in the first ``hclk`` cycle, a read-back and a following command whose effect is checked. A reset with ``clk`` stopped. A reset while a core holds responses back.
-   * - ``test=random seed=1`` to ``seed=3``
+     - Register map, refused opcodes, command while busy, argument writes while busy. A core reset in the middle of each command kind, with every port offering a request through the reset and the clear. A fabric reset in the middle of each command kind, and in a VMID invalidation that waits on a marked walk or on a held response, each released with a write in the first ``hclk`` cycle, a read-back and a following command whose effect is checked. A reset with ``clk`` stopped. A reset while a core holds responses back. The two commit sweeps of the model findings.
+   * - ``test=random seed=1`` to ``seed=4``
      - Six realm slots with the special cases of the VMID match (a VMID in two slots, a slot with the valid bit clear, a VMID never committed, a plane out of synchronization). Pages unmapped, with the page bit clear, under an invalid level 0 or level 2, under a level-2 descriptor that is not a table, with read errors always or sometimes, and auxiliary groups and paths missing. Random traffic from all cores with coalescing, random response backpressure, descriptor backpressure, delays and reordering. Forty operations in mid-traffic: leaf changes followed by an invalidation of each kind or none, moves of a realm to new trees and a new generation, planes put out of and back into synchronization, plain recommits, long response holds and new traffic settings. A final invalidate-all and a check of sampled pages against the current tables. Each run fails if it did not return every fault code, a descriptor error, reordering and backpressure, every invalidation kind and a long hold.
    * - ``test=contexts``
      - A realm in each of the 64 context slots, the even ones at generation 0, and a first lookup of a new page of each. Then, for every pair of adjacent slots and six pairs across groups of eight (0 and 63, 6 and 14, 7 and 55, 15 and 48, 31 and 32, 54 and 62), the lower slot's VMID is committed into the upper slot with other trees, and new pages are looked up: the lower slot must win, the upper slot's own VMID must give a translation fault, and with the lower slot committed invalid the upper slot must be used. Every page is mapped in each tree that holds its VMID, to its own address, and judged exactly.
    * - ``test=walks``
-     - Sixteen pages walked at once, which is every one of the 12 trackers plus four misses waiting for one. With the leaves held 300 cycles, two more misses to each page must join its walk, so each leaf is read once, and every tracker number must appear on the descriptor channel. With the leaves held 400 cycles and the pages remapped, a VMID invalidation must wait for every walk in flight, and the pages then return their new translations and hit. A read error at each level of the primary tree and of the auxiliary tree, in turn, on sixteen pages at once, must give a translation fault on each and reach all 12 tracker numbers.
+     - Sixteen pages walked at once, which is every one of the 12 trackers plus four misses waiting for one. With the leaves held 300 cycles, two more misses to each page must join its walk, so each leaf is read once, and every tracker number must appear on the descriptor channel. With the leaves held 400 cycles and the pages remapped, a VMID invalidation must wait for every walk in flight, and the pages then return their new translations and hit. A read error at each level of the primary tree and of the auxiliary tree, in turn, on sixteen pages at once, must give a translation fault on each and reach all 12 tracker numbers. Two misses to one page with one tracker free, as in the model findings.
 
 Review findings
 ---------------
@@ -164,10 +164,39 @@ Directed cases
      - ``cases``
      - One miss followed by 1,500 hits on core 0, which takes a response every second cycle. The miss must be answered within 1,000 cycles.
 
+Model findings
+--------------
+
+Three counterexamples of the protocol models (Protocol models, Findings 1, 2 and 4) are replayed at the ports. Finding 3 concerns the order of a walk-cache fill inside the walker and has no scenario here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Check
+   * - 1, stale acknowledge after a fabric reset
+     - ``reset``
+     - Busy set after an invalidate-all written in the first ``hclk`` cycle after a one-cycle fabric reset, and the old translations gone when it clears
+   * - 2, payload cleared during the copy
+     - ``reset``
+     - A commit cut by a one-cycle fabric reset leaves its slot with the old or the new realm and every other slot unchanged
+   * - 4, second walk of a page whose leader waits
+     - ``walks``
+     - One leaf read for two misses to one page in consecutive cycles while exactly one tracker is free
+
+Both commit sweeps hold ``ahb_hresetn`` low for exactly one ``hclk`` edge. The trials of a sweep place that edge at each of the 24 ``hclk`` cycles after the ``COMMAND`` write, one cycle per trial, which covers the copy, the slot write, the acknowledge and the idle cycles after it.
+
+In the acknowledge sweep, sixteen warm pages of one realm are remapped before each trial, and the swept command is a recommit of another realm with its own contents. An invalidate-all is written in the first ``hclk`` cycle after the release. Its write must be answered OKAY, ``STATUS`` must then read busy, and busy must clear without error within 3,000 ``hclk`` cycles. Each remapped page must then return its new translation. An acknowledge of the cut commit taken for the invalidation would end it early and leave the old translations in the TLB.
+
+In the payload sweep, slot 5 holds one realm and is committed with another of a different VMID, trees and generation. Twenty ``hclk`` cycles after the release ``STATUS`` must read 0, and an invalidate-all removes every cached entry. Exactly one of the two VMIDs must then translate its page, and the scoreboard judges that translation against the contents it belongs to. Lookups through slots 0, 1, 4, 6, 7 and 10 must return their realms' translations exactly. Every mix of the slot bits of ``TARGET`` with their reset value names one of slots 0, 1, 4 and 5, so a commit into a slot chosen by changing bits is seen. The old realm is committed again before the next trial.
+
+In the ``walks`` run, eleven walks are held for 300 cycles at their leaf reads, so exactly one of the 12 trackers is free. Two misses to one new page are then offered together, first both on core 0, which must take them in consecutive cycles, then on cores 0 and 1 with another page. The page's leaf must be read exactly once, both misses answered, and the page must then hit.
+
 Results
 -------
 
-The eleven runs above, built with Verilator 5.046 by ``verilator --binary --timing``, all pass in the bench check of ``signoff run signoff/delphinium_mmu.toml --only design,bench``. Their Verilator wall times in that check add up to 3.0 s.
+The twelve runs above, built with Verilator 5.046 by ``verilator --binary --timing``, all pass in the bench check of ``signoff run signoff/delphinium_mmu.toml --only design,bench``. Their Verilator wall times in that check add up to 5.7 s, of which the two ``reset`` runs take 2.2 s at about 90,600 cycles each.
 
 .. list-table:: Figures of ``test=workload``
    :header-rows: 1
@@ -187,10 +216,30 @@ The eleven runs above, built with Verilator 5.046 by ``verilator --binary --timi
 
 In the same check every port took 1,000 of the 4,000 lookups of the window, the ``review`` run measures an idle invalidate-all at 557 cycles from the ``COMMAND`` write to busy read low, and every ``reset`` run a clear of 522 cycles.
 
+The scenarios of the model findings were also run on the RTL of the commit before the crossing fix (no request before the fourth ``hclk`` edge after a fabric reset, and a command started only if the request is still seen two cycles after the copy), built the same way with the present bench. Both ``reset`` runs fail there and pass on the fixed RTL. The ``walks`` run passed on both, because the fix does not touch the walker. That ``walks`` result comes from a first version of the scenario that mapped its pages at the start of the run. They are now mapped just before use, so that the earlier tests of the run draw the same random values as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - RTL before the crossing fix
+     - Present RTL
+   * - Acknowledge sweep
+     - Fails in the trial with the reset 4 cycles after the ``COMMAND`` write (both seeds). ``STATUS`` reads 000 right after the invalidate-all write, and all 16 remapped pages return their old translations.
+     - Passes all 24 trials
+   * - Payload sweep
+     - Fails from the trial at cycle 2 on (both seeds). The realm in slot 0 is lost and its VMID gives a translation fault, as after a commit into slot 0 from the cleared ``TARGET``.
+     - Passes all 24 trials
+   * - Leader waits
+     - Passes
+     - Passes
+
 Mutants and coverage
 --------------------
 
-``signoff run signoff/delphinium_mmu.toml --only mutants`` catches 26 of 30 mutants in the main draw and 19 of 20 in the control draw, with ``WALK_TRACKERS`` at 12. Before the workload filled every way and the ``contexts`` and ``walks`` runs were added, it caught 19 and 17. No survivor breaks a rule that the specification states at the ports. Mutants 4, 28 and 92 were judged equivalent from the RTL, without a proof, and 9 and 15 change only timing that the specification leaves free.
+``signoff run signoff/delphinium_mmu.toml --only design,bench,coverage,mutants`` catches 26 of 30 mutants in the main draw and 18 of 20 in the control draw, with ``WALK_TRACKERS`` at 12. Before the workload filled every way and the ``contexts`` and ``walks`` runs were added, it caught 19 and 17. No survivor breaks a rule that the specification states at the ports. Mutants 4, 28, 92 and 105 were judged equivalent from the RTL, without a proof, and 9 and 15 change only timing that the specification leaves free.
+
+With the crossing fix the commands take longer, which shifts the timing of the random runs. Mutant 17 (one bit of the miss table's answer arbiter stuck at 0) was then no longer caught by ``test=random seed=1`` and the main draw fell to 25 of 30. The run ``test=random seed=4`` was added, and it catches that mutant. Mutant 105 lies in the crossing code of the fix itself.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +262,9 @@ Mutants and coverage
    * - 92 (control)
      - A read error at the auxiliary leaf of tracker 11 also counts as a leaf
      - The error already ends the walk with a translation fault and no fill, and the permission fields it loads are reloaded before the tracker's next fill.
+   * - 105 (control)
+     - A command crossing that is still settling does not stop when the synchronized request falls
+     - The command still starts only when the request is seen at the end of the settling cycles, so a cut command stays discarded. The crossing only stays busy one or two cycles longer, and a new request cannot arrive sooner because the AHB side holds it for four ``hclk`` edges after a fabric reset.
 
 ``signoff run signoff/delphinium_mmu.toml --only coverage`` reaches 99.3% of the RTL's lines and 99.0% of its branches over all runs.
 
