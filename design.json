@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=idle",

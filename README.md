@@ -29,7 +29,7 @@ Figures rest on the kit's typical-only macro models, so every timing figure is a
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/floorplan.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/model.rst`), the RTL at full size, the self-checking testbench with its eleven runs, the reference model, mutants and coverage, the four-state check, the constraints of both modes, and the flow through placement with setup met at the placed stage.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/floorplan.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/model.rst`), the RTL at full size, the self-checking testbench with its twelve runs, the reference model, mutants and coverage, the four-state check, the constraints of both modes, and the flow through placement with setup met at the placed stage.
 
 Open: clock tree, routing, fill and GDS, the whole sign-off run, the project's own checks of skew, idle power, SLVT share and scan shift on the routed design, the RTL freeze, and the ECO for the late kit change. Items that a sign-off run has shown to fail stand in `signoff/pending`.
 
