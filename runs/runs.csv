@@ -14,3 +14,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 009,16,placement,55988,60836,109.5,0.0,12.5,12.0,,37483,55.8,009_repository_flow.rst
 010,12,placement,47552,51970,50.1,0.0,12.7,29.5,,34992,56.0,010_walk_trackers_12_head.rst
 011,12,placement,47552,51959,55.3,0.0,12.9,,,34992,56.0,011_ci_clean_clone.rst
+012,12,placement,47579,52010,140.7,0.0,12.9,,,34992,,012_ci_crossing_fix.rst
+013,12,placement,47579,51996,129.8,0.0,13.2,,,34992,,013_ci_final.rst

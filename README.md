@@ -4,28 +4,28 @@ Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core clus
 
 ![Placed design, run 010](doc/placed.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are in place and pass their checks. Clock tree, routing, GDS and the whole sign-off run are being brought up and are not yet part of any recorded result.
+The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are in place and pass their checks. Clock tree, routing, GDS and the whole sign-off run are not yet part of the repository: a first clock tree showed hundreds of picoseconds of skew between gated branches and global routing did not converge, so no routed figure exists.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per kcycle, four busy ports | at least 1000 | 1000 | bench `test=workload`, CI run 011 (commit f1917c3) |
+| Lookups per kcycle, four busy ports | at least 1000 | 1000 | bench `test=workload`, CI run 013 (commit ca4fffe) |
 | Hits per kcycle, four busy ports | at least 1000 | 1000 | same |
 | Hit latency, one busy port | at most 6 cycles | 6 | same |
-| Standard cells, placed | about 48,000 | 51,970 (`WALK_TRACKERS` 12) | run 010 |
+| Standard cells, placed | about 48,000 | 51,996 (`WALK_TRACKERS` 12; 47,579 synthesized) | run 013 |
 | Core outline, 4:3 at 54% | | 216.00 x 162.00 um, 54.1% at the start, 56.0% placed | run 010 |
-| Setup WNS, slow corner, mode `func`, placed | within 5% of 1.111 ns (-56 ps) | +55.3 ps, TNS 0 | run 011 |
-| Hold, placed, ideal clocks | met | +12.9 ps | run 011 |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | sign-off `coverage`, commit f1917c3 |
-| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, run 011 |
-| SLVT share | at most 32% of cells | 0.1% at placement | run 010 |
+| Setup WNS, slow corner, mode `func`, placed | within 5% of 1.111 ns (-56 ps) | +129.8 ps, TNS 0 | run 013 |
+| Hold, placed, ideal clocks | met | +13.2 ps | run 013 |
+| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | sign-off `coverage`, run 013 |
+| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants`, run 013 |
+| SLVT share | at most 32% of cells | 0.07% at placement, not yet on a routed design | own check on a placed database (signoff/pending) |
 | Core-domain skew, routed | at most 80 ps | not measured yet | |
-| Idle power against full load | at most 15% | not measured yet | |
+| Idle power against full load | at most 15% | 3.0% at placement, without a clock tree; not yet on a routed design | own check on a placed database (signoff/pending) |
 | Static IR drop | 2.5% per rail | not measured by sign-off yet | |
 | Setup and hold at SS and FF after routing, both modes | met | not measured yet | |
 
-Figures rest on the kit's typical-only macro models, so every timing figure is an estimate. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. Run 011 is the continuous-integration flow on a clean clone of commit f1917c3.
+Figures rest on the kit's typical-only macro models, so every timing figure is an estimate. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. Runs 011 to 013 are the continuous-integration flow on clean clones. Placed slack of the same netlist has differed by about 10 ps between runs (runs 012 and 013), which is not yet traced.
 
 ## Status
 
