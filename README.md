@@ -4,7 +4,7 @@ Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core clus
 
 ![Placed design, run 010](doc/placed.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are in place and pass their checks. Clock tree, routing, GDS and the whole sign-off run are not yet part of the repository: a first clock tree showed hundreds of picoseconds of skew between gated branches and global routing did not converge, so no routed figure exists.
+The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are in place and pass their checks. Clock tree, routing, GDS and the whole sign-off run are not yet part of the repository: on a first clock tree the project's skew check read 136 ps at the slow corner and 89 ps at the fast one, with wires estimated from placement, and a first global route was stopped after 24 minutes of overflow repair, so no routed figure exists.
 
 ## Targets and results
 
