@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - At idle about 1,600 flops stay clocked (skid data and the VMID match array), against about 4,400 clocked at full load, so idle power exceeds 15%.
      - Leaf gates on the skid data, and a commit-only clock on the VMID match array.
-     - idle power script on the routed design, with the activity of ``test=idle`` and ``test=workload`` (not yet run on a routed design)
+     - idle power script on the routed design, with the activity of ``test=idle`` and ``test=workload``: 10.1% in run 015
    * - 7
      - high
      - ``ahb_hresetn`` passes through a two-flop synchronizer, so the slave is still in reset at the first hclk edge after release and drops the first NONSEQ transfer.
@@ -61,12 +61,12 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - Macro clocks made 29 ps early at the fast corner cost about 56 ps at the slow corner, leaving 24 ps of the 80 ps skew for the flops.
      - Macro clock pins are balanced with the flops, at most 10 ps early, and hold at the macro inputs is met with delay cells counted in the cell budget.
-     - skew script and hold report on the routed design (not yet run)
+     - skew script and hold report on the routed design: macro clock pins at most 7.9 ps early in run 015, but flop skew 93.1 ps at the slow corner (open)
    * - 11
      - medium
      - A 10 to 15% rise in wire capacitance adds 33 to 50 ps to a 30-stage path, and an SLVT flop replaced by LVT adds 13 ps, against 25 ps of margin.
      - 50 ps of setup margin at the slow corner at freeze, flops and clock gates in LVT from synthesis, and timing repair inside the ECO.
-     - frozen and ECO sign-off runs (not yet run)
+     - frozen and ECO sign-off runs: the frozen design's first run (015) kept no margin, -30.9 ps at SS before repair on the extracted wires; the ECO is not yet run
    * - 12
      - medium
      - Four realms using the same 64 KB IPA group map to one permission-cache set of two ways and thrash.

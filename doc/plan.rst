@@ -296,6 +296,8 @@ Each skid entry has a leaf gate of its own, and each response queue's head regis
 
 ``coreN_req_ready`` and ``coreN_rsp_valid`` are registers ANDed with the output of ``reset_sync``, so they fall as soon as ``rst_n`` is asserted, even with ``clk`` stopped. This adds a path from ``rst_n`` through the asynchronous clear of ``reset_sync`` to these outputs, which the constraints bound. ``desc_req_valid`` and ``desc_rsp_ready`` are plain registers with synchronous reset, so they fall at the first ``clk`` edge of the reset. The cluster cache is reset with the core domain, so it takes no transfer in that cycle.
 
+Synthesis adds a leaf gate (an ICG named ``inferred_gate_N``) to every register word of 16 bits or more that shares an enable, in place of a hold multiplexer on each bit. The tree is built in LVT buffers (BUFx4 to BUFx12f, with a BUFx24 root) without non-default rules, and its wires are estimated on M5 and routed on M4 to M7. The macro clock pins are taken off the clock nets while the tree is built, because the tree builder would otherwise give them a tree of their own with a different insertion delay. Each then gets a BUFx12f beside its pin, fed from the parent net of the nearest leaf buffer, so that it is clocked as a sibling of the flops around it. A balancing script then reads the slow-corner arrival at every sink and shifts whole subtrees of gated branches by adding a buffer in front of an early subtree or removing a delay buffer from a late one, since the tree builder balances gated branches from its own delay estimates.
+
 Skew is at most 80 ps over every core-domain sink, flops and macro clock pins together, at the slow and fast corners after routing. The macro clock pins are balanced with the flops and are at most 10 ps early, because an offset bought with tree buffers grows about 1.9 times from the fast corner to the slow one. Hold at the macro inputs is met with delay cells. Idle standard-cell power, with the clocks running and no requests, is at most 15% of the full-load power of the testbench workload, and SLVT cells are at most 32% of all cells.
 
 Scan uses 24 chains balanced to within one flop, on ``scan_in[23:0]``, ``scan_out[23:0]`` and ``scan_en``. A chain that passes from hclk to clk registers does so through a lockup latch, and no chain ends on a synchronizer's first stage. The two ``reset_sync`` flops are the only flops outside the chains. Scan ports stand in the RTL with outputs tied low until scan is inserted.
@@ -510,7 +512,7 @@ Port budgets count from the mean clock arrival at the registers. Every port inpu
    * - AHB port, inside the block
      - 2222 - 1000 - 50 = 1172 ps
    * - scan ports in mode ``func``, outside the block
-     - 555 ps, half the period (the ports are idle in functional operation)
+     - 555 ps, half the period (the ports are idle in functional operation); ``scan_in[0]`` against ``hclk``, since chain 0 begins with the ``hclk`` flops
    * - every port in mode ``shift``, outside the block
      - 4000 ps of the 10 ns tester period
    * - S2, macro clock to read register
@@ -531,6 +533,11 @@ Power grid and layers
 ---------------------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9. M5 straps cross every macro to reach its M4 supply pins. Static IR drop is at most 2.5% per rail, with 3 mW for each 256x64 and 64x256 macro and 1.5 mW for each 128x64, which is 39 mW of macro power in all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ba8010b, the last change to ``rtl/``. The frozen design has ``WALK_TRACKERS`` at 12, 47,579 cells after synthesis and a core of 216.00 x 162.00 um (die 220.32 x 166.32 um). Later work on the layout and the kit update leaves ``rtl/`` and the frozen flow scripts as they are, and any change to the logic after freeze is an ECO on the routed database.
 
 Verification
 ------------

@@ -16,3 +16,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 011,12,placement,47552,51959,55.3,0.0,12.9,,,34992,56.0,011_ci_clean_clone.rst
 012,12,placement,47579,52010,140.7,0.0,12.9,,,34992,,012_ci_crossing_fix.rst
 013,12,placement,47579,51996,129.8,0.0,13.2,,,34992,,013_ci_final.rst
+014,12,detailed route (stopped),47579,,-164.2,-164.2,6.6,0,99,34992,,014_first_route.rst
+015,12,GDS and sign-off,47562,63444,-30.9,-30.9,-7.2,0,8,34992,60.1,015_first_signoff.rst

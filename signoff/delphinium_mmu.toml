@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -49,6 +49,16 @@ reason = "scan chains are stitched after global placement, and scan_en is low in
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from hclk to clk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "every AHB access is taken as a 32-bit access to a whole word, so the byte offset and size are not decoded, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_rsp_data[48]", "desc_rsp_data[49]", "desc_rsp_data[50]", "desc_rsp_data[51]", "desc_rsp_data[52]", "desc_rsp_data[53]", "desc_rsp_data[54]", "desc_rsp_data[55]"]
+reason = "descriptor bits 55:48 are ignored in the table, page and permission formats alike"
 
 [[crossing]]
 scheme = "reset"

@@ -35,8 +35,19 @@ set_output_delay {*}$fabric_side -max 1000 [get_ports ahb_* -filter "direction =
 set_output_delay {*}$fabric_side -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # scan ports, idle in this mode
-set_input_delay {*}$core_side -max 555 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_in[*] scan_en}]
+# Chain 0 begins with the hclk flops, so its input is timed against hclk. Against clk, the reference pin's latency would
+# count into the arrival under the crossing bound below.
+set fabric_chain [get_ports {scan_in[0]}]
+set core_chains [get_ports scan_en]
+foreach port [get_ports scan_in[*]] {
+    if {$port ni $fabric_chain} {
+        lappend core_chains $port
+    }
+}
+set_input_delay {*}$fabric_side -max 555 $fabric_chain
+set_input_delay {*}$fabric_side -min 0 $fabric_chain
+set_input_delay {*}$core_side -max 555 $core_chains
+set_input_delay {*}$core_side -min 0 $core_chains
 set_output_delay {*}$core_side -max 555 [get_ports scan_out[*]]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
 

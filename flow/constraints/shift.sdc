@@ -28,6 +28,11 @@ set_input_delay {*}$fabric_side -min 0 [get_ports ahb_* -filter "direction == in
 set_output_delay {*}$fabric_side -max 4000 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric_side -min 0 [get_ports ahb_* -filter "direction == output"]
 
+# Shifting captures only at the scan inputs, so the functional paths from hclk to clk registers carry no data here,
+# and the one chain that passes from hclk to clk registers does so through a lockup latch, which holds its output
+# for half a period. Their hold checks are removed, and setup stays timed.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
 # core reset
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 # rst_n is asserted asynchronously and only clears the two reset_sync flops, so its path is bounded to one core clock period of the functional mode.
