@@ -18,3 +18,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 013,12,placement,47579,51996,129.8,0.0,13.2,,,34992,,013_ci_final.rst
 014,12,detailed route (stopped),47579,,-164.2,-164.2,6.6,0,99,34992,,014_first_route.rst
 015,12,GDS and sign-off,47562,63444,-30.9,-30.9,-7.2,0,8,34992,60.1,015_first_signoff.rst
+016,12,placement,47579,,90.6,0.0,13.4,,,34992,,016_ci_first_signoff.rst

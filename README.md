@@ -31,7 +31,7 @@ Figures are from run 015 (`runs/015_first_signoff.rst`) unless the row says othe
 | Coverage, lines and branches | at least 90% | 99.3% and 99.0% | sign-off `coverage` |
 | Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
 
-Figures rest on the kit's typical-only macro models, so every timing figure is an estimate. Runs are listed in `runs/runs.csv` with a record of each in `runs/`, and `runs/signoff.csv` holds the figures of run 015.
+Continuous integration on a clean clone of commit c130c84 passed (run 016), with a placed setup slack of +90.6 ps against +140.4 ps in run 015's build of the same netlist. Placement does not yet repeat exactly, which is not traced. Figures rest on the kit's typical-only macro models, so every timing figure is an estimate. Runs are listed in `runs/runs.csv` with a record of each in `runs/`, and `runs/signoff.csv` holds the figures of run 015.
 
 ## Status
 
