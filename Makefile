@@ -9,8 +9,10 @@ export TMPDIR := /tmp
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 
-KIT := build/kit
-FLOW := build/flow
+KIT ?= build/kit
+FLOW ?= build/flow
+export KIT_DIR := $(KIT)
+export FLOW_DIR := $(FLOW)
 LOGS := $(FLOW)/logs
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
@@ -103,10 +105,10 @@ check-floorplan-bad: $(FLOW)/5_place.odb
 	if CASE=tests/cases/misplaced_floorplan.tcl $(OPENROAD) tests/checks/floorplan_scan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "the check passed a spoiled floorplan"; exit 1; \
 	fi
-	for planted in "FAIL macros" "FAIL pins" "FAIL keep-outs" "FAIL scan"; do \
+	for planted in "FAIL utilization" "FAIL macros" "FAIL pins" "FAIL keep-outs" "FAIL scan"; do \
 	  grep -q "^$$planted" $(LOGS)/check_floorplan_bad.log || { echo "the check missed the spoiled case's $${planted#FAIL }"; exit 1; }; \
 	done
-	@echo "the check failed the spoiled case on its macros, pins, keep-outs and scan chains, as it must"
+	@echo "the check failed the spoiled case on its outline, macros, pins, keep-outs and scan chains, as it must"
 
 # The image is drawn by OpenROAD's viewer, which needs a display.
 picture: doc/placed.png

@@ -3,37 +3,27 @@ source flow/setup.tcl
 read_verilog $flow_dir/1_synth.v
 link_design $design_name
 
-# outline from the synthesized area
+# outline
 lassign [instance_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-# The core grows in steps common to the rows and the M4 tracks, so width and height are the pair of steps nearest both the area and the ratio.
-set grid 2.16
-set best inf
-set width_steps [expr {round(sqrt($core_area * $aspect_ratio) / $grid)}]
-set height_steps [expr {round(sqrt($core_area / $aspect_ratio) / $grid)}]
-foreach width [lmap step {-2 -1 0 1 2} {expr {$grid * ($width_steps + $step)}}] {
-    foreach height [lmap step {-2 -1 0 1 2} {expr {$grid * ($height_steps + $step)}}] {
-        set miss [expr {hypot($width * $height / $core_area - 1, $width / $height / $aspect_ratio - 1)}]
-        if {$miss < $best} {
-            lassign [list $miss $width $height] best core_width core_height
-        }
-    }
-}
+# The core is fixed since RTL freeze. Before it, width and height were the pair of 2.16 um steps, common to the rows and the
+# M4 tracks, nearest both the area and the ratio.
+lassign $frozen_core core_width core_height
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
-set core_left $core_margin
-set core_bottom $core_margin
+# margins of 2.16 um east and west and 1.62 um north and south make the die 4:3 on the site and row grid
+set core_left $core_margin_x
+set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -die_area [list 0 0 [expr {$core_right + $core_margin_x}] [expr {$core_top + $core_margin_y}]] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $kit_dir/make_tracks.tcl
 
 # Macro corners go on a 0.432 um grid in x, common to the sites and the M5 tracks, and on the M4 track grid in y, so that every pin lies on a track.
 proc place_on_grid {pattern x y orientation} {
     set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
-    set y [expr {0.048 * round($y / 0.048)}]
+    set y [expr {0.048 * floor($y / 0.048 + 1e-6)}]
     set inst [macro_named $pattern]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -45,6 +35,7 @@ set macro_width [microns [[[macro_named *tlb_tag_way0*] getMaster] getWidth]]
 set macro_height [microns [[[macro_named *tlb_tag_way0*] getMaster] getHeight]]
 set context_width [microns [[[macro_named *realm_context*] getMaster] getWidth]]
 set array_left [expr {$core_left + $context_width + $array_west_gap}]
+set grid 2.16
 set tag_row [expr {$grid * round(($core_bottom + $array_south) / $grid)}]
 set data_row [expr {$grid * round(($tag_row + $macro_height + $array_row_gap) / $grid)}]
 set pairs {

@@ -1,7 +1,8 @@
 set design_name delphinium_mmu
-set kit_dir build/kit
-set flow_dir build/flow
-set report_dir build/flow/reports
+# Build folders, which make passes on so that a second build can run beside the main one.
+set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir $flow_dir/reports
 
 # synthesis
 set synthesis_corner SS
@@ -21,8 +22,10 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 set site asap7sc7p5t
 set target_utilization 0.54
 set aspect_ratio [expr {4.0 / 3.0}]
-set core_margin 2.16
-set array_south 24.0
+set frozen_core {216.00 162.00}
+set core_margin_x 2.16
+set core_margin_y 1.62
+set array_south 22.0
 set array_west_gap 4.32
 set array_channel 12.0
 set array_row_gap 2.0

@@ -6,7 +6,8 @@ import sys
 
 import pya
 
-kit = "build/kit"
+kit = os.environ.get("KIT_DIR", "build/kit")
+flow = os.environ.get("FLOW_DIR", "build/flow")
 design = "delphinium_mmu"
 
 technology = pya.Technology()
@@ -16,7 +17,7 @@ options.lefdef_config.lef_files = [os.path.abspath(path) for path in [f"{kit}/le
     glob.glob(f"{kit}/lef/asap7sc7p5t_28_*.lef") + glob.glob(f"{kit}/lef/fakeram*.lef"))]
 
 layout = pya.Layout()
-layout.read("build/flow/8_final.def", options)
+layout.read(flow + "/8_final.def", options)
 top = layout.cell(design)
 
 # the LEF views of the cells give way to the kit's layouts
@@ -36,4 +37,4 @@ missing = [name for name in empty if not name.startswith("fakeram")]
 print(f"cells without layout: {', '.join(empty) or 'none'}")
 if missing:
     sys.exit(f"no layout for {', '.join(missing)}")
-final.write("build/flow/8_final.gds")
+final.write(flow + "/8_final.gds")

@@ -27,3 +27,7 @@ foreach inst [$spoiled getInsts] {
         break
     }
 }
+
+# a die grown by 1.08 um to the north, off the 4:3 ratio
+set die [$spoiled getDieArea]
+$spoiled setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [dbu 1.08]}]]

@@ -1,4 +1,4 @@
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_CASE ?=
 CHECK_DB ?= $(FLOW)/8_final.odb
 CHECK_SYNTH ?= $(FLOW)/1_synth.v

@@ -50,8 +50,16 @@ set faults {}
 if {abs($starting - $target_utilization) > 0.01} {
     lappend faults [format "starting utilization %.1f%% is not %.0f%%" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
 }
-if {abs($core_width / $core_height / $aspect_ratio - 1) > 0.01} {
-    lappend faults [format "aspect ratio %.3f is not 4:3" [expr {$core_width / $core_height}]]
+lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+puts [format "die %.2f x %.2f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+if {abs($die_width / $die_height / $aspect_ratio - 1) > 1e-4} {
+    lappend faults [format "die ratio %.4f is not 4:3" [expr {$die_width / $die_height}]]
+}
+lassign $frozen_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 1e-3 || abs($core_height - $frozen_height) > 1e-3} {
+    lappend faults [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 }
 if {$placed > $placed_utilization_limit} {
     lappend faults [format "placed utilization %.1f%% is above %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
