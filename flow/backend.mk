@@ -1,4 +1,4 @@
-.PHONY: cts route finish views signoff routed-picture
+.PHONY: cts route postroute finish views signoff routed-picture
 
 DESIGN := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 BACKEND_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/common.sdc flow/constraints/func.sdc
@@ -33,11 +33,22 @@ $(FLOW)/7_route.odb: $(FLOW)/route.sum
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
 	grep -A3 -E "^(global route timing|routed)" $(LOGS)/7_route.log
 
+# repair on the extracted wires, with an incremental route of the nets it touches
+postroute: $(FLOW)/7_postroute.odb
+
+$(FLOW)/postroute.sum: FORCE $(FLOW)/7_route.odb $(LAYOUT_KIT)
+	@$(call fingerprint,$(FLOW)/7_route.odb $(BACKEND_SCRIPTS) flow/extract.tcl flow/postroute.tcl $(LAYOUT_KIT))
+
+$(FLOW)/7_postroute.odb: $(FLOW)/postroute.sum
+	EXTRACT_STAGE=7_route $(OPENROAD) flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 || { tail -20 $(LOGS)/7_extract.log; exit 1; }
+	$(OPENROAD) flow/postroute.tcl > $(LOGS)/7_postroute.log 2>&1 || { tail -20 $(LOGS)/7_postroute.log; exit 1; }
+	grep -A3 -E "^(routed|repaired)" $(LOGS)/7_postroute.log
+
 # fill, final database, parasitics, netlist and GDS
 finish: $(FLOW)/8_final.gds
 
-$(FLOW)/finish.sum: FORCE $(FLOW)/7_route.odb $(LAYOUT_KIT)
-	@$(call fingerprint,$(FLOW)/7_route.odb $(BACKEND_SCRIPTS) flow/finish.tcl flow/stream.py $(LAYOUT_KIT))
+$(FLOW)/finish.sum: FORCE $(FLOW)/7_postroute.odb $(LAYOUT_KIT)
+	@$(call fingerprint,$(FLOW)/7_postroute.odb $(BACKEND_SCRIPTS) flow/finish.tcl flow/stream.py $(LAYOUT_KIT))
 
 $(FLOW)/8_final.odb: $(FLOW)/finish.sum
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
@@ -53,16 +64,51 @@ routed-picture: doc/routed.png
 doc/routed.png: $(FLOW)/8_final.odb flow/routed_picture.tcl
 	xvfb-run -a $(OPENROAD) flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
 
-# hand-off views, the Liberty of each corner from a session of its own
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+# hand-off views of the final database in $(FLOW), which the ECO names with a folder of its own
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 
-$(VIEWS)/$(DESIGN).lef: $(FLOW)/8_final.gds flow/views.tcl
-	mkdir -p $(VIEWS)
-	VIEW_CORNER= $(OPENROAD) flow/views.tcl > $(LOGS)/9_views.log 2>&1 || { tail -20 $(LOGS)/9_views.log; exit 1; }
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/8_final.odb flow/views.tcl
-	mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/9_views_$*.log 2>&1 || { tail -20 $(LOGS)/9_views_$*.log; exit 1; }
+# one session of views.tcl for view $(1)
+define view_session
+	mkdir -p $(LOGS)
+	VIEW=$(1) $(OPENROAD) flow/views.tcl > $(LOGS)/9_views_$(1).log 2>&1 || { tail -20 $(LOGS)/9_views_$(1).log; exit 1; }
+endef
+
+# The views follow the content of the final database and GDS rather than the finish rules, so that a folder whose
+# database another script made, such as the ECO's, is taken as it stands. The final stage must have run before.
+$(FLOW)/views.sum: FORCE
+	@$(call fingerprint,$(FLOW)/8_final.odb $(FLOW)/8_final.gds)
+
+$(VIEWS)/$(DESIGN).gds: $(FLOW)/views.sum
+	mkdir -p $(@D)
+	cp $(FLOW)/8_final.gds $@
+
+$(VIEWS)/$(DESIGN).v: $(FLOW)/8_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# ASAP7 has one set of extraction rules, so the typical parasitics are the slow ones.
+$(VIEWS)/$(DESIGN)_typical.spef: $(FLOW)/8_final_slow.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(FLOW)/8_final_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(FLOW)/views.sum flow/views.tcl
+	$(call view_session,abstract)
+
+# each Liberty from a session with its own corner alone
+$(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl flow/settings.tcl flow/constraints/func.sdc flow/constraints/common.sdc
+	$(call view_session,$*)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef flow/views.tcl $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/%.sdc flow/constraints/common.sdc
+	$(call view_session,$*)
 
 # the whole sign-off of the final layout, then the project's own checks, both run whatever the first gives
 signoff: $(FLOW)/8_final.gds views

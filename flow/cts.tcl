@@ -80,10 +80,47 @@ foreach {pin net} $macro_clocks {
     puts [format "%-48s beside %-40s %5.1f um" [[$pin getInst] getName] [[$leaf_driver getInst] getName] [microns [lindex $nearest 0]]]
 }
 
+# The tree builder leaves some leaf buffers up to 100 um from their sinks, mostly where a gated group lies beyond the
+# macro array, and those leaves broke the 60 ps clock slew limit after routing. Such a buffer moves onto the sink nearest
+# its sinks' centre, and its parent net takes the long wire.
+set leaf_distance [dbu 15]
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} continue
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {![llength $sinks] || [lsearch -exact -not [lmap inst $sinks {[$inst getMaster] isBlock}] 0] >= 0} continue
+    if {[llength [lmap inst $sinks {expr {[[$inst getMaster] getName] in $clock_buffers ? $inst : [continue]}}]]} continue
+    set x 0
+    set y 0
+    foreach inst $sinks {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < $leaf_distance} continue
+    set nearest [lindex [lsort -integer -index 0 [lmap inst $sinks {
+        lassign [$inst getLocation] inst_x inst_y
+        list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst_x $inst_y
+    }]] 0]
+    [$driver getInst] setLocation [lindex $nearest 1] [lindex $nearest 2]
+    incr moved_leaves
+}
+puts "leaf buffers moved to their sinks: $moved_leaves"
+detailed_placement
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints func
 source flow/clock_balance.tcl
+
+# scan chains stitched again along the leaves, so that few scan hops cross clock skew
+source flow/scan_chains.tcl
+global_connect
 
 # Timing repair at both corners. Setup keeps 50 ps at the slow corner for the kit update after freeze.
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_checkpoint 7_route
+read_checkpoint 7_postroute
 set ::clock_tree_built 1
 read_constraints func
 

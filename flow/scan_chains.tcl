@@ -24,8 +24,8 @@ proc net_on {iterm name} {
 }
 
 # serpentine through vertical strips, so that neighbours in the order are neighbours on the die
-proc by_location {insts strips} {
-    set placed [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[centre $inst]}]]
+proc by_location {entries strips} {
+    set placed [lsort -integer -index 1 $entries]
     set per_strip [expr {int(ceil([llength $placed] / double(max(1, $strips))))}]
     set order {}
     for {set first 0; set strip 0} {$first < [llength $placed]} {incr first $per_strip; incr strip} {
@@ -36,6 +36,49 @@ proc by_location {insts strips} {
         lappend order {*}[lmap entry $column {lindex $entry 0}]
     }
     return $order
+}
+
+# Flops that share a clock net follow each other, so that a scan hop crosses clock skew only where the order leaves a
+# group. Before the tree a group is a clock gate's registers, after it the sinks of one leaf buffer.
+proc by_clock_net {insts} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[[pin_of $inst CLK] getNet] getName] $inst
+    }
+    set ordered_groups {}
+    dict for {net members} $groups {
+        set entries [lmap inst $members {list $inst {*}[centre $inst]}]
+        set order [by_location $entries [expr {max(1, round(sqrt([llength $members]) / 2))}]]
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [centre $inst] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
+        }
+        lappend ordered_groups [list $order [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set order {}
+    foreach group [by_location $ordered_groups [expr {max(1, round(sqrt([llength $ordered_groups])))}]] {
+        lappend order {*}$group
+    }
+    return $order
+}
+
+# the net that reaches the first flop of a chain from its scan_in port, past the port buffer
+proc chain_head_net {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+        $bterm connect $net
+    }
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [net_on [[[lindex $loads 0] getInst] getFirstOutput] [$bterm getName]_buffered]
+    }
 }
 
 # scan flops by clock
@@ -65,8 +108,7 @@ set total [llength $scan_flops]
 set chain_count $scan_chain_count
 set shortest [expr {$total / $chain_count}]
 set longer [expr {$total % $chain_count}]
-set fabric_strips [expr {max(1, round([llength $fabric] / double($shortest)))}]
-set order [concat [by_location $fabric $fabric_strips] [by_location $core [expr {$chain_count - $fabric_strips + 1}]]]
+set order [concat [by_clock_net $fabric] [by_clock_net $core]]
 
 set chains {}
 set first 0
@@ -82,19 +124,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $members
 }
 
+# lockup latches of an earlier stitching
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                set net [$iterm getNet]
+                $iterm disconnect
+                if {[string match scan_lockup_* [$net getName]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
 # stitching
 set latch_master [[ord::get_db] findMaster $lockup_latch]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set input_net [$scan_in getNet]
-    if {$input_net eq "NULL"} {
-        set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $input_net
-    }
-    set previous_net $input_net
+    set previous_net [chain_head_net [$block findBTerm "scan_in\[$chain\]"]]
     set previous_domain ""
     foreach inst $members {
         set here [dict get $domain [$inst getName]]
@@ -141,9 +193,10 @@ while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} continue
-        set loads 0
+        # the tree builder's dummy loads drive no net and stay
+        set loads 1
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
                 set net [$iterm getNet]
                 set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
             }
@@ -163,4 +216,12 @@ while {$removed} {
 }
 
 set lengths [lmap members $chains {llength $members}]
-puts "scan: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength $fabric] on hclk, $lockups lockup latches"
+set hops 0
+foreach members $chains {
+    foreach previous [lrange $members 0 end-1] next [lrange $members 1 end] {
+        if {[[pin_of $previous CLK] getNet] ne [[pin_of $next CLK] getNet]} {
+            incr hops
+        }
+    }
+}
+puts "scan: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength $fabric] on hclk, $lockups lockup latches, $hops hops between clock nets"

@@ -48,12 +48,13 @@ set track_pitch 0.048
 set supply_pin_layer M9
 
 # placement
-set placement_density 0.62
+set placement_density 0.55
 set cell_padding 0
 set repair_margin 10
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
+set wire_capacitance_scale 1.2
 
 # scan
 set scan_chain_count 24

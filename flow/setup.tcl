@@ -38,8 +38,18 @@ proc read_constraints {mode} {
     }
 }
 
+# The kit's wire capacitance is scaled up, since placement estimates of run 015 came to 1/1.21 of its extracted wire
+# capacitance and global-route timing was 62 ps better than the extracted one.
 proc wire_parasitics {} {
-    source $::kit_dir/setRC.tcl
+    set handle [open $::kit_dir/setRC.tcl]
+    set commands [read $handle]
+    close $handle
+    foreach line [split $commands \n] {
+        if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+            set line "$head[expr {$capacitance * $::wire_capacitance_scale}]$tail"
+        }
+        eval $line
+    }
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 

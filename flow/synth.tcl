@@ -26,7 +26,11 @@ hierarchy -check -top $top
 synth -top $top -run :fine
 synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
+
+# splitnets adds its bit wires in an order that changes from run to run, and the netlist with it. write_rtlil -sort
+# leaves the design in name order, and the file itself is not needed.
 splitnets
+write_rtlil -sort /dev/null
 yosys rename -wire {t:$_*DFF*}
 
 # Register words of 16 bits or more that share an enable get a clock gate in place of a hold multiplexer on every bit.
@@ -60,6 +64,7 @@ abc -script $script {*}$library_arguments {*}$dont_use_arguments -constr $constr
 yosys rename -enumerate
 flatten
 splitnets
+write_rtlil -sort /dev/null
 opt_clean -purge
 
 # scan flops and inferred clock gates with their scan enable on scan_en, scan_in left open until stitching

@@ -75,3 +75,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 36400
+max = 36900

@@ -28,10 +28,10 @@ set_input_delay {*}$fabric_side -min 0 [get_ports ahb_* -filter "direction == in
 set_output_delay {*}$fabric_side -max 4000 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric_side -min 0 [get_ports ahb_* -filter "direction == output"]
 
-# Shifting captures only at the scan inputs, so the functional paths from hclk to clk registers carry no data here,
-# and the one chain that passes from hclk to clk registers does so through a lockup latch, which holds its output
-# for half a period. Their hold checks are removed, and setup stays timed.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Shifting captures only at the scan inputs, so the functional data inputs of clk registers carry nothing from hclk
+# in this mode and their hold checks are removed. The scan inputs stay timed, the lockup latch into the first clk flop
+# of its chain among them, and setup stays timed everywhere.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects [all_registers -clock clk -cells] -filter "direction == input && lib_pin_name != SI && lib_pin_name != CLK && lib_pin_name != clk"]
 
 # core reset
 set_input_delay {*}$core_side 0 [get_ports rst_n]
