@@ -124,7 +124,7 @@ Pins
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The block's supply pins are the M9 straps.
+Signals use M1 to M7, and M8 and M9 carry only power. The block's supply pins are its M9 straps, so the level above can feed it anywhere along them.
 
 .. list-table::
    :header-rows: 1
@@ -133,28 +133,96 @@ Signals use M1 to M7, and M8 and M9 carry only power. The block's supply pins ar
      - Shapes
      - Width
      - Pitch
+     - Joined to
    * - M1, M2
      - rails along the rows
      - 0.018 um
      - 0.54 um
+     - each other, and M2 to M5
    * - M5
      - vertical straps, over the macros too
      - 0.12 um
      - 5.4 um
+     - M6, and the macros' M4 supply bars
    * - M6
      - horizontal straps
      - 0.288 um
-     - 5.4 um
+     - 10.8 um
+     - M7
+   * - M7
+     - vertical straps
+     - 0.288 um
+     - 10.8 um
+     - M8
    * - M8
      - horizontal straps
      - 1.6 um
      - 10.8 um
+     - M9
    * - M9
      - vertical straps and supply pins
      - 1.6 um
      - 10.8 um
+     -
 
-The M5 straps cross every macro and reach its M4 supply bars through vias. M8 runs parallel to M6, so it is fed from the M5 straps by stacked vias, with a cut pitch of 0.078 um that keeps the via spacing rules. The M8 to M9 vias use a cut pitch of 0.114 um.
+A pitch holds one VDD and one VSS strap. From M6 to M9 the VDD strap's centre lies 2.0 um from the core's lower or left edge and the VSS strap's 2.6 um beyond it, so the M8 and M9 straps are 1.0 um apart, the deck's spacing for wide metal. The M6 straps lie under the M8 straps and the M7 straps under the M9 straps, so that the current comes down from M9 to M6 at the same crossings.
+
+Each strap layer is joined only to the next one. M8 must not be fed from M5 by a via stack, because such a stack leaves a pad on M6 and one on M7 as tall as the 1.6 um M8 strap and only 0.054 and 0.032 um wide, while the deck allows no M6 shape taller than 0.64 um (M6.W.2) and asks for 11 nm of M7 around each V7 cut on two opposite sides (V7.M7.EN.1). The deck also spaces cuts wider than the LEF does, 45 nm on V6 and V7 and 57 nm on V8, so the via arrays above M6 are drawn with a cut pitch of 0.078 um on V6 and V7 and of 0.114 um on V8, which leaves 46 and 74 nm between cuts.
+
+M6 tracks over the macro array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the macro array the macros take M1 to M4, M5 and M7 run vertically and M8 carries power, so M6 is the only horizontal signal layer there. Its tracks have a pitch of 0.064 um, 15.6 tracks per um or 168.75 per strap pitch of 10.8 um. A signal wire must keep 0.072 um from a strap wider than 0.032 um, so a strap of 0.288 um closes every track whose centre lies within 0.232 um of its centre, 7 or 8 tracks. The two straps of a pitch close 14 to 16 tracks, about 9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 straps
+     - Tracks over the array
+     - Closed by straps
+     - Share
+   * - 0.288 um at 10.8 um (this grid)
+     - 1,332
+     - 116
+     - 8.7%
+   * - 0.288 um pairs, 0.096 um apart, at 5.4 um (grid of run 015)
+     - 1,332
+     - 208
+     - 15.6%
+
+The array spans y = 23.76 to 108.96 um.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 2.5% of the supply on each rail. The M6 pitch and width were chosen against that limit from the estimates below. They come from OpenROAD's ``analyze_power_grid`` on a placed database that ``make place`` built with this grid, before clock tree and routing, with the kit's sheet and cut resistances and with each net fed over its M9 supply pins, as sign-off does. No run record holds them yet. The cells take the power that OpenSTA gives them at an input activity of 0.2, and each macro takes the specification's figure times 1.85, the ratio of the macro power that sign-off measured in run 015 (83.5 mW) to the specification's 45 mW. The total comes to about 94 mW, against 95.0 mW in run 015. Apart from the grid of run 015, each row differs from this grid only in its M6 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 straps
+     - VDD drop
+     - VSS drop
+   * - 0.288 um pairs, 0.096 um apart, at 5.4 um, with M8 fed from M5 by via stacks (grid of run 015)
+     - 0.54%
+     - 0.57%
+   * - 0.288 um at 5.4 um
+     - 0.65%
+     - not run
+   * - 0.544 um at 10.8 um
+     - 0.75%
+     - not run
+   * - 0.288 um at 10.8 um (this grid)
+     - 0.93%
+     - 1.06%
+   * - 0.16 um at 10.8 um
+     - 1.43%
+     - not run
+   * - 0.288 um at 21.6 um
+     - 1.78%
+     - not run
+
+On the grid of run 015, sign-off measured 0.86% on VDD and 0.71% on VSS on the routed design under the bench's workload, 1.61 and 1.25 times these estimates. Scaled the same way, this grid comes to about 1.5% on VDD and 1.3% on VSS, with the worst point at a supply pin of ``walk_data_way1``. Straps of 0.16 um would come to about 2.3%, too close to the limit, and a pitch of 21.6 um to about 2.9%, beyond it. A pitch of 5.4 um would come to about 1.0% but close twice the M6 tracks. These figures are estimates. Sign-off's ``ir`` check on the routed design decides.
 
 Placement
 ---------

@@ -6,19 +6,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard-cell rails and straps, with the block's supply pins on M9
+# rails and straps, with the block's supply pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+
+# M6 is the only horizontal signal layer over the macro array, so its straps are as sparse as the drop budget allows.
+# Every pair has VSS 2.6 um beyond VDD, which keeps M8 and M9 at the deck's 1 um spacing of wide straps, with M6 under M8 and M7 under M9.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.312 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.312 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+
+# Each strap layer is joined only to the next, since a stack from M5 to M8 leaves pads on M6 and M7 as tall as the M8 strap. The deck spaces V6, V7 and V8 wider than the LEF, hence the cut pitches.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 run in parallel, so M8 is fed from the M5 straps by stacked vias. The default cut arrays of these stacks break the via spacing rules, hence the cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The core M5 straps cross every macro, whose supply pins are horizontal bars on M4.
