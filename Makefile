@@ -71,24 +71,28 @@ $(FLOW)/floorplan.sum: FORCE $(FLOW)/1_synth.v
 	@$(call fingerprint,$(FLOW)/1_synth.v $(STAGE_SCRIPTS) flow/floorplan.tcl flow/constraints/func.sdc)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.sum
+	mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 
 $(FLOW)/pins.sum: FORCE $(FLOW)/2_floorplan.odb
 	@$(call fingerprint,$(FLOW)/2_floorplan.odb $(STAGE_SCRIPTS) flow/pins.tcl flow/pin_order.cfg)
 
 $(FLOW)/3_pins.odb: $(FLOW)/pins.sum
+	mkdir -p $(LOGS)
 	$(OPENROAD) flow/pins.tcl > $(LOGS)/3_pins.log 2>&1 || { tail -20 $(LOGS)/3_pins.log; exit 1; }
 
 $(FLOW)/pdn.sum: FORCE $(FLOW)/3_pins.odb
 	@$(call fingerprint,$(FLOW)/3_pins.odb $(STAGE_SCRIPTS) flow/pdn.tcl)
 
 $(FLOW)/4_pdn.odb: $(FLOW)/pdn.sum
+	mkdir -p $(LOGS)
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/4_pdn.log 2>&1 || { tail -20 $(LOGS)/4_pdn.log; exit 1; }
 
 $(FLOW)/place.sum: FORCE $(FLOW)/4_pdn.odb
 	@$(call fingerprint,$(FLOW)/4_pdn.odb $(STAGE_SCRIPTS) flow/place.tcl flow/scan_chains.tcl flow/constraints/func.sdc)
 
 $(FLOW)/5_place.odb: $(FLOW)/place.sum
+	mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -20 $(LOGS)/5_place.log; exit 1; }
 	grep -A3 "^placed timing" $(LOGS)/5_place.log || true
 
@@ -121,10 +125,30 @@ clean-flow:
 
 # stages after placement
 -include flow/backend.mk
+-include eco/eco.mk
+
+# unit benches, and two mutants of the sign-off draw that only they can see, each on a patched copy of the RTL
+UNIT_BENCHES := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+UNIT_MUTANTS := 4:maintenance 15:descriptor_channel
+.PHONY: unit unit-mutants
+
+unit: $(KIT)/kit.stamp
+	@failed=0; for bench in $(UNIT_BENCHES); do sh tests/unit/run.sh $$bench | tail -n 1 || failed=1; done; exit $$failed
+
+unit-mutants: $(KIT)/kit.stamp
+	@for entry in $(UNIT_MUTANTS); do \
+	  mutant=$${entry%%:*}; bench=$${entry#*:}; copy=build/unit/mutant_$$mutant; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p0 -d $$copy < tests/cases/mutant_$$mutant.patch; \
+	  if RTL_DIR=$$copy/rtl UNIT_OUT=$$copy/$$bench sh tests/unit/run.sh $$bench > $$copy/result.log 2>&1; then \
+	    echo "the $$bench bench passed mutant $$mutant"; exit 1; \
+	  fi; \
+	  echo "the $$bench bench fails mutant $$mutant, as it must"; \
+	done
 
 # continuous integration: function checks, the flow through placement and the checks of the placed design
 CI_THREADS ?= 6
-CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-xcheck ci-xcheck-bad
+CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants
 
 .PHONY: ci $(CI_STEPS) model model-faults
 
@@ -154,6 +178,12 @@ ci-floorplan-bad: ci-place
 
 ci-xcheck:
 	bash tests/xcheck/run.sh
+
+ci-unit:
+	$(MAKE) --no-print-directory unit
+
+ci-unit-mutants:
+	$(MAKE) --no-print-directory unit-mutants
 
 ci-xcheck-bad:
 	bash tests/xcheck/run.sh --expect-fail tests/cases/xcheck_floating_reset.args

@@ -12,7 +12,7 @@ Figures in this document come from run 010 (``runs/010_walk_trackers_12_head.rst
 Outline
 -------
 
-The core area is the synthesized standard-cell area plus the macro area, over 0.54. Width and height are whole multiples of 2.16 um, the smallest step that is a whole number of rows (0.27 um) and of M4 tracks (0.048 um), and the flow takes the pair nearest both the area and the 4:3 ratio. The die adds 2.16 um on every side for the pins.
+The core area is the synthesized standard-cell area plus the macro area, over 0.54. Width and height are whole multiples of 2.16 um, the smallest step that is a whole number of rows (0.27 um) and of M4 tracks (0.048 um), and the flow took the pair nearest both the area and the 4:3 ratio. Since RTL freeze the core is fixed at 216.00 x 162.00 um. The die adds 2.16 um west and east and 1.62 um north and south for the pins, six rows, so that the die itself is exactly 4:3.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The core area is the synthesized standard-cell area plus the macro area, over 0.
    * - Core
      - 216.00 x 162.00 um (54.1% starting utilization)
    * - Die
-     - 220.32 x 166.32 um
+     - 220.32 x 165.24 um (36,404.7 um2)
 
 The outline moves with the synthesized area until the RTL is frozen, and is then fixed.
 
@@ -68,10 +68,10 @@ The array has three column pairs and two rows, tags in the south row and data in
      - Extent
      - Contents
    * - South band
-     - 23.76 um high, full width
+     - 22.14 um high, full width
      - request ports under their pins, arbiter, S4 and S5, response queues
    * - Array
-     - x 39.74 to 176.99 um, y 25.92 to 111.12 um
+     - x 39.74 to 176.99 um, y 23.76 to 108.96 um
      - twelve 256x64 macros, three channels of 12.22 um
    * - West strip
      - 37.58 um wide
@@ -80,10 +80,10 @@ The array has three column pairs and two rows, tags in the south row and data in
      - 41.17 um wide
      - walker
    * - North band
-     - 53.04 um high
+     - 54.66 um high
      - realm context, walk cache, walker
 
-The west strip is as wide as the realm context plus 4.32 um, so that the context macro stands clear of the array and faces east into the north band. The walk-cache pair is centred over the middle channel of the array, and its channel of 12.22 um lines up with that channel. Between the array and the walk cache there are 9.84 um of rows.
+The west strip is as wide as the realm context plus 4.32 um, so that the context macro stands clear of the array and faces east into the north band. The walk-cache pair is centred over the middle channel of the array, and its channel of 12.22 um lines up with that channel. Between the array and the walk cache there are 11.42 um of rows. In run 015 this band was 9.84 um high, and the router left a short and two spacing markers there, so the array now stands 2.16 um lower and the south band is that much shorter.
 
 Rows end 1 um from every macro edge. The rows of a channel are therefore 10.2 um wide, and each one carries a tap cell at both ends, which keeps every cell within the kit's tap distance. In the open rows the tap cells are placed 25 um apart.
 

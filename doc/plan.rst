@@ -192,7 +192,7 @@ Each tracker works through these steps:
 
 A tracker is open to new misses while it walks and for the hold window after its fill has been written. A lookup that read the array before the fill therefore still finds the tracker and no second walk of the page starts. A tracker closes when its hold window ends, when it ends in a translation or tree-synchronization fault (which is not cached), and when an invalidation marks it. A closed tracker is not matched at S4. A miss that matched it in S4 before it closed still joins it. It retires once it is closed, has answered every waiting request, and no joining miss is in S5. A later miss to the same page starts a new walk.
 
-Descriptor reads carry the tracker number as their ID. Each tracker has one read outstanding at most, and the request port is shared by round robin. A read error ends the walk with a translation fault. The realm context macro is read for one tracker at a time, so a new walk can start every four cycles.
+Descriptor reads carry the tracker number as their ID. Each tracker has one read outstanding at most, and the request port is shared by round robin. The read that follows a table descriptor of levels 0 to 2 bypasses the round robin, so when the descriptor's response is taken in cycle t, and in cycle t + 1 no read of another tracker is waiting and ``desc_req_valid`` is low or taken, that read is presented in cycle t + 2, a cycle before the round robin could present it. A read error ends the walk with a translation fault. The realm context macro is read for one tracker at a time, so a new walk can start every four cycles.
 
 Free trackers are reserved one cycle ahead, one for the miss table and one for a miss at S5, to keep allocation off the S5 path. When exactly one tracker is free, the miss table gets it, and a new miss at S5 waits in the miss table as the leader of its page. Such a miss then reads the auxiliary tree even when it carried a permission-cache hit.
 

@@ -237,36 +237,76 @@ The scenarios of the model findings were also run on the RTL of the commit befor
 Mutants and coverage
 --------------------
 
-``signoff run signoff/delphinium_mmu.toml --only design,bench,coverage,mutants`` catches 26 of 30 mutants in the main draw and 18 of 20 in the control draw, with ``WALK_TRACKERS`` at 12. Before the workload filled every way and the ``contexts`` and ``walks`` runs were added, it caught 19 and 17. No survivor breaks a rule that the specification states at the ports. Mutants 4, 28, 92 and 105 were judged equivalent from the RTL, without a proof, and 9 and 15 change only timing that the specification leaves free.
+``signoff run signoff/delphinium_mmu.toml --only bench,coverage,mutants`` catches 26 of 30 mutants in the main draw and 18 of 20 in the control draw, with ``WALK_TRACKERS`` at 12. Before the workload filled every way and the ``contexts`` and ``walks`` runs were added, it caught 19 and 17.
 
 With the crossing fix the commands take longer, which shifts the timing of the random runs. Mutant 17 (one bit of the miss table's answer arbiter stuck at 0) was then no longer caught by ``test=random seed=1`` and the main draw fell to 25 of 30. The run ``test=random seed=4`` was added, and it catches that mutant. Mutant 105 lies in the crossing code of the fix itself.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Six mutants survive, and no check in the bench catches them. Three change nothing at the ports (28, 92 and 105). Two change only the cycles and tracker IDs with which the walker issues descriptor reads (9 and 15), and one changes only which registers are clocked while the unit is idle (4). The specification states no walk latency, no order of walk-cache fills and no cycle in which a tracker retires, so there is no figure against which 9 could be checked. Mutant 15 delays the read that follows a table descriptor. The specification did not give the cycle of that read when the draw was made, and it now does (section Walker of the specification). The sentence was written from the present RTL after its timing was measured in simulation. The specification also states the enable of the maintenance gate and that every coarse gate is closed while no request is present (section Clocks, resets and modes), which mutant 4 breaks. The bench checks neither rule, because by the sign-off's rules it does not look inside the design, and it does not time descriptor reads. Two unit benches check the rules instead, and each fails on its mutant (rows 4 and 15 below). The sign-off draw runs only the bench, so it still counts 4 and 15 as survivors. ``make unit`` runs every unit bench, and ``make unit-mutants`` applies each of the two mutations (``tests/cases/mutant_4.patch`` and ``mutant_15.patch``) to a copy of ``rtl/`` under ``build/unit`` and requires its bench to fail. CI runs both. The idle power script measures the power of the whole block and was not run on mutant 4.
+
+Each survivor was judged by reading the lines of the RTL given below. No formal proof was made. The mutants were also simulated outside the repository with the bench unchanged. Each mutation was applied by hand to a copy of ``rtl/``, the twelve runs were repeated with Verilator 5.046, and every output port was compared with the unmutated RTL at every ``clk`` and ``hclk`` edge. This comparison is not part of any check.
+
 .. list-table::
    :header-rows: 1
+   :widths: 8 22 70
 
    * - Mutant
      - Change
-     - Reason it survives
+     - Reading of the RTL
    * - 4
-     - The maintenance clock gate is always enabled
-     - Every register behind the gate holds its value in the cycles that the wider enable adds, so only power changes.
+     - ``maintenance.v`` line 53, ``command_start`` stuck at 1 in the enable of ``maintenance_gate``, so the gate is always open
+     - The gate clocks the sequencer of ``maintenance.v`` (lines 62 to 169) and the command copy of ``command_crossing.v`` (lines 139 to 150), and nothing else. The copy loads only under ``command_take``, which both enables contain. In state ``IDLE`` the sequencer holds its state, and each of its pulses is cleared at the edge after it is set, which the unmutated enable also clocks through ``!command_idle``, ``command_done`` and ``scan_abort``. The only registers that the extra edges change are ``array_seen`` and ``walk_seen`` when a scan ends straight into ``IDLE``. Both are read only in states ``SCAN`` and ``ABORT`` (lines 45 to 48) and are cleared at the ``command_take`` edge, which comes before any ``command_start``. The ports therefore see no change, and only the clocking of these registers differs, which costs power. The unit bench ``tests/unit/maintenance_tb.sv`` drives ``maintenance`` alone through the clear, every command kind and an abort in each state, and counts the edges of ``command_clk``. In every cycle in which the sequencer is idle and no command is taken, started or ending, the gate must pass no edge. On the RTL its 1,469 checks pass, 880 of them in such cycles. With the mutation applied to a copy of ``rtl/``, 894 checks fail.
    * - 9
-     - Tracker 4 is never above the walk-cache fill arbiter's pointer
-     - Only the order of walk-cache fills changes. The specification fixes no order for them, and a later fill only saves descriptor reads.
+     - ``round_robin.v`` line 12 in ``walker.walk_fill_arbiter``, ``above[4]`` stuck at 0 in ``request & above``, so tracker 4 is never taken as lying above the pointer
+     - Tracker 4 is granted only when no other waiting tracker lies above the pointer and none below 4 waits (``round_robin.v`` lines 11 to 35, ``walker.v`` lines 816 to 861). Its fill can therefore follow the fills of other trackers, and it still carries its own VMID, span, generation and base. Fills are held in the invalidation window (``walker.v`` line 822) and a mark withdraws a fill not yet made (``walk_tracker.v`` lines 250 to 255), so a later fill is never written across a scan. At most the walk cache lacks an entry that the unmutated RTL would hold, for instance after a plane invalidation, which does not scan the walk cache but marks the tracker, and a later walk in that span then reads levels 0 to 2 again. Tracker 4 retires only after its fill (``walk_tracker.v`` line 136), so its next walk and the walk-cache hits of later walks in its span can move by some cycles.
    * - 15
-     - A table descriptor never takes the bypass to the descriptor request port
-     - The next read of a walk leaves one cycle later through the arbiter. The specification bounds no walk latency.
+     - ``descriptor_port.v`` line 64, ``bypass_request && !stage_valid`` stuck at 0, so a table descriptor never takes the bypass
+     - Without the bypass, the tracker's next read is raised as pending at the edge after the response (``walk_tracker.v`` lines 194 to 200) and is granted by the round robin in the following cycle (``descriptor_port.v`` lines 36 to 100), with the same address and ID. ``bypass_sent`` (``walker.v`` lines 616 to 622) only masks a pending bit that the bypass has already served. Each table level after the first leaves one or more cycles later. The unit bench ``tests/unit/descriptor_channel_tb.sv`` runs ``walker`` with 12 trackers against a descriptor memory, through single walks at response latencies of 1 to 8 cycles and 400 random misses with request backpressure. Wherever the rule of the specification applies, the next read must be presented in cycle t + 2. On the RTL its 2,363 checks pass, and the rule applies to 337 reads. With the mutation applied to a copy of ``rtl/``, the rule applies to 241 reads, and each of them comes a cycle late and fails.
    * - 28
-     - Tracker 3 may retire before it is done
-     - A tracker holds miss-table entries from the cycle after its allocation until they are answered, and they are answered only once it is done, so the retire condition never changes.
+     - ``walk_tracker.v`` line 136 in tracker 3, ``done`` stuck at 1 in ``retire``
+     - ``closed`` is set with ``done`` at a context fault (lines 179 to 182), at a walk fault in the edge that also sets ``done`` (lines 212 to 219), at the end of the hold window, which starts only after the fill (lines 230 to 237), and by a mark (lines 250 to 255). Only a mark can close a tracker that is not done. From the edge that allocates a tracker, the miss-table entries of its misses are valid and assigned to it (``miss_table.v`` lines 89 to 101, with the entry of a miss at S5 guaranteed by the credit taken at S1), so ``waiting`` is high (lines 120 to 141). An entry is answered only once its tracker is done (lines 135 to 143, 174 to 175 and 260 to 268). ``waiting`` is therefore high whenever tracker 3 is allocated, closed and not done, and ``retire`` is low with or without the mutation.
    * - 92 (control)
-     - A read error at the auxiliary leaf of tracker 11 also counts as a leaf
-     - The error already ends the walk with a translation fault and no fill, and the permission fields it loads are reloaded before the tracker's next fill.
+     - ``walk_tracker.v`` line 124 in tracker 11, ``!response_error`` stuck at 1 in ``aux_leaf``, so a read error at the auxiliary leaf with data bit 63 set also counts as a leaf
+     - The error raises ``walk_fault`` (line 122), so the walk ends with a translation fault and ``tlb_fill`` stays low (lines 212 to 223). The extra loads of ``permission_valid``, ``aux_pointer``, ``permission_high`` and ``aux_permission`` (lines 209, 291 to 303 and 314 to 323) reach only the fill multiplexer, which selects a tracker only while its ``tlb_fill`` is high (``walker.v`` lines 743 to 814), and the answer, which is zeroed on a fault (``walker.v`` lines 921 and 933 to 940). The next allocation clears ``permission_valid`` and loads ``aux_permission`` (lines 171 and 314 to 318), and its setup loads ``aux_pointer`` (lines 291 to 293). ``permission_high`` is loaded again by the next leaf that sets ``permission_valid``. Until then it reaches only the write data of the permission macros while their write enables are low (``lookup_pipeline.v`` lines 317 and 357).
    * - 105 (control)
-     - A command crossing that is still settling does not stop when the synchronized request falls
-     - The command still starts only when the request is seen at the end of the settling cycles, so a cut command stays discarded. The crossing only stays busy one or two cycles longer, and a new request cannot arrive sooner because the AHB side holds it for four ``hclk`` edges after a fabric reset.
+     - ``command_crossing.v`` line 122, ``settling && !request_seen`` stuck at 0, so a take is not ended when the synchronized request falls during its two settling cycles
+     - The request falls during settling only at a fabric reset (lines 60 to 73). Otherwise it falls after an acknowledge, or while the core domain is in reset or clearing, when the clk side is itself in reset or ``maintenance`` is not idle. With the mutation the settling cycles run out, ``confirm`` stays low because the request is low (line 104), and no command starts. ``running`` stays high for one or two cycles more, and ``command_abort`` then pulses once (line 116), which ``maintenance`` ignores in state ``IDLE`` (``maintenance.v`` lines 100 to 109), the state that ``command_take`` requires. While ``running`` is high no new take can happen, but the AHB side raises no request before the fourth ``hclk`` edge after the reset (lines 46 to 56), at least eight ``clk`` cycles, and the request then passes ``request_sync``.
 
-``signoff run signoff/delphinium_mmu.toml --only coverage`` reaches 99.3% of the RTL's lines and 99.0% of its branches over all runs.
+.. list-table:: Survivors simulated outside the repository
+   :header-rows: 1
+
+   * - Mutant
+     - Runs passed
+     - Output ports against the unmutated RTL
+     - Where the mutated logic acts, over the twelve runs
+   * - 4
+     - 12 of 12
+     - Equal in every run
+     - The mutant's gate is open in every cycle of every run. Unmutated, it is open in 554 of the 23,919 cycles of ``test=idle``, during the reset and the clear after it.
+   * - 9
+     - 12 of 12
+     - Equal in 7 runs. In ``idle``, ``cases`` and ``random`` seeds 1, 3 and 4 some descriptor reads leave with other tracker IDs, in another order, because a moved retirement changes which trackers are free.
+     - The grant differs in 19 of 2,323 walk-cache fills
+   * - 15
+     - 12 of 12
+     - Different in every run from the first table read that the bypass would have sent, which leaves one or more cycles later with the same address and ID. ``test=workload`` takes 9,062 cycles against 9,053.
+     - The bypass is granted 25,770 times
+   * - 28
+     - 12 of 12
+     - Equal in every run
+     - Tracker 3 is allocated, closed and not done in 926 cycles of ``test=cases``, and in none of them is the rest of its retire condition true
+   * - 92 (control)
+     - 12 of 12
+     - Equal in every run
+     - 8 read errors at tracker 11's auxiliary leaf with data bit 63 set, in the ``random`` runs
+   * - 105 (control)
+     - 12 of 12
+     - Equal in every run
+     - The synchronized request falls during settling 4 times, twice in each ``reset`` run
+
+``signoff run signoff/delphinium_mmu.toml --only bench,coverage,mutants`` reaches 99.3% of the RTL's lines (1,094 of 1,102) and 99.0% of its branches (482 of 487) over all runs.
 
 Four-state check
 ----------------

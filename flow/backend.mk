@@ -1,4 +1,4 @@
-.PHONY: cts route postroute finish views signoff routed-picture
+.PHONY: cts route postroute finish views signoff routed-picture congestion-picture
 
 DESIGN := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 BACKEND_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/common.sdc flow/constraints/func.sdc
@@ -57,6 +57,13 @@ $(FLOW)/8_final.odb: $(FLOW)/finish.sum
 $(FLOW)/8_final.gds: $(FLOW)/8_final.odb
 	klayout -zz -r flow/stream.py > $(LOGS)/8_stream.log 2>&1 || { tail -20 $(LOGS)/8_stream.log; rm -f $@; exit 1; }
 	if grep -m3 -iE "invalid|not found|unknown|cannot" $(LOGS)/8_stream.log; then echo "the GDS lost shapes that the DEF names"; rm -f $@; exit 1; fi
+
+# congestion of global routing, from the viewer's heat map drawn by a script of ours
+congestion-picture: doc/congestion.png
+
+doc/congestion.png: $(FLOW)/7_global_route.odb flow/congestion_picture.tcl flow/congestion_png.py
+	xvfb-run -a openroad -gui -no_init -threads $(THREADS) -exit flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1 || { tail -20 $(LOGS)/congestion_picture.log; exit 1; }
+	python3 flow/congestion_png.py $(FLOW)/reports/7_congestion_map.csv $@
 
 # routed layout picture
 routed-picture: doc/routed.png

@@ -41,3 +41,35 @@ foreach scene {slow fast} {
 # the fanout count crashes the timer once both corners carry parasitics, and sign-off judges fanout
 puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 report_design_area
+
+# cells by kind, for the count against the planned size
+set kinds [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    } elseif {[regexp {^FILLER} $master]} {
+        set kind fill
+    } elseif {[regexp {^TAPCELL} $master]} {
+        set kind tap
+    } elseif {[regexp {^TIE} $master]} {
+        set kind tie
+    } elseif {[regexp {^(clkbuf|clkload)} $name]} {
+        set kind "clock tree"
+    } elseif {[regexp {^hold\d} $name]} {
+        set kind hold
+    } elseif {[regexp {^(input|output)\d} $name]} {
+        set kind "port buffer"
+    } elseif {[regexp {^scan_lockup} $name]} {
+        set kind "scan lockup"
+    } elseif {[regexp {^[a-z_]+\d+$} $name]} {
+        set kind repair
+    } else {
+        set kind logic
+    }
+    dict incr kinds $kind
+}
+dict for {kind count} $kinds {
+    puts [format "cells, %-12s %6d" $kind $count]
+}

@@ -77,7 +77,34 @@ dict for {name pins} [net_signatures] {
 puts "nets rerouted: $rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_postroute.rpt
 
-detailed_route -output_drc $report_dir/7_postroute_drc.rpt -droute_end_iter 20 -verbose 1
+# A pin can be left without an access point by the wires around it (DRT-1231). The nets on its cell then lose their
+# wires too, and the route runs again.
+set route_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/7_postroute_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $said]
+    if {$attempt == $route_attempts || ![llength $pins]} {
+        error $message
+    }
+    foreach {line pin} $pins {
+        set inst [$block findInst [string map [list "\\" ""] [file dirname $pin]]]
+        if {$inst eq "NULL"} {
+            error "the router names pin $pin, whose cell is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "route attempt $attempt: wires of [$net getName] removed at [$inst getName]"
+            }
+        }
+    }
+}
 set handle [open $report_dir/7_postroute_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

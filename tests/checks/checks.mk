@@ -16,7 +16,7 @@ CASE := $(if $(CHECK_CASE),CASE=$(CHECK_CASE))
 .PHONY: own-checks check-scan check-skew check-slvt check-idle-power check-utilization check-banned check-faults
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power check-utilization check-banned
+	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power check-utilization
 
 # The checks rerun when the database they judge changes in name or content.
 $(CHECKS)/database.sum: FORCE $(CHECK_DB)

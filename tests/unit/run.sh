@@ -1,11 +1,12 @@
 #!/bin/sh
-# usage: tests/unit/run.sh MODULE [extra verilator arguments]
+# usage: [RTL_DIR=rtl] [UNIT_OUT=build/unit/MODULE] tests/unit/run.sh MODULE [extra verilator arguments]
 set -eu
 
 module=$1
 shift
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit/$module
+rtl=${RTL_DIR:-rtl}
+out=$root/${UNIT_OUT:-build/unit/$module}
 mkdir -p "$out"
 cd "$root"
 
@@ -16,7 +17,7 @@ cells=build/kit/verilog/asap7sc7p5t_SEQ_LVT_TT.v
 
 verilator --binary --timing -j 4 -Wno-fatal \
   --top-module "${module}_tb" -Mdir "$out/obj" \
-  -y rtl -y sim/macros +libext+.v -v "$cells" "$@" \
+  -y "$rtl" -y sim/macros +libext+.v -v "$cells" "$@" \
   "tests/unit/${module}_tb.sv" > "$out/build.log" 2>&1 || {
   tail -n 40 "$out/build.log"
   exit 1
