@@ -532,7 +532,7 @@ The floorplan, the outline derivation and the macro placement are given in floor
 Power grid and layers
 ---------------------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9. M5 straps cross every macro to reach its M4 supply pins. Static IR drop is at most 2.5% per rail, with 3 mW for each 256x64 and 64x256 macro and 1.5 mW for each 128x64, which is 39 mW of macro power in all.
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, straps on M5 to M9 with each layer joined only to the next, and the block's supply pins on M9 (floorplan.rst, Power grid). M5 straps cross every macro to reach its M4 supply pins. Static IR drop is at most 2.5% per rail, with 3 mW for each 256x64 and 64x256 macro and 1.5 mW for each 128x64, which is 39 mW of macro power in all.
 
 RTL freeze
 ----------

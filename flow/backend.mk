@@ -117,9 +117,10 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_%.spef flow/views
 $(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef flow/views.tcl $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/%.sdc flow/constraints/common.sdc
 	$(call view_session,$*)
 
-# the whole sign-off of the final layout, then the project's own checks, both run whatever the first gives
+# Both levels are judged, the frozen design and then its ECO, each with its own checks.
 signoff: $(FLOW)/8_final.gds views
 	status=0; \
 	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -137,12 +137,26 @@ proc balance_clock {clock phase target} {
     return [list $target $changes]
 }
 
+# Names go on from the buffers of an earlier balance.
 set ::balance_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_balance_(\d+)$} [$inst getName] -> index]} {
+        set ::balance_count [expr {max($::balance_count, $index)}]
+    }
+}
+
+# wire estimates of the placement, unless the caller gives others
+if {[info commands balance_estimate] eq ""} {
+    proc balance_estimate {} {
+        estimate_parasitics -placement
+    }
+}
+
 foreach clock {clk hclk} {
     foreach phase {pull push} {
         set target ""
         for {set round 1} {$round <= $balance_rounds} {incr round} {
-            estimate_parasitics -placement
+            balance_estimate
             lassign [balance_clock $clock $phase $target] target changes
             puts "clock balance: $changes subtrees shifted"
             if {!$changes} {
@@ -154,7 +168,7 @@ foreach clock {clk hclk} {
 }
 
 # The tree stays where it was balanced through the later legalizations.
-estimate_parasitics -placement
+balance_estimate
 foreach clock {clk hclk} {
     set latency [dict get [::clock_arrival::latencies] $clock]
     set sorted [lsort -real [dict values [dict map {pin corners} $latency {dict get $corners slow}]]]

@@ -30,6 +30,8 @@ set array_west_gap 4.32
 set array_channel 12.0
 set array_row_gap 2.0
 set walk_cache_channel 12.0
+# The top pin of a walk-cache tag macro lies on its edge, and with the data macro abutting, its wire broke the M4 spacing.
+set walk_cache_row_gap 0.48
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -19,3 +19,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 014,12,detailed route (stopped),47579,,-164.2,-164.2,6.6,0,99,34992,,014_first_route.rst
 015,12,GDS and sign-off,47562,63444,-30.9,-30.9,-7.2,0,8,34992,60.1,015_first_signoff.rst
 016,12,placement,47579,,90.6,0.0,13.4,,,34992,,016_ci_first_signoff.rst
+017,12,post-route repair trial on run 015,47562,,20.0,0.0,5.1,,,34992,,017_run015_analysis.rst
+018,12,GDS and sign-off,47423,58118,66.6,0.0,4.6,0,2,34992,58.9,018_closure_first.rst
