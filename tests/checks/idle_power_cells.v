@@ -20,6 +20,10 @@ module DFFASRHQN (QN, D, RESETN, SETN, CLK);
             QN <= 1'b1;
         else
             QN <= !D;
+
+    // The cell starts reset, since a reset that is low from time zero has no falling edge. The flow uses it only
+    // in the reset synchronizer, whose set input is tied high.
+    initial QN = 1'b1;
 endmodule
 
 module DLL (Q, D, CLK);
