@@ -537,7 +537,29 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rai
 RTL freeze
 ----------
 
-The RTL is frozen at commit ba8010b, the last change to ``rtl/``. The frozen design has ``WALK_TRACKERS`` at 12, 47,579 cells after synthesis and a core of 216.00 x 162.00 um (die 220.32 x 166.32 um). Later work on the layout and the kit update leaves ``rtl/`` and the frozen flow scripts as they are, and any change to the logic after freeze is an ECO on the routed database.
+The RTL is frozen at commit ba8010b, the last change to ``rtl/``. The frozen design has ``WALK_TRACKERS`` at 12, the lowest accepted value, and a core of 216.00 x 162.00 um in a die of 220.32 x 165.24 um. Synthesis gives 47,440 cells by its own count (47,423 by the sign-off's), against the requirements' estimate of about 48,000. The closure run placed 58,129 cells by the sign-off's count. By the flow's own count of the final database, without fill and taps, they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Run 019
+   * - logic from synthesis, with its resized and cloned gates
+     - 47,498
+   * - repair buffers of placement, routing and the post-route rounds
+     - 4,055
+   * - hold buffers
+     - 2,835
+   * - clock tree, balance and macro clock buffers
+     - 2,701
+   * - port buffers
+     - 670
+   * - tie cells
+     - 369
+   * - scan lockup latch
+     - 1
+
+Scan adds no cell of its own beyond the lockup latch, since every flop is mapped to a scan flop. Later work on the layout and the kit update leaves ``rtl/`` and the frozen flow scripts as they are, and any change to the logic after freeze is an ECO on the routed database.
 
 Verification
 ------------

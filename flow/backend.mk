@@ -33,22 +33,38 @@ $(FLOW)/7_route.odb: $(FLOW)/route.sum
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
 	grep -A3 -E "^(global route timing|routed)" $(LOGS)/7_route.log
 
-# repair on the extracted wires, with an incremental route of the nets it touches
-postroute: $(FLOW)/7_postroute.odb
+# Repair on the extracted wires, with an incremental route of the nets it touches, in three rounds: the second mends
+# what the route of the first left, and the third mends hold alone. A detailed route that stops on a pin without
+# access point (DRT-1231) is run again from the global route, with the pin named, up to four times.
+postroute: $(FLOW)/7_postroute3.odb
 
-$(FLOW)/postroute.sum: FORCE $(FLOW)/7_route.odb $(LAYOUT_KIT)
-	@$(call fingerprint,$(FLOW)/7_route.odb $(BACKEND_SCRIPTS) flow/extract.tcl flow/postroute.tcl $(LAYOUT_KIT))
+define postroute_round
+$(FLOW)/$(3).sum: FORCE $(FLOW)/$(1).odb $(LAYOUT_KIT)
+	@$$(call fingerprint,$(FLOW)/$(1).odb $(BACKEND_SCRIPTS) flow/extract.tcl flow/postroute.tcl flow/postroute_clock.tcl flow/postroute_route.tcl $(LAYOUT_KIT))
 
-$(FLOW)/7_postroute.odb: $(FLOW)/postroute.sum
-	EXTRACT_STAGE=7_route $(OPENROAD) flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 || { tail -20 $(LOGS)/7_extract.log; exit 1; }
-	$(OPENROAD) flow/postroute.tcl > $(LOGS)/7_postroute.log 2>&1 || { tail -20 $(LOGS)/7_postroute.log; exit 1; }
-	grep -A3 -E "^(routed|repaired)" $(LOGS)/7_postroute.log
+$(FLOW)/$(2).odb: $(FLOW)/$(3).sum
+	EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }
+	POSTROUTE_FROM=$(1) POSTROUTE_TO=$(2) $(4) $(OPENROAD) flow/postroute.tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	grep -A3 -E "^(routed|repaired)" $(LOGS)/$(2).log
+	rm -f $(FLOW)/$(2)_unroute.txt
+	for attempt in 1 2 3 4; do \
+	  if POSTROUTE_TO=$(2) $(OPENROAD) flow/postroute_route.tcl > $(LOGS)/$(2)_route_$$$$attempt.log 2>&1; then break; fi; \
+	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/$(2)_route_$$$$attempt.log); \
+	  if [ -z "$$$$pins" ] || [ $$$$attempt = 4 ]; then tail -20 $(LOGS)/$(2)_route_$$$$attempt.log; exit 1; fi; \
+	  echo "route attempt $$$$attempt stopped at $$$$pins"; echo "$$$$pins" >> $(FLOW)/$(2)_unroute.txt; \
+	done
+	grep -h "^routed" $(LOGS)/$(2)_route_*.log | tail -1
+endef
+
+$(eval $(call postroute_round,7_route,7_postroute,postroute))
+$(eval $(call postroute_round,7_postroute,7_postroute2,postroute2))
+$(eval $(call postroute_round,7_postroute2,7_postroute3,postroute3,POSTROUTE_HOLD_ONLY=1))
 
 # fill, final database, parasitics, netlist and GDS
 finish: $(FLOW)/8_final.gds
 
-$(FLOW)/finish.sum: FORCE $(FLOW)/7_postroute.odb $(LAYOUT_KIT)
-	@$(call fingerprint,$(FLOW)/7_postroute.odb $(BACKEND_SCRIPTS) flow/finish.tcl flow/stream.py $(LAYOUT_KIT))
+$(FLOW)/finish.sum: FORCE $(FLOW)/7_postroute3.odb $(LAYOUT_KIT)
+	@$(call fingerprint,$(FLOW)/7_postroute3.odb $(BACKEND_SCRIPTS) flow/finish.tcl flow/stream.py $(LAYOUT_KIT))
 
 $(FLOW)/8_final.odb: $(FLOW)/finish.sum
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_checkpoint 7_postroute
+read_checkpoint 7_postroute3
 set ::clock_tree_built 1
 read_constraints func
 

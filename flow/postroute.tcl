@@ -1,5 +1,7 @@
 source flow/corners.tcl
-read_checkpoint 7_route
+set from [expr {[info exists ::env(POSTROUTE_FROM)] ? $::env(POSTROUTE_FROM) : "7_route"}]
+set to [expr {[info exists ::env(POSTROUTE_TO)] ? $::env(POSTROUTE_TO) : "7_postroute"}]
+read_checkpoint $from
 set ::clock_tree_built 1
 read_constraints func
 wire_parasitics
@@ -9,7 +11,7 @@ set block [ord::get_db_block]
 
 # parasitics extracted from the routed design
 foreach scene {slow fast} {
-    read_spef -corner $scene $flow_dir/7_route.spef
+    read_spef -corner $scene $flow_dir/$from.spef
 }
 report_corners "routed"
 puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
@@ -40,88 +42,26 @@ foreach inst [$block getInsts] {
 # The router's guides are kept for the nets that the repairs leave alone.
 global_route -start_incremental
 
-# Clock buffers whose sinks see more than 60 ps at SS, above the limit that sign-off holds at TT, take the next size.
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_slew_limit 60
-proc slow_clock_drivers {} {
-    set drivers [dict create]
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] > $::clock_slew_limit} {
-            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-            dict set drivers [[$driver getInst] getName] [$driver getInst]
-        }
-    }
-    return [dict values $drivers]
-}
-set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
-    set changed 0
-    foreach inst [slow_clock_drivers] {
-        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-        if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
-            incr changed
-        } else {
-            puts "clock slew: [$inst getName] ([[$inst getMaster] getName]) has no larger size"
-        }
-    }
-    incr upsized $changed
-    if {!$changed} break
-}
-puts "clock buffers upsized: $upsized"
-
-# Where the largest buffer is still too slow, its slow sinks move to a buffer of their own among them, fed from the
-# same parent net, so that they stay at the latency of their old leaf.
-set split 0
-foreach inst [slow_clock_drivers] {
-    if {[[$inst getMaster] getName] ne [lindex $clock_sizes end]} continue
-    set leaf [[$inst findITerm Y] getNet]
-    set slow {}
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal] && [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $clock_slew_limit} {
-            lappend slow $iterm
-        }
-    }
-    set x 0
-    set y 0
-    foreach iterm $slow {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-    }
-    set x [expr {$x / [llength $slow]}]
-    set y [expr {$y / [llength $slow]}]
-    set nearest [lindex [lsort -integer -index 0 [lmap iterm $slow {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y
-    }]] 0]
-    incr split
-    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
-    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-    set net [odb::dbNet_create $block clknet_split_$split]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $slow {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    puts "clock slew: [llength $slow] sinks of [$leaf getName] moved to clkbuf_split_$split"
+# The clock tree is tuned on the extracted wires, except in a round that mends hold alone.
+set hold_only [expr {[info exists ::env(POSTROUTE_HOLD_ONLY)] && $::env(POSTROUTE_HOLD_ONLY)}]
+if {!$hold_only} {
+    source flow/postroute_clock.tcl
 }
 
-# The tree is balanced on the extracted wires. A subtree is shifted by a buffer beside its driver, so the extracted
-# parasitics of the nets around it still hold.
-proc balance_estimate {} {}
-source flow/clock_balance.tcl
-report_corners "clock tuned"
-
-# repairs on the extracted wires
-repair_design
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+# Repairs on the extracted wires. Each round's route moves hold at the macro inputs by a few ps, so the round that
+# mends hold alone keeps a wider margin.
+if {$hold_only} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    repair_timing -hold -hold_margin 10
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+} else {
+    repair_design
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal
+    repair_timing -hold -hold_margin 5
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal
+}
 report_corners "repaired"
 puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 
@@ -163,39 +103,11 @@ dict for {name pins} [net_signatures] {
     incr rerouted
 }
 puts "nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/7_congestion_postroute.rpt
+# The incremental route of the round that mends hold stopped once on GRT-0116 (run 019), so that round leaves the
+# last overflow to the detailed router.
+set overflow [expr {$hold_only ? {-congestion_iterations 100 -allow_congestion} : {}}]
+global_route -end_incremental {*}$overflow -congestion_report_file $report_dir/${to}_congestion.rpt
 
-# A pin can be left without an access point by the wires around it (DRT-1231). The nets on its cell then lose their
-# wires too, and the route runs again.
-set route_attempts 4
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/7_postroute_drc.rpt -droute_end_iter 20 -verbose 1} message]
-    set said [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $said]
-    if {$attempt == $route_attempts || ![llength $pins]} {
-        error $message
-    }
-    foreach {line pin} $pins {
-        set inst [$block findInst [string map [list "\\" ""] [file dirname $pin]]]
-        if {$inst eq "NULL"} {
-            error "the router names pin $pin, whose cell is not in the database"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "route attempt $attempt: wires of [$net getName] removed at [$inst getName]"
-            }
-        }
-    }
-}
-set handle [open $report_dir/7_postroute_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "routed: $violations violations"
-
-write_checkpoint 7_postroute
+# The detailed route runs in sessions of its own (flow/postroute_route.tcl), since a route that stops leaves
+# wires that a second route in the same session cannot mend.
+write_checkpoint ${to}_global

@@ -21,3 +21,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 016,12,placement,47579,,90.6,0.0,13.4,,,34992,,016_ci_first_signoff.rst
 017,12,post-route repair trial on run 015,47562,,20.0,0.0,5.1,,,34992,,017_run015_analysis.rst
 018,12,GDS and sign-off,47423,58118,66.6,0.0,4.6,0,2,34992,58.9,018_closure_first.rst
+020,12,placement repeat (two builds; CI clone of 43bd6cb),47440,,-23.0,-64.7,13.3,,,34992,,020_repeatable_placement.rst
+019,12,GDS and sign-off,47423,58129,24.8,0.0,7.6,0,0,34992,58.9,019_closure_second.rst

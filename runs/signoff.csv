@@ -9,16 +9,16 @@ delphinium_mmu,bench_invalidation_cycles,557
 delphinium_mmu,bench_lookups_per_kcycle,1000
 delphinium_mmu,bench_workload_begin_ns,3841
 delphinium_mmu,bench_workload_end_ns,8285
-delphinium_mmu,cell_area_um2,9423.3
+delphinium_mmu,cell_area_um2,9035.17
 delphinium_mmu,core_area_um2,34992
-delphinium_mmu,die_area_um2,36643.6
-delphinium_mmu,excepted_endpoints,1083
+delphinium_mmu,die_area_um2,36405.7
+delphinium_mmu,excepted_endpoints,1082
 delphinium_mmu,exceptions,11
-delphinium_mmu,hold_slack_ns,-0.007236
+delphinium_mmu,hold_slack_ns,0.00763
 delphinium_mmu,max_delays_ns,1.111
 delphinium_mmu,period_ns,1.111
-delphinium_mmu,power_mw,94.9605
-delphinium_mmu,setup_slack_ns,-0.030871
-delphinium_mmu,synth_cells,47562
+delphinium_mmu,power_mw,94.8323
+delphinium_mmu,setup_slack_ns,0.024844
+delphinium_mmu,synth_cells,47423
 delphinium_mmu,timed_endpoints,46394
-delphinium_mmu,wire_length_um,628681
+delphinium_mmu,wire_length_um,639025

@@ -1,0 +1,237 @@
+Delphinium-MMU kit update and ECO
+=================================
+
+After closure, the kit update withdraws the weakest buffers and inverters of every threshold flavour and every SLVT sequential cell, and raises the wire capacitance per unit length by 10% on M1 to M3 and by 15% on M4 to M7. The frozen design is brought onto the updated kit by an ECO on its final routed database. The RTL and the flow scripts of the frozen design are left as they are, so ``make finish`` still rebuilds the frozen database, and the ECO takes that database as its start.
+
+Kit update
+----------
+
+``make kit-eco`` runs ``eco/kit_update.tcl`` in OpenROAD. The script copies the run-time kit of ``make kit`` (``build/kit``, with the layout files of the back end) to ``build/kit_eco`` and edits the copy. Nothing of either kit is committed.
+
+The withdrawn masters follow from one rule, which ``eco/banned_rule.tcl`` holds and which both the kit update and the banned-cell check source. It is applied to the installed kit's Liberty at the typical corner.
+
+* For buffers and for inverters of each flavour, the weakest drive is the highest output drive resistance. Every cell within 10% of it is withdrawn. This takes all four hold buffers ``HB1xp67`` to ``HB4xp67``, which share one output stage, and ``INVxp33``.
+* Every sequential cell of the SLVT flavour is withdrawn, flops, latches and clock gates alike.
+
+The rule gives 48 masters, listed in ``doc/banned_cells.txt`` as ``make kit-eco`` printed them. The update removes each of them from the SS, TT and FF Liberty of its flavour and from the LEF of its flavour, and it stops if a master is not found in exactly those four views. The SLVT sequential Liberty files are left with no cell. The withdrawn cell groups are written to ``build/kit_eco/withdrawn`` under library names of their own, for the sign-off's comparison with the frozen design (see below). The GDS and simulation models are copied unchanged.
+
+The capacitance is raised in both views that carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - Change
+   * - ``setRC.tcl``
+     - estimates of the flow and the ECO (``set_layer_rc``, ``set_wire_rc``)
+     - Capacitance of M1 to M3 times 1.10, of M4 to M7 times 1.15. The ``-signal`` and ``-clock`` averages span several layers and take 1.15.
+   * - ``rcx_patterns.rules``
+     - ``extract_parasitics`` of the ECO, the sign-off corners (``rcx`` key)
+     - Coupling and fringe columns of every ``OVER``, ``UNDER``, ``DIAGUNDER`` and ``OVERUNDER`` table of metal 1 to 3 times 1.10, of metal 4 to 7 times 1.15. The resistance column and the ``RESOVER`` tables are unchanged.
+
+M8 and M9 carry only power and keep their values.
+
+ECO
+---
+
+``make eco`` writes the ECO into ``build/eco`` from the frozen database in ``build/flow``. ``ECO=`` and ``FROZEN=`` name other folders, so a trial can run from a copy. It runs three OpenROAD sessions and a KLayout stream.
+
+``eco/frozen_timing.tcl`` reads ``8_final.odb`` with the installed kit and reports its timing twice without any edit, first with the installed extraction rules and then with the updated ones on the same wires.
+
+``eco/replace_banned.tcl`` also works on the installed kit, since OpenSTA crashes when it swaps a master that has no Liberty. It replaces every banned instance in place and writes ``eco_replaced.odb``. It then extracts the result with the updated rules and writes one SPEF for each corner. Extraction drops the small patches that the router adds to its wires, so no database is written after it.
+
+``eco/eco.tcl`` works on the updated kit. It reads the replaced database and its SPEF at each corner and reports the timing, then repairs the design and routes the changes:
+
+1. fillers are removed and incremental global routing is started,
+2. ``repair_design`` repairs slew and capacitance, ``repair_timing`` repairs setup with a margin of 10 ps and then hold with a margin of 5 ps, with both scenes of ``flow/corners.tcl`` loaded (slow from the SS views, fast from the FF views),
+3. every cell that the repair did not touch is locked during ``detailed_placement``, so that only new and resized cells move,
+4. the wires of every net whose pins were changed, added or moved are destroyed, and incremental global routing is ended,
+5. every net that keeps its wires loses the guides that the database still holds from the first route, so that the detailed router works on the nets of the ECO alone,
+6. ``detailed_route`` routes the nets that have guides. When it stops with DRT-1231 (a pin without an access point), each net that it names gets its guides back and loses its wires, and the route is run again, at most three times,
+7. fillers are placed, supplies connected, and the database, DEF and netlist are written as ``8_final.*``. The design is then extracted with the updated rules and one SPEF is written for each corner.
+
+``flow/stream.py`` then writes ``8_final.gds`` from the DEF with the updated kit's LEF, in which a banned master left in the DEF would find no view.
+
+The end of ``logs/2_eco.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at both corners at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO).
+
+Replacing the hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair of the frozen flow used the kit's hold buffers, and 8,615 of them (7,995 ``HB2xp67`` and 620 ``HB4xp67``, all RVT) are in the frozen database. No legal cell has their delay. Each one is swapped for the legal buffer of the same flavour with the same width and pin names, ``BUFx2`` for ``HB2xp67`` and ``BUFx4`` for ``HB4xp67``, and hold is then repaired again with legal cells only where an endpoint misses.
+
+The swap keeps every cell in its site, so the rows need no legalization for it, and the input pin of each substitute covers the part of the old pin where the router placed its vias. The script checks this for every pin of every swapped instance and routes a net again only where a via no longer lands on the pin. Removing the hold buffers and repairing hold from scratch would instead reroute every net that they drive or load, and place a new set of buffers among cells that are locked.
+
+The substitutes are faster, so hold loses margin. The figures below are interpolated from the kit's RVT Liberty at 20 ps input slew and 1 fF load, as the mean of rise and fall delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Width (um)
+     - Delay at SS (ps)
+     - Delay at FF (ps)
+   * - ``HB2xp67``
+     - 0.270
+     - 53.0
+     - 27.6
+   * - ``BUFx2``
+     - 0.270
+     - 29.9
+     - 16.9
+   * - ``HB4xp67``
+     - 0.378
+     - 93.9
+     - 46.1
+   * - ``BUFx4``
+     - 0.378
+     - 38.1
+     - 21.6
+
+A withdrawn inverter ``INVxp33`` would become ``INVxp67`` and an SLVT sequential cell its LVT twin, both of the same width. The frozen design holds neither.
+
+Sign-off of the ECO
+-------------------
+
+``signoff/delphinium_mmu_eco.toml`` includes the same locked limits as the frozen design and copies its modes, port budgets, macros, inserted scan, allowed structures and crossings. It differs in these settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``files.synth``
+     - the frozen final netlist, the reference for equivalence
+   * - ``files.odb``, ``files.gds``
+     - the ECO's database and GDS
+   * - ``[frozen]``
+     - start at the frozen final database, keeping logic, ports, pins, pin order, outline and clock tree
+   * - ``[[corner]]`` SS, TT, FF
+     - Liberty of the updated kit, and its extraction rules as ``rcx``
+   * - ``extra_lib`` of each corner
+     - the withdrawn cells' Liberty, which the frozen comparison needs to read the start database
+   * - ``[platform]``
+     - the updated kit's LEF, without the withdrawn masters
+
+Without the withdrawn cells' Liberty, the ``frozen`` check cannot read the function of the hold buffers in the start database, and its ``logic`` item fails on every register whose fan-in holds one. The updated LEF under ``[platform]`` and the banned-cell check keep those cells out of the ECO itself.
+
+The folders are ``[vars]`` of the file (``eco``, ``frozen``, ``kit``), and ``make eco-signoff`` sets them from ``ECO``, ``FROZEN`` and ``KIT_ECO``.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO netlist is proven equal to the frozen one by the ``equiv`` check, which matches the registers of both netlists by name and compares, for each register and each output, its next-state function over the matched register outputs and the inputs. This follows "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), Section IV. A cut through both circuits is permissible if the equivalence of the partitions on the output side implies the equivalence of the circuits, and cutting only through nodes that have an equivalent node in the other circuit meets that criterion. Here the cut runs through the registers and the macro pins, which keep their names across the ECO. Each matched pair becomes a pseudo-input of both partitions, so the logic between two cuts is compared alone, and the equivalence of every such partition implies that of the two netlists from matching start states.
+
+The same section notes that the converse does not hold. Two partitions can differ only under combinations of pseudo-inputs that the circuits never reach, which is a false negative. The check therefore fails on any point that it does not prove, and a point is never taken as equal because it was left undecided. The ECO changes no logic, only buffers, cell sizes, cloned gates and swaps of like pins between registers, so every partition of the ECO netlist should match its frozen counterpart directly.
+
+Own checks
+~~~~~~~~~~
+
+``make eco-signoff`` runs ``signoff run`` on the ECO configuration into ``build/signoff/eco`` and then ``make eco-checks``, which judges the ECO database in ``build/checks/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Judges
+     - Bad case
+   * - ``check-banned``
+     - no instance of a withdrawn master, with the rule applied to the installed kit
+     - ``tests/cases/banned_masters.tcl``
+   * - ``check-frozen-names``
+     - every register and macro of the frozen database is in the ECO database under its name and of its kind
+     - ``tests/cases/renamed_register.tcl``
+   * - ``check-scan``, ``check-skew``, ``check-slvt``, ``check-idle-power``, ``check-utilization``
+     - the frozen design's own targets, on the ECO database, its SPEF and the updated kit's Liberty
+     - those of ``make check-faults``
+
+``make fault-frozen-names`` runs the names check on its bad case, which it must fail. The checks judge ``$(ECO)/8_final.odb``, which make brings up to date first, so they can start the whole ECO. The banned-cell check reads the installed kit on purpose, because the rule applied to the updated kit would find a new weakest cell. The idle-power check extracts with the platform's own rules whatever the kit, so its figure for the ECO rests on the capacitance before the update.
+
+Trial run
+---------
+
+The ECO was tried in ``build/eco-dev`` on copies of the final database, netlist and SPEF of run 015, at three threads. It has not yet reached the end of detailed routing, so there is no ECO GDS, SPEF or final timing. ``signoff validate signoff/delphinium_mmu_eco.toml`` passes, and of ``signoff run`` only the ``frozen``, ``equiv``, ``size``, ``structure`` and ``placement`` checks were run, on the placed database of the trial.
+
+Timing as the scripts reported it (worst slack, mode ``func``). The two repaired figures are the resizer's own, from wire-load estimates on the nets it changed (EST-0027), before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - frozen design, installed kit
+     - -30.9
+     - -30.5
+     - +287.5
+     - -24.8
+   * - frozen design, updated capacitance
+     - -103.9
+     - -39.8
+     - +275.5
+     - -28.9
+   * - banned cells replaced
+     - -103.9
+     - -62.9
+     - +275.5
+     - -49.1
+   * - after ``repair_timing``, estimated
+     - +11.9
+     - +5.0
+     -
+     -
+
+All 8,615 hold buffers were replaced (7,995 ``HB2xp67`` by ``BUFx2`` and 620 ``HB4xp67`` by ``BUFx4``), and no via of their nets fell off a pin. ``repair_design`` added 97 buffers on 83 nets and resized 10 cells, setup repair resized 23 cells and cloned one, and hold repair added 2,465 buffers for 1,629 endpoints. In all 2,563 cells were added, none removed, 23 resized and 10 moved, and 5,131 nets were left without wires for the router.
+
+Two earlier attempts routed a replaced database that had been written after extraction, and the first pass of the router counted 1,287,482 violations at 30% of its tiles, against 3,042 once the database was written before extraction. Detailed routing of those nets took 9 minutes of pin access, 10 minutes for the first pass (11,299 violations) and 9 for the second (2,018). In the third pass it stopped with DRT-1231, once at ``hold9240/Y`` and once at ``hold11797/Y``, ``hold11923/Y`` and the ``SE`` pin of ``command_crossing.reset_hold[1]``, all on nets that the ECO had not touched. The restart after DRT-1231 repeats pin access and every pass, which is what ``eco/eco.tcl`` does.
+
+The own checks were run on the placed database of the trial (``eco_global_route.odb``), whose cells are final and whose wires are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-banned``
+     - pass, no banned master among 71,588 instances
+   * - ``check-frozen-names``
+     - pass, all 10,962 registers and 17 macros kept
+   * - ``check-slvt``
+     - pass, 319 of 65,643 logic cells (0.49%)
+   * - ``check-scan``
+     - pass, 24 chains of 447 to 448 flops
+   * - ``check-utilization``
+     - fail, die 220.32 x 166.32 um against the 220.32 x 165.24 um that the floorplan now plans, since run 015 predates the die change
+   * - ``check-skew``, ``check-idle-power``
+     - not run, they need the ECO's SPEF and netlist
+   * - bad cases of ``check-banned`` and ``check-frozen-names`` on that database
+     - both fail on their planted fault, as they must
+   * - sign-off ``frozen``
+     - pass, 6 of 6 items, with 2,563 cells added, none removed, 8,638 resized (the 8,615 swaps among them) and 10 moved
+   * - sign-off ``equiv``
+     - pass, 6 of 6 items, against the frozen final netlist with ``scan_en`` low (scan outputs not compared)
+   * - sign-off ``size``, ``structure``, ``placement``
+     - pass
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make kit-eco``
+     - the updated kit in ``build/kit_eco``, and the list of withdrawn masters
+   * - ``make eco``
+     - the ECO database, netlist, SPEF of each corner and GDS in ``build/eco``
+   * - ``make eco-signoff``
+     - ``signoff run signoff/delphinium_mmu_eco.toml`` and the ECO's own checks
+   * - ``make eco-checks``
+     - the own checks alone, on the ECO database
+   * - ``make fault-frozen-names``
+     - the names check on its bad case
+   * - ``make eco-faults``
+     - the banned-cell and names checks on their bad cases, planted in the ECO database

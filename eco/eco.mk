@@ -1,0 +1,73 @@
+.PHONY: kit-eco eco eco-views eco-signoff eco-checks eco-faults check-frozen-names fault-frozen-names
+
+KIT_ECO ?= build/kit_eco
+ECO ?= build/eco
+FROZEN ?= $(FLOW)
+ECO_CHECKS ?= build/checks/eco
+
+# updated kit, made from the installed one whenever that or the update changes
+kit-eco: $(KIT_ECO)/update.stamp
+
+$(KIT_ECO)/update.stamp: $(KIT)/kit.stamp $(LAYOUT_KIT) eco/kit_update.tcl eco/banned_rule.tcl
+	KIT_UPDATE_DIR=$(KIT_ECO) $(OPENROAD) eco/kit_update.tcl > $(KIT_ECO).log 2>&1 || { tail -20 $(KIT_ECO).log; exit 1; }
+	sed -n '/^withdrawn masters/,$$p' $(KIT_ECO).log
+	touch $@
+
+# ECO on the frozen database
+eco: $(ECO)/8_final.gds
+
+$(ECO)/eco.sum: FORCE $(FROZEN)/8_final.odb $(KIT_ECO)/update.stamp
+	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
+
+# Timing of the frozen design and the replacement of the banned cells run on the installed kit,
+# where every master of the frozen database has views.
+$(ECO)/frozen_timing.txt: $(ECO)/eco.sum
+	mkdir -p $(ECO)/logs
+	KIT_UPDATE_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) FROZEN_DIR=$(FROZEN) $(OPENROAD) eco/frozen_timing.tcl > $(ECO)/logs/1_frozen_timing.log 2>&1 || { tail -20 $(ECO)/logs/1_frozen_timing.log; exit 1; }
+	cat $@
+
+$(ECO)/eco_replaced.odb: $(ECO)/eco.sum
+	mkdir -p $(ECO)/logs
+	KIT_UPDATE_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) FROZEN_DIR=$(FROZEN) $(OPENROAD) eco/replace_banned.tcl > $(ECO)/logs/1_replace.log 2>&1 || { tail -20 $(ECO)/logs/1_replace.log; exit 1; }
+
+$(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
+	mkdir -p $(ECO)/reports
+	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco.tcl > $(ECO)/logs/2_eco.log 2>&1 || { tail -20 $(ECO)/logs/2_eco.log; exit 1; }
+	sed -n '/^ECO record/,$$p' $(ECO)/logs/2_eco.log
+
+$(ECO)/8_final.gds: $(ECO)/8_final.odb
+	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) klayout -zz -r flow/stream.py > $(ECO)/logs/3_stream.log 2>&1 || { tail -20 $(ECO)/logs/3_stream.log; rm -f $@; exit 1; }
+	if grep -m3 -iE "invalid|not found|unknown|cannot" $(ECO)/logs/3_stream.log; then echo "the GDS lost shapes that the DEF names"; rm -f $@; exit 1; fi
+
+# hand-off views of the ECO, made by the frozen design's rules from the ECO's folder and the updated kit
+eco-views: $(ECO)/8_final.gds
+	$(MAKE) --no-print-directory views FLOW=$(ECO) KIT=$(KIT_ECO)
+
+# sign-off of the ECO, then its own checks, both run whatever the first gives
+eco-signoff: $(ECO)/8_final.gds eco-views
+	status=0; \
+	$(SIGNOFF) run signoff/delphinium_mmu_eco.toml -j $(THREADS) -D eco=$(ECO) -D frozen=$(FROZEN) -D kit=$(KIT_ECO) --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The frozen design's own checks run on the ECO database with its parasitics and the updated kit's views.
+# The banned-cell check keeps the installed kit, from which the rule derives the withdrawn masters.
+ECO_CHECK_SETTINGS := CHECKS=$(ECO_CHECKS) CHECK_DB=$(ECO)/8_final.odb CHECK_SYNTH=$(FROZEN)/1_synth.v \
+	CHECK_SPEF_slow=$(ECO)/8_final_slow.spef CHECK_SPEF_fast=$(ECO)/8_final_fast.spef
+
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power check-utilization $(ECO_CHECK_SETTINGS) KIT=$(KIT_ECO) || status=1; \
+	$(MAKE) --no-print-directory check-banned $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-frozen-names $(ECO_CHECK_SETTINGS) || status=1; \
+	exit $$status
+
+check-frozen-names: $(CHECKS)/database.sum $(KIT)/kit.stamp
+	$(call session,frozen_names.tcl,$(CHECKS)/frozen_names.log,FROZEN_DB=$(FROZEN)/8_final.odb)
+
+fault-frozen-names:
+	$(call expect_failure,check-frozen-names,tests/cases/renamed_register.tcl,^     missing register)
+
+# the ECO's two own checks on their bad cases, planted in the ECO database
+eco-faults:
+	$(MAKE) --no-print-directory -k fault-banned fault-frozen-names $(ECO_CHECK_SETTINGS)

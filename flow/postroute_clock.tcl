@@ -1,0 +1,80 @@
+# Clock buffers whose sinks see more than 60 ps at SS, above the limit that sign-off holds at TT, take the next size.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_limit 60
+proc slow_clock_drivers {} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $::clock_slew_limit} {
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    return [dict values $drivers]
+}
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    foreach inst [slow_clock_drivers] {
+        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+            incr changed
+        } else {
+            puts "clock slew: [$inst getName] ([[$inst getMaster] getName]) has no larger size"
+        }
+    }
+    incr upsized $changed
+    if {!$changed} break
+}
+puts "clock buffers upsized: $upsized"
+
+# Where the largest buffer is still too slow, its slow sinks move to a buffer of their own among them, fed from the
+# same parent net, so that they stay at the latency of their old leaf.
+set split 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_split_(\d+)$} [$inst getName] -> index]} {
+        set split [expr {max($split, $index)}]
+    }
+}
+foreach inst [slow_clock_drivers] {
+    if {[[$inst getMaster] getName] ne [lindex $clock_sizes end]} continue
+    set leaf [[$inst findITerm Y] getNet]
+    set slow {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $clock_slew_limit} {
+            lappend slow $iterm
+        }
+    }
+    set x 0
+    set y 0
+    foreach iterm $slow {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    set x [expr {$x / [llength $slow]}]
+    set y [expr {$y / [llength $slow]}]
+    set nearest [lindex [lsort -integer -index 0 [lmap iterm $slow {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y
+    }]] 0]
+    incr split
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
+    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_split_$split]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $slow {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "clock slew: [llength $slow] sinks of [$leaf getName] moved to clkbuf_split_$split"
+}
+
+# The tree is balanced on the extracted wires. A subtree is shifted by a buffer beside its driver, so the extracted
+# parasitics of the nets around it still hold.
+proc balance_estimate {} {}
+source flow/clock_balance.tcl
+report_corners "clock tuned"
