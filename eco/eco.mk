@@ -17,7 +17,7 @@ $(KIT_ECO)/update.stamp: $(KIT)/kit.stamp $(LAYOUT_KIT) eco/kit_update.tcl eco/b
 eco: $(ECO)/8_final.gds
 
 $(ECO)/eco.sum: FORCE $(FROZEN)/8_final.odb $(KIT_ECO)/update.stamp
-	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
+	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_finish.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
 
 # Timing of the frozen design and the replacement of the banned cells run on the installed kit,
 # where every master of the frozen database has views.
@@ -33,11 +33,19 @@ $(ECO)/eco_replaced.odb: $(ECO)/eco.sum
 $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	mkdir -p $(ECO)/reports
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco.tcl > $(ECO)/logs/2_eco.log 2>&1 || { tail -20 $(ECO)/logs/2_eco.log; exit 1; }
-	sed -n '/^ECO record/,$$p' $(ECO)/logs/2_eco.log
+	rm -f $(ECO)/eco_route_unroute.txt
+	for attempt in 1 2 3 4; do \
+	  if KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) POSTROUTE_TO=eco_route $(OPENROAD) flow/postroute_route.tcl > $(ECO)/logs/3_route_$$attempt.log 2>&1; then break; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO)/logs/3_route_$$attempt.log); \
+	  if [ -z "$$pins" ] || [ $$attempt = 4 ]; then tail -20 $(ECO)/logs/3_route_$$attempt.log; exit 1; fi; \
+	  echo "route attempt $$attempt stopped at $$pins"; echo "$$pins" >> $(ECO)/eco_route_unroute.txt; \
+	done
+	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_finish.tcl > $(ECO)/logs/4_finish.log 2>&1 || { tail -20 $(ECO)/logs/4_finish.log; exit 1; }
+	sed -n '/^ECO record/,$$p' $(ECO)/logs/4_finish.log
 
 $(ECO)/8_final.gds: $(ECO)/8_final.odb
-	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) klayout -zz -r flow/stream.py > $(ECO)/logs/3_stream.log 2>&1 || { tail -20 $(ECO)/logs/3_stream.log; rm -f $@; exit 1; }
-	if grep -m3 -iE "invalid|not found|unknown|cannot" $(ECO)/logs/3_stream.log; then echo "the GDS lost shapes that the DEF names"; rm -f $@; exit 1; fi
+	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) klayout -zz -r flow/stream.py > $(ECO)/logs/5_stream.log 2>&1 || { tail -20 $(ECO)/logs/5_stream.log; rm -f $@; exit 1; }
+	if grep -m3 -iE "invalid|not found|unknown|cannot" $(ECO)/logs/5_stream.log; then echo "the GDS lost shapes that the DEF names"; rm -f $@; exit 1; fi
 
 # hand-off views of the ECO, made by the frozen design's rules from the ECO's folder and the updated kit
 eco-views: $(ECO)/8_final.gds

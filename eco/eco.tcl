@@ -114,100 +114,14 @@ foreach net [lsort -unique $touched] {
     incr rerouted
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# The database still holds the guides of the first route. Nets that keep their wires lose theirs, so that
-# the router works on the nets of the ECO alone, and they are set aside for a net that must be routed again.
-set kept_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL"} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-}
 global_connect
 check_supplies
-write_checkpoint eco_global_route
 
-# An ECO route can stop on a pin without access point (DRT-1231), on a net that it did not touch but
-# ripped up. That net gets its guides back and loses its wires, and the route is run again.
-set route_iterations 40
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-    set said [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
-    if {$attempt == 3 || ![llength $pins]} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        puts "routing [$net getName] afresh after DRT-1231 at $pin"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[dict exists $kept_guides [$net getName]]} {
-            foreach guide [dict get $kept_guides [$net getName]] {
-                lassign $guide layer via_layer x0 y0 x1 y1 congested jumper terminal
-                set box [odb::Rect]
-                $box init $x0 $y0 $x1 $y1
-                set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-                $restored setIsJumper $jumper
-                $restored setIsConnectedToTerm $terminal
-            }
-            dict unset kept_guides [$net getName]
-        }
-        incr rerouted
-    }
-}
-set handle [open $report_dir/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+# The detailed route runs in sessions of its own (flow/postroute_route.tcl), since a route that stops on a pin
+# without access point leaves wires that a second route in the same session cannot mend.
+write_checkpoint eco_route_global
+set handle [open $flow_dir/eco_edits.txt w]
+puts $handle "  cells added $added, removed $removed, resized $resized, moved $moved"
+puts $handle "  nets rerouted: $rerouted"
+puts -nonewline $handle $replaced_timing
 close $handle
-puts "routed: $violations violations"
-
-# fill and the final views, written before extraction drops the router's patches
-set fill_cells {}
-foreach flavour {L R SL} {
-    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-check_supplies
-write_checkpoint 8_final
-write_def $flow_dir/8_final.def
-set physical_only {}
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-    if {[regexp {^(FILLER|TAPCELL)} $master]} {
-        lappend physical_only $master
-    }
-}
-write_verilog -remove_cells $physical_only $flow_dir/8_final.v
-
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-foreach scene {slow fast} {
-    write_spef $flow_dir/8_final_$scene.spef
-    read_spef -corner $scene $flow_dir/8_final_$scene.spef
-}
-set final_timing [timing "ECO, updated kit"]
-foreach scene {slow fast} {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold_$scene.rpt
-}
-
-# run record
-puts "ECO record"
-foreach file {eco_replaced.txt frozen_timing.txt} {
-    set handle [open $flow_dir/$file]
-    puts -nonewline [read $handle]
-    close $handle
-}
-puts "  cells added $added, removed $removed, resized $resized, moved $moved"
-puts "  nets rerouted: $rerouted"
-puts -nonewline $replaced_timing
-puts -nonewline $final_timing

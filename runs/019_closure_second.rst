@@ -42,3 +42,13 @@ The database after round 1 was judged by a temporary configuration on a copy, wi
     OPEN  clocks       slew/func/TT: 62.237 ps (at most 60), walker.misses.slot[19].entry_vmid[7]$_DFFE_PP_/CLK; 4 of 10754 pins over
 
 Routing, DRC and LVS were clean, and setup was +13.3 ps at SS.
+
+Sign-off
+--------
+
+With the pending rows under which nothing failed removed, ``signoff run signoff/delphinium_mmu.toml`` on the final database ended ``SIGNOFF PASS delphinium_mmu: 29 passed``: setup +24.8 ps at SS, hold +7.6 ps at FF, clock slew 56.4 ps at TT, no router, DRC or LVS marker, IR drop 1.28%. The project's checks passed scan shift, SLVT share, idle power (8.4%) and utilization. The skew check passed with 43.9 ps at SS and 48.7 ps at FF and failed on one macro clock pin, ``perm_tag_way0``, 13.3 ps ahead of the mean flop at SS against 10 ps.
+
+ECO on this database
+--------------------
+
+The first ECO run replaced every banned cell and reported, with the updated capacitance, +43.2 ps of setup at SS and -27.2 ps of hold at FF before its repair. Its detailed route stopped three times on DRT-1231 (``hold11074/Y``, ``hold10951/Y``, ``ahb_slave.request_word\[239\]$_SDFFE_PN0P_/SE``), with retries in one session that left thousands of markers. The ECO route now runs through ``flow/postroute_route.tcl`` in sessions of its own. That run had not finished when this record was written.

@@ -4,7 +4,7 @@ Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core clus
 
 ![Routed design, run 019](doc/routed.png)
 
-The frozen design passes the whole sign-off but for one project target. The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um), and the flow runs from synthesis to GDS. In the closure run (run 019, flow of the commit that adds `runs/019_closure_second.rst`), `signoff run --record` on `build/flow/8_final` failed only on pending rows under which nothing failed any longer, and those rows are now removed. The project's skew check still finds one macro clock pin 13.3 ps ahead of the mean flop at SS, against 10 ps, so the frozen design is **not signed off**. The ECO for the late kit update is scripted (`make eco`, `signoff/delphinium_mmu_eco.toml`) and has not yet been run to the end on this database. Open items stand in `signoff/pending` with their figures.
+The frozen design passes the whole sign-off but for one project target. The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um), and the flow runs from synthesis to GDS. In the closure run (run 019, flow of commit 916bb74), `signoff run` on `build/flow/8_final` ended `SIGNOFF PASS delphinium_mmu: 29 passed` once the pending rows under which nothing failed any longer were removed. The project's skew check still finds one macro clock pin 13.3 ps ahead of the mean flop at SS, against 10 ps, so the frozen design is **not signed off**. The ECO for the late kit update is scripted (`make eco`, `signoff/delphinium_mmu_eco.toml`), but its routing has not yet completed on this database, so the ECO level has no verdict and release 1.0 is not made. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. Every check of `signoff run` on the frozen design passes in run 019, with the pending rows of run 015 removed. The hold buffers fell from 8,615 (run 015) to 2,835, most of them because the scan chains are now stitched along the clock leaves.
 
-Open: one macro clock pin 13.3 ps early at SS (own skew check). The ECO for the kit update (`make eco`) is being run on this database. The verdict of `signoff run` with the pending rows removed is being taken again, and the README will say it once it is in.
+Open: one macro clock pin 13.3 ps early at SS (own skew check). The ECO: its first run on this database replaced every banned cell and repaired timing (+43.2 ps setup at SS, hold -27.2 ps at FF before repair, with the new capacitance), and its detailed route then stopped three times on DRT-1231 within one session. The route now runs in sessions of its own as in the post-route stage, and that run was started but has not finished. The hand-off views of the ECO, its sign-off and its own checks have not been run, nor `signoff run --release`.
 
 ## Building and testing
 
