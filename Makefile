@@ -126,6 +126,7 @@ clean-flow:
 # stages after placement
 -include flow/backend.mk
 -include eco/eco.mk
+-include flow/paths.mk
 
 # unit benches, and two mutants of the sign-off draw that only they can see, each on a patched copy of the RTL
 UNIT_BENCHES := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))

@@ -33,7 +33,7 @@ $(ECO)/eco_replaced.odb: $(ECO)/eco.sum
 $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	mkdir -p $(ECO)/reports
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco.tcl > $(ECO)/logs/2_eco.log 2>&1 || { tail -20 $(ECO)/logs/2_eco.log; exit 1; }
-	rm -f $(ECO)/eco_route_unroute.txt
+	cat $(FROZEN)/7_postroute3_unroute.txt > $(ECO)/eco_route_unroute.txt 2> /dev/null || true
 	for attempt in 1 2 3 4; do \
 	  if KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) POSTROUTE_TO=eco_route $(OPENROAD) flow/postroute_route.tcl > $(ECO)/logs/3_route_$$attempt.log 2>&1; then break; fi; \
 	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO)/logs/3_route_$$attempt.log); \

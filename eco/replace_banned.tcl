@@ -4,33 +4,6 @@ read_db $frozen_dir/8_final.odb
 set block [ord::get_db_block]
 set update_dir $::env(KIT_UPDATE_DIR)
 
-proc access_vias {net} {
-    set points {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $points
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$step == $odb::dbWireDecoder_TECH_VIA && [[[$decoder getTechVia] getBottomLayer] getName] eq "M1"} {
-            lappend points [$decoder getPoint]
-        }
-    }
-    return $points
-}
-
-proc inside {point shapes} {
-    lassign $point x y
-    foreach shape $shapes {
-        lassign $shape layer rect
-        if {[$layer getName] eq "M1" && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set handle [open $update_dir/banned_masters.txt]
 set banned [split [string trim [read $handle]] \n]
 close $handle
@@ -56,12 +29,6 @@ foreach inst [$block getInsts] {
         error "no legal substitute for $name"
     }
 
-    set old_pins [dict create]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            dict set old_pins [[$iterm getMTerm] getName] [$iterm getGeometries]
-        }
-    }
     if {![$inst swapMaster $master]} {
         error "[$inst getName] can't take $target"
     }
@@ -70,15 +37,11 @@ foreach inst [$block getInsts] {
         lappend widened [$inst getName]
     }
 
-    # A net whose via on the old pin is not on the substitute's pin is routed again.
+    # The router takes a substitute's access points afresh, and stops (DRT-1231) on an old wire that meets the pin
+    # anywhere else, so every net of the cell is routed again.
     foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![dict exists $old_pins $pin]} continue
-        foreach point [access_vias [$iterm getNet]] {
-            if {[inside $point [dict get $old_pins $pin]] && ![inside $point [$iterm getGeometries]]} {
-                lappend rewired [[$iterm getNet] getName]
-                break
-            }
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend rewired [[$iterm getNet] getName]
         }
     }
 }
@@ -99,5 +62,5 @@ set handle [open $flow_dir/eco_replaced.txt w]
 dict for {swap count} $replaced {
     puts $handle "  banned instances replaced: $count $swap"
 }
-puts $handle "  nets that lose pin access with the substitutes: [llength $rewired]"
+puts $handle "  nets of the substitutes routed again: [llength $rewired]"
 close $handle

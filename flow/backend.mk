@@ -35,7 +35,8 @@ $(FLOW)/7_route.odb: $(FLOW)/route.sum
 
 # Repair on the extracted wires, with an incremental route of the nets it touches, in three rounds: the second mends
 # what the route of the first left, and the third mends hold alone. A detailed route that stops on a pin without
-# access point (DRT-1231) is run again from the global route, with the pin named, up to four times.
+# access point (DRT-1231) is run again from the global route, with the pin named, up to four times. A round starts
+# with the pins that stopped the one before.
 postroute: $(FLOW)/7_postroute3.odb
 
 define postroute_round
@@ -46,7 +47,7 @@ $(FLOW)/$(2).odb: $(FLOW)/$(3).sum
 	EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }
 	POSTROUTE_FROM=$(1) POSTROUTE_TO=$(2) $(4) $(OPENROAD) flow/postroute.tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 	grep -A3 -E "^(routed|repaired)" $(LOGS)/$(2).log
-	rm -f $(FLOW)/$(2)_unroute.txt
+	cat $(FLOW)/$(1)_unroute.txt > $(FLOW)/$(2)_unroute.txt 2> /dev/null || true
 	for attempt in 1 2 3 4; do \
 	  if POSTROUTE_TO=$(2) $(OPENROAD) flow/postroute_route.tcl > $(LOGS)/$(2)_route_$$$$attempt.log 2>&1; then break; fi; \
 	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/$(2)_route_$$$$attempt.log); \
