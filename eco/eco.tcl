@@ -1,4 +1,4 @@
-source flow/corners.tcl
+source eco/scenes.tcl
 read_checkpoint eco_replaced
 set block [ord::get_db_block]
 
@@ -43,12 +43,10 @@ proc timing {title} {
     return [utl::teeStringEnd]
 }
 
-foreach scene {slow fast} {
-    read_spef -corner $scene $flow_dir/eco_replaced_$scene.spef
-}
+read_scene_parasitics $flow_dir/eco_replaced
 set replaced_timing [timing "banned cells replaced, updated capacitance"]
 
-# repairs at both corners, rerouting only the nets they touch
+# repairs at the three corners, rerouting only the nets they touch
 remove_fillers
 global_route -start_incremental
 repair_design

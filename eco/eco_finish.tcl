@@ -1,4 +1,4 @@
-source flow/corners.tcl
+source eco/scenes.tcl
 read_checkpoint eco_route
 set block [ord::get_db_block]
 
@@ -32,12 +32,12 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 write_verilog -remove_cells $physical_only $flow_dir/8_final.v
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-foreach scene {slow fast} {
-    write_spef $flow_dir/8_final_$scene.spef
-    read_spef -corner $scene $flow_dir/8_final_$scene.spef
+foreach corner {slow fast} {
+    write_spef $flow_dir/8_final_$corner.spef
 }
+read_scene_parasitics $flow_dir/8_final
 set final_timing [timing "ECO, updated kit"]
-foreach scene {slow fast} {
+foreach scene $scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold_$scene.rpt
 }

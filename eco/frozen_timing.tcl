@@ -1,4 +1,4 @@
-source flow/corners.tcl
+source eco/scenes.tcl
 set frozen_dir [expr {[info exists ::env(FROZEN_DIR)] ? $::env(FROZEN_DIR) : "build/flow"}]
 read_db $frozen_dir/8_final.odb
 set ::clock_tree_built 1
@@ -9,10 +9,10 @@ utl::teeStringBegin
 foreach {title rules} [list "frozen design, installed kit" $kit_dir/rcx_patterns.rules \
                            "frozen design, updated capacitance" $::env(KIT_UPDATE_DIR)/rcx_patterns.rules] {
     extract_parasitics -ext_model_file $rules
-    foreach scene {slow fast} {
-        write_spef $flow_dir/frozen_$scene.spef
-        read_spef -corner $scene $flow_dir/frozen_$scene.spef
+    foreach corner {slow fast} {
+        write_spef $flow_dir/frozen_$corner.spef
     }
+    read_scene_parasitics $flow_dir/frozen
     report_corners $title
     puts "  slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 }
