@@ -35,32 +35,33 @@ M8 and M9 carry only power and keep their values.
 ECO
 ---
 
-``make eco`` writes the ECO into ``build/eco`` from the frozen database in ``build/flow``. ``ECO=`` and ``FROZEN=`` name other folders, so a trial can run from a copy. It runs three OpenROAD sessions and a KLayout stream.
+``make eco`` writes the ECO into ``build/eco`` from the frozen database in ``build/flow``. ``ECO=`` and ``FROZEN=`` name other folders, so a trial can run from a copy. It runs OpenROAD sessions for the frozen timing, the replacement, the repair, each attempt of the detailed route and the finish, then a KLayout stream.
 
 ``eco/frozen_timing.tcl`` reads ``8_final.odb`` with the installed kit and reports its timing twice without any edit, first with the installed extraction rules and then with the updated ones on the same wires.
 
 ``eco/replace_banned.tcl`` also works on the installed kit, since OpenSTA crashes when it swaps a master that has no Liberty. It replaces every banned instance in place and writes ``eco_replaced.odb``. It then extracts the result with the updated rules and writes one SPEF for each corner. Extraction drops the small patches that the router adds to its wires, so no database is written after it.
 
-``eco/eco.tcl`` works on the updated kit. It reads the replaced database and its SPEF at each corner and reports the timing, then repairs the design and routes the changes:
+``eco/eco.tcl`` works on the updated kit. It reads the replaced database and its SPEF at each corner and reports the timing, then repairs the design and prepares the route:
 
 1. fillers are removed and incremental global routing is started,
-2. ``repair_design`` repairs slew and capacitance, ``repair_timing`` repairs setup with a margin of 10 ps and then hold with a margin of 5 ps, with both scenes of ``flow/corners.tcl`` loaded (slow from the SS views, fast from the FF views),
+2. ``repair_design`` repairs slew and capacitance, ``repair_timing`` repairs setup with a margin of 10 ps and then hold with a margin of 5 ps, with the three scenes of ``eco/scenes.tcl`` loaded (mode ``func`` at SS, TT and FF),
 3. every cell that the repair did not touch is locked during ``detailed_placement``, so that only new and resized cells move,
-4. the wires of every net whose pins were changed, added or moved are destroyed, and incremental global routing is ended,
-5. every net that keeps its wires loses the guides that the database still holds from the first route, so that the detailed router works on the nets of the ECO alone,
-6. ``detailed_route`` routes the nets that have guides. When it stops with DRT-1231 (a pin without an access point), each net that it names gets its guides back and loses its wires, and the route is run again, at most three times,
-7. fillers are placed, supplies connected, and the database, DEF and netlist are written as ``8_final.*``. The design is then extracted with the updated rules and one SPEF is written for each corner.
+4. the wires of every net whose pins were changed, added or moved, and of every net of a substituted cell, are destroyed, incremental global routing is ended, and the database is written as ``eco_route_global.odb``.
+
+Mode ``shift`` is not loaded in the repair. With both modes in one session, OpenSTA crashes (signal 11 in ``enqueueRefPinInputDelays``) on the port delays that name a reference pin, so the repair sees only mode ``func`` and sign-off judges mode ``shift``.
+
+The detailed route runs through ``flow/postroute_route.tcl`` in sessions of its own, as in the frozen flow's post-route rounds. It starts with the pins that stopped the last round of the frozen flow, whose nets near them lose their wires. An attempt that stops with DRT-1231 names its pin, and the next attempt also routes the nets of every cell within 2 um of it, up to four attempts. ``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
 
 ``flow/stream.py`` then writes ``8_final.gds`` from the DEF with the updated kit's LEF, in which a banned master left in the DEF would find no view.
 
-The end of ``logs/2_eco.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at both corners at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO).
+The end of ``logs/4_finish.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at each corner at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO).
 
 Replacing the hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold repair of the frozen flow used the kit's hold buffers, and 8,615 of them (7,995 ``HB2xp67`` and 620 ``HB4xp67``, all RVT) are in the frozen database. No legal cell has their delay. Each one is swapped for the legal buffer of the same flavour with the same width and pin names, ``BUFx2`` for ``HB2xp67`` and ``BUFx4`` for ``HB4xp67``, and hold is then repaired again with legal cells only where an endpoint misses.
+Hold repair of the frozen flow used the kit's hold buffers, and 2,801 of them (2,328 ``HB2xp67`` and 473 ``HB4xp67``, all RVT) are in the frozen database of run 021. No legal cell has their delay. Each one is swapped for the legal buffer of the same flavour with the same width and pin names, ``BUFx2`` for ``HB2xp67`` and ``BUFx4`` for ``HB4xp67``, and hold is then repaired again with legal cells only where an endpoint misses.
 
-The swap keeps every cell in its site, so the rows need no legalization for it, and the input pin of each substitute covers the part of the old pin where the router placed its vias. The script checks this for every pin of every swapped instance and routes a net again only where a via no longer lands on the pin. Removing the hold buffers and repairing hold from scratch would instead reroute every net that they drive or load, and place a new set of buffers among cells that are locked.
+The swap keeps every cell in its site, so the rows need no legalization for it. Every net of a substituted cell is nevertheless routed again. A substitute has access points of its own, and the router stops (DRT-1231) on an old wire that meets the new pin elsewhere, even where its via still lands on the pin (``runs/021_postroute_rebuild.rst``). Removing the hold buffers and repairing hold from scratch would instead reroute the same nets and place a new set of buffers among cells that are locked.
 
 The substitutes are faster, so hold loses margin. The figures below are interpolated from the kit's RVT Liberty at 20 ps input slew and 1 fF load, as the mean of rise and fall delay.
 

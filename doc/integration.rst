@@ -3,12 +3,12 @@ Delphinium-MMU integration notes
 
 Delphinium-MMU is delivered to the cluster as one hard block, ``delphinium_mmu``, built flat on ASAP7 with its 17 SRAM macros inside. The level above places it as a macro, connects its four port groups, two clocks, two resets and two supplies, and times it through the Liberty views described below. The behaviour at the ports is specified in interface.rst, and the internal structure in plan.rst and floorplan.rst.
 
-Figures marked (run 015) come from the final database of run 015 (``runs/015_first_signoff.rst``). That database is not signed off, and its figures will be replaced by those of the closure run. Every timing and power figure rests on the typical-only macro models and is therefore an estimate (see `Macro models`_).
+Figures of the frozen design come from run 021 (``runs/021_postroute_rebuild.rst``), whose final database passed sign-off, and figures of the ECO from run 022 (``runs/022_eco.rst``). Every timing and power figure rests on the typical-only macro models and is therefore an estimate (see `Macro models`_).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 220.32 x 165.24 um, exactly 4:3, with its origin at the lower left corner. The core spans (2.16, 1.62) to (218.16, 163.62) um and holds the rows and every macro. The margin outside it carries only the pins. The database of run 015 still has the previous outline of 220.32 x 166.32 um with the core at (2.16, 2.16), and its views follow it.
+The block is a rectangle of 220.32 x 165.24 um, exactly 4:3, with its origin at the lower left corner. The core spans (2.16, 1.62) to (218.16, 163.62) um and holds the rows and every macro. The margin outside it carries only the pins.
 
 The abstract covers the whole outline with obstructions on M1 to M9, so no wire of the level above crosses the block. Signal pins lie on the die edge, 0.024 um wide and 0.192 um deep, centred on tracks with an offset of 0.012 um and a pitch of 0.048 um from the origin. The block is therefore placed with its origin on the 0.048 um grid of the level above, which keeps every pin on a track.
 
@@ -73,7 +73,7 @@ Each clock enters at its west pin and is distributed by the block's own tree. Co
 
 The latency below counts from a rising clock edge at the block's pin to the register clock pins, without the on-chip variation derates, as the Liberty views carry it. The mean is taken over every flop, macros and clock gates aside, and is the point from which the port budgets count. The earliest and latest arrivals are those of the early and late analysis over every register clock pin. Each Liberty session of ``make views`` prints these figures in its log.
 
-.. list-table:: Clock latency (run 015)
+.. list-table:: Clock latency of the frozen design (run 021)
    :header-rows: 1
 
    * - Clock
@@ -83,36 +83,36 @@ The latency below counts from a rising clock edge at the block's pin to the regi
      - Latest
    * - ``clk``
      - SS
-     - 492.7 ps
-     - 441.3 ps
-     - 554.1 ps
+     - 457.3 ps
+     - 428.4 ps
+     - 493.9 ps
    * - ``clk``
      - TT
-     - 376.2 ps
-     - 338.5 ps
-     - 430.0 ps
+     - 350.7 ps
+     - 325.4 ps
+     - 387.4 ps
    * - ``clk``
      - FF
-     - 310.7 ps
-     - 279.9 ps
-     - 362.7 ps
+     - 289.2 ps
+     - 266.1 ps
+     - 326.4 ps
    * - ``hclk``
      - SS
-     - 199.7 ps
-     - 188.5 ps
-     - 223.2 ps
+     - 175.7 ps
+     - 163.3 ps
+     - 206.7 ps
    * - ``hclk``
      - TT
-     - 148.8 ps
-     - 139.7 ps
-     - 169.5 ps
+     - 135.0 ps
+     - 125.0 ps
+     - 163.7 ps
    * - ``hclk``
      - FF
-     - 120.3 ps
      - 112.2 ps
-     - 139.6 ps
+     - 103.3 ps
+     - 139.5 ps
 
-The port budgets count from the mean arrival, so the level above balances its tree to it. The block's ``clk`` pin receives the edge earlier than the port registers of the cores that face it, by the block's mean latency less the latency of those registers. Sign-off times the block with the constraints' BUFx4_ASAP7_75t_R driving each clock pin, and its means at SS, 535.7 ps for ``clk`` and 226.7 ps for ``hclk`` (run 015), hold the delay of that driver as well.
+The port budgets count from the mean arrival, so the level above balances its tree to it. The block's ``clk`` pin receives the edge earlier than the port registers of the cores that face it, by the block's mean latency less the latency of those registers. Sign-off times the block with the constraints' BUFx4_ASAP7_75t_R driving each clock pin, so its latencies hold the delay of that driver as well. The latest ``hclk`` arrival is the lockup latch ``scan_lockup_0``, which opens on the falling edge.
 
 Resets
 ------
@@ -197,7 +197,7 @@ The scan ports are idle in mode ``func``, so they are given half the ``clk`` per
 Supplies and IR drop
 --------------------
 
-The block has one power net, ``VDD``, and one ground net, ``VSS``, with nominal supplies of 0.63 V at SS, 0.7 V at TT and 0.77 V at FF. Both have their pins on M9, as vertical straps 1.6 um wide over the full core height, 20 for each net (run 015). Each ``VSS`` strap has a ``VDD`` strap 2.0 um to its east, and the pairs repeat every 10.8 um from x = 3.36 um. The abstract obstructs M9 over the whole outline, so the level above feeds the straps from above, through V9 and its pad layer, and cannot run its own M9 across the block.
+The block has one power net, ``VDD``, and one ground net, ``VSS``, with nominal supplies of 0.63 V at SS, 0.7 V at TT and 0.77 V at FF. Both have their pins on M9, as vertical straps 1.6 um wide over the full core height, 20 for each net. Each ``VSS`` strap has a ``VDD`` strap 2.0 um to its east, and the pairs repeat every 10.8 um from x = 3.36 um. The abstract obstructs M9 over the whole outline, so the level above feeds the straps from above, through V9 and its pad layer, and cannot run its own M9 across the block.
 
 The specification allows a static drop of 2.5% on each rail, with 3 mW for each 256x64 and 64x256 macro and 1.5 mW for each 128x64 macro. Sign-off of the block alone applies an ideal supply to every M9 strap, so its figure is the drop inside the block only. The drop of the chip's grid from the bumps to the block's straps adds to it, and the level above gets the rest of the 2.5%.
 
@@ -205,16 +205,16 @@ The specification allows a static drop of 2.5% on each rail, with 3 mW for each 
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (run 015)
+     - Drop inside the block (run 021)
      - Left to the level above
    * - ``VDD``
-     - 0.86% (6.05 mV at 0.7 V)
-     - 1.64%
+     - 1.14% (7.95 mV at 0.7 V)
+     - 1.36%
    * - ``VSS``
-     - 0.71% (4.96 mV at 0.7 V)
-     - 1.79%
+     - 1.28% (8.97 mV at 0.7 V)
+     - 1.22%
 
-The block's figure holds only where the level above supplies every strap. A grid that feeds fewer points adds lateral drop on M9 inside the block, which sign-off of the block does not see. Sign-off estimates the power of the testbench workload at 95.0 mW, 83.5 mW of it in the macros (run 015).
+The block's figure holds only where the level above supplies every strap. A grid that feeds fewer points adds lateral drop on M9 inside the block, which sign-off of the block does not see. Sign-off estimates the power of the testbench workload at 94.8 mW, 83.5 mW of it in the macros (run 021).
 
 Scan
 ----
@@ -231,14 +231,14 @@ Scan
    * - ``scan_out[23:0]``
      - Chain outputs, bit i coming from chain i
 
-Every flop but the two ``reset_sync`` flops is in one of the 24 chains, and the macros are not scanned. In run 015 the chains held 10,751 flops, 448 in chains 0 to 22 and 447 in chain 23. Chain 0 begins with the 405 flops of the fabric domain and passes to core-domain flops through the lockup latch ``scan_lockup_0``, which is the only crossing between the clocks in any chain. The kit's scan flops have only an inverted output, so the data is inverted at every flop, and a chain with an odd number of flops returns its input inverted (chain 23 in run 015).
+Every flop but the two ``reset_sync`` flops is in one of the 24 chains, and the macros are not scanned. In run 021 the chains hold 10,751 flops, 448 in chains 0 to 22 and 447 in chain 23. Chain 0 begins with the 405 flops of the fabric domain and passes to core-domain flops through the lockup latch ``scan_lockup_0``, which is the only crossing between the clocks in any chain. The kit's scan flops have only an inverted output, so the data is inverted at every flop, and a chain with an odd number of flops returns its input inverted (chain 23).
 
-Shifting runs both clocks from the tester at 100 MHz, in phase, with ``scan_en`` high. The shift simulation of the project (``make check-scan``) holds ``rst_n`` and ``ahb_hresetn`` high, drives no other input, and passes a random pattern through every chain of the netlist, which it did in run 015. Mode ``shift`` removes the hold checks from ``hclk`` to ``clk``, because shifting captures only at the scan inputs and the one chain that crosses does so through the lockup latch. The flops are ordered by location when the chains are stitched after placement, so the order is that of the delivered netlist, and the chain trace of ``make check-scan`` (``chains.txt``) lists it. No capture mode is constrained, and no test patterns are delivered.
+Shifting runs both clocks from the tester at 100 MHz, in phase, with ``scan_en`` high. The shift simulation of the project (``make check-scan``) holds ``rst_n`` and ``ahb_hresetn`` high, drives no other input, and passes a random pattern through every chain of the netlist, which it did in run 021. Mode ``shift`` removes the hold checks from ``hclk`` to the functional inputs of ``clk`` registers, because shifting captures only at the scan inputs. The one chain that crosses does so through the lockup latch, and both of its hops are timed (run 021, SS: +4,790.8 ps setup and +124.9 ps hold into the latch, +5,077.6 ps setup and +4,721.6 ps hold out of it). The flops are ordered by location when the chains are stitched after placement, so the order is that of the delivered netlist, and the chain trace of ``make check-scan`` (``chains.txt``) lists it. No capture mode is constrained, and no test patterns are delivered.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the final database, GDS, netlist and SPEF that ``make finish`` leaves in ``build/flow``, and builds nothing before them. ``make views FLOW=FOLDER`` does the same from the final files of another folder, such as the ECO's, with ``KIT`` naming the kit that the folder was built with. The views below were built from the final database of run 015.
+``make views`` writes the hand-off views into ``build/flow/views`` from the final database, GDS, netlist and SPEF that ``make finish`` leaves in ``build/flow``, and builds nothing before them. ``make views FLOW=FOLDER`` does the same from the final files of another folder, such as the ECO's, with ``KIT`` naming the kit that the folder was built with. The views below were built from the final database of run 021 in ``build/flow/views``, and ``make eco-views`` built the same set from the ECO database of run 022 in ``build/eco/views``.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ $(KIT_ECO)/update.stamp: $(KIT)/kit.stamp $(LAYOUT_KIT) eco/kit_update.tcl eco/b
 eco: $(ECO)/8_final.gds
 
 $(ECO)/eco.sum: FORCE $(FROZEN)/8_final.odb $(KIT_ECO)/update.stamp
-	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_finish.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
+	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_finish.tcl flow/extract.tcl flow/postroute.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
 
 # Timing of the frozen design and the replacement of the banned cells run on the installed kit,
 # where every master of the frozen database has views.
@@ -30,16 +30,28 @@ $(ECO)/eco_replaced.odb: $(ECO)/eco.sum
 	mkdir -p $(ECO)/logs
 	KIT_UPDATE_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) FROZEN_DIR=$(FROZEN) $(OPENROAD) eco/replace_banned.tcl > $(ECO)/logs/1_replace.log 2>&1 || { tail -20 $(ECO)/logs/1_replace.log; exit 1; }
 
+# Detailed route of stage $(1) in sessions of its own, from the pins that stopped the route of stage $(2)
+define eco_route
+	cat $(3)/$(2)_unroute.txt > $(ECO)/$(1)_unroute.txt 2> /dev/null || true
+	for attempt in 1 2 3 4; do \
+	  if KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) POSTROUTE_TO=$(1) $(OPENROAD) flow/postroute_route.tcl > $(ECO)/logs/$(1)_route_$$attempt.log 2>&1; then break; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO)/logs/$(1)_route_$$attempt.log); \
+	  if [ -z "$$pins" ] || [ $$attempt = 4 ]; then tail -20 $(ECO)/logs/$(1)_route_$$attempt.log; exit 1; fi; \
+	  echo "route attempt $$attempt stopped at $$pins"; echo "$$pins" >> $(ECO)/$(1)_unroute.txt; \
+	done
+	grep -h "^routed" $(ECO)/logs/$(1)_route_*.log | tail -1
+endef
+
+# Repair and route, then a round on the extracted wires that mends hold alone, as the frozen flow's last round does.
 $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	mkdir -p $(ECO)/reports
+	rm -f $(ECO)/logs/*_route_*.log
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco.tcl > $(ECO)/logs/2_eco.log 2>&1 || { tail -20 $(ECO)/logs/2_eco.log; exit 1; }
-	cat $(FROZEN)/7_postroute3_unroute.txt > $(ECO)/eco_route_unroute.txt 2> /dev/null || true
-	for attempt in 1 2 3 4; do \
-	  if KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) POSTROUTE_TO=eco_route $(OPENROAD) flow/postroute_route.tcl > $(ECO)/logs/3_route_$$attempt.log 2>&1; then break; fi; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO)/logs/3_route_$$attempt.log); \
-	  if [ -z "$$pins" ] || [ $$attempt = 4 ]; then tail -20 $(ECO)/logs/3_route_$$attempt.log; exit 1; fi; \
-	  echo "route attempt $$attempt stopped at $$pins"; echo "$$pins" >> $(ECO)/eco_route_unroute.txt; \
-	done
+	$(call eco_route,eco_route,7_postroute3,$(FROZEN))
+	EXTRACT_STAGE=eco_route KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/extract.tcl > $(ECO)/logs/3_extract.log 2>&1 || { tail -20 $(ECO)/logs/3_extract.log; exit 1; }
+	POSTROUTE_FROM=eco_route POSTROUTE_TO=eco_hold POSTROUTE_HOLD_ONLY=1 KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/postroute.tcl > $(ECO)/logs/3_hold.log 2>&1 || { tail -20 $(ECO)/logs/3_hold.log; exit 1; }
+	{ echo "hold round on the extracted wires"; grep -A4 -E "^(routed|repaired)$$" $(ECO)/logs/3_hold.log | grep -v "^--"; grep -E "^nets rerouted|RSZ-0032" $(ECO)/logs/3_hold.log; } > $(ECO)/eco_hold.txt
+	$(call eco_route,eco_hold,eco_route,$(ECO))
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_finish.tcl > $(ECO)/logs/4_finish.log 2>&1 || { tail -20 $(ECO)/logs/4_finish.log; exit 1; }
 	sed -n '/^ECO record/,$$p' $(ECO)/logs/4_finish.log
 

@@ -1,5 +1,5 @@
 source eco/scenes.tcl
-read_checkpoint eco_route
+read_checkpoint eco_hold
 set block [ord::get_db_block]
 
 proc timing {title} {
@@ -44,7 +44,7 @@ foreach scene $scenes {
 
 # run record
 puts "ECO record"
-foreach file {eco_replaced.txt frozen_timing.txt eco_edits.txt} {
+foreach file {eco_replaced.txt frozen_timing.txt eco_edits.txt eco_hold.txt} {
     set handle [open $flow_dir/$file]
     puts -nonewline [read $handle]
     close $handle
