@@ -50,11 +50,13 @@ ECO
 
 Mode ``shift`` is not loaded in the repair. With both modes in one session, OpenSTA crashes (signal 11 in ``enqueueRefPinInputDelays``) on the port delays that name a reference pin, so the repair sees only mode ``func`` and sign-off judges mode ``shift``.
 
-The detailed route runs through ``flow/postroute_route.tcl`` in sessions of its own, as in the frozen flow's post-route rounds. It starts with the pins that stopped the last round of the frozen flow, whose nets near them lose their wires. An attempt that stops with DRT-1231 names its pin, and the next attempt also routes the nets of every cell within 2 um of it, up to four attempts. ``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
+The detailed route runs through ``flow/postroute_route.tcl`` in sessions of its own, as in the frozen flow's post-route rounds. It starts with the pins that stopped the last round of the frozen flow, whose nets near them lose their wires. An attempt that stops with DRT-1231 names its pin, and the next attempt also routes the nets of every cell within 2 um of it, up to four attempts.
+
+Two hold rounds follow on the extracted wires, first at FF and then at TT (``eco/eco_hold.tcl``). Each session loads its corner alone, so that every port delay counts from the register nearest that corner's mean clock arrival, as sign-off takes it. With SS and FF in one session the register is chosen for both, and at FF the ports then read up to 15 ps more hold slack than sign-off gives them (run 022). Each round repairs hold with a margin of 10 ps, legalizes only new cells, routes the nets it changed in the same way, and the TT round first gives the next size to the leaf buffer of any clock sink over 57 ps of slew at TT. ``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
 
 ``flow/stream.py`` then writes ``8_final.gds`` from the DEF with the updated kit's LEF, in which a banned master left in the DEF would find no view.
 
-The end of ``logs/4_finish.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at each corner at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO).
+The end of ``logs/4_finish.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at each corner at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO), and the lines of each hold round.
 
 Replacing the hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,73 +150,10 @@ Own checks
 
 ``make fault-frozen-names`` runs the names check on its bad case, which it must fail. The checks judge ``$(ECO)/8_final.odb``, which make brings up to date first, so they can start the whole ECO. The banned-cell check reads the installed kit on purpose, because the rule applied to the updated kit would find a new weakest cell. The idle-power check extracts with the platform's own rules whatever the kit, so its figure for the ECO rests on the capacitance before the update.
 
-Trial run
----------
+Runs
+----
 
-The ECO was tried in ``build/eco-dev`` on copies of the final database, netlist and SPEF of run 015, at three threads. It has not yet reached the end of detailed routing, so there is no ECO GDS, SPEF or final timing. ``signoff validate signoff/delphinium_mmu_eco.toml`` passes, and of ``signoff run`` only the ``frozen``, ``equiv``, ``size``, ``structure`` and ``placement`` checks were run, on the placed database of the trial.
-
-Timing as the scripts reported it (worst slack, mode ``func``). The two repaired figures are the resizer's own, from wire-load estimates on the nets it changed (EST-0027), before routing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Point
-     - Setup SS (ps)
-     - Hold SS (ps)
-     - Setup FF (ps)
-     - Hold FF (ps)
-   * - frozen design, installed kit
-     - -30.9
-     - -30.5
-     - +287.5
-     - -24.8
-   * - frozen design, updated capacitance
-     - -103.9
-     - -39.8
-     - +275.5
-     - -28.9
-   * - banned cells replaced
-     - -103.9
-     - -62.9
-     - +275.5
-     - -49.1
-   * - after ``repair_timing``, estimated
-     - +11.9
-     - +5.0
-     -
-     -
-
-All 8,615 hold buffers were replaced (7,995 ``HB2xp67`` by ``BUFx2`` and 620 ``HB4xp67`` by ``BUFx4``), and no via of their nets fell off a pin. ``repair_design`` added 97 buffers on 83 nets and resized 10 cells, setup repair resized 23 cells and cloned one, and hold repair added 2,465 buffers for 1,629 endpoints. In all 2,563 cells were added, none removed, 23 resized and 10 moved, and 5,131 nets were left without wires for the router.
-
-Two earlier attempts routed a replaced database that had been written after extraction, and the first pass of the router counted 1,287,482 violations at 30% of its tiles, against 3,042 once the database was written before extraction. Detailed routing of those nets took 9 minutes of pin access, 10 minutes for the first pass (11,299 violations) and 9 for the second (2,018). In the third pass it stopped with DRT-1231, once at ``hold9240/Y`` and once at ``hold11797/Y``, ``hold11923/Y`` and the ``SE`` pin of ``command_crossing.reset_hold[1]``, all on nets that the ECO had not touched. The restart after DRT-1231 repeats pin access and every pass, which is what ``eco/eco.tcl`` does.
-
-The own checks were run on the placed database of the trial (``eco_global_route.odb``), whose cells are final and whose wires are not.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``check-banned``
-     - pass, no banned master among 71,588 instances
-   * - ``check-frozen-names``
-     - pass, all 10,962 registers and 17 macros kept
-   * - ``check-slvt``
-     - pass, 319 of 65,643 logic cells (0.49%)
-   * - ``check-scan``
-     - pass, 24 chains of 447 to 448 flops
-   * - ``check-utilization``
-     - fail, die 220.32 x 166.32 um against the 220.32 x 165.24 um that the floorplan now plans, since run 015 predates the die change
-   * - ``check-skew``, ``check-idle-power``
-     - not run, they need the ECO's SPEF and netlist
-   * - bad cases of ``check-banned`` and ``check-frozen-names`` on that database
-     - both fail on their planted fault, as they must
-   * - sign-off ``frozen``
-     - pass, 6 of 6 items, with 2,563 cells added, none removed, 8,638 resized (the 8,615 swaps among them) and 10 moved
-   * - sign-off ``equiv``
-     - pass, 6 of 6 items, against the frozen final netlist with ``scan_en`` low (scan outputs not compared)
-   * - sign-off ``size``, ``structure``, ``placement``
-     - pass
+Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict, and run 023 (``runs/023_eco_hold_rounds.rst``) is the ECO of the scripts described here.
 
 Make targets
 ------------

@@ -17,7 +17,7 @@ $(KIT_ECO)/update.stamp: $(KIT)/kit.stamp $(LAYOUT_KIT) eco/kit_update.tcl eco/b
 eco: $(ECO)/8_final.gds
 
 $(ECO)/eco.sum: FORCE $(FROZEN)/8_final.odb $(KIT_ECO)/update.stamp
-	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_finish.tcl flow/extract.tcl flow/postroute.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
+	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_hold.tcl eco/eco_finish.tcl flow/extract.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
 
 # Timing of the frozen design and the replacement of the banned cells run on the installed kit,
 # where every master of the frozen database has views.
@@ -42,16 +42,22 @@ define eco_route
 	grep -h "^routed" $(ECO)/logs/$(1)_route_*.log | tail -1
 endef
 
-# Repair and route, then a round on the extracted wires that mends hold alone, as the frozen flow's last round does.
+# A hold round on the extracted wires of stage $(1) at corner $(3) alone, routed as stage $(2)
+define eco_round
+	EXTRACT_STAGE=$(1) KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/extract.tcl > $(ECO)/logs/$(1)_extract.log 2>&1 || { tail -20 $(ECO)/logs/$(1)_extract.log; exit 1; }
+	CORNER=$(3) ECO_FROM=$(1) ECO_TO=$(2) KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_hold.tcl > $(ECO)/logs/$(2).log 2>&1 || { tail -20 $(ECO)/logs/$(2).log; exit 1; }
+	{ echo "hold round at the $(3) corner alone"; sed -n '/^routed$$/,/violations/p; /^repaired$$/,/violations/p; /^clock slew:/p; /RSZ-0032/p; /^nets rerouted/p' $(ECO)/logs/$(2).log; } >> $(ECO)/eco_hold.txt
+	$(call eco_route,$(2),$(1),$(ECO))
+endef
+
+# Repair and route, then hold rounds on the extracted wires at FF and at TT, each with its corner alone.
 $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	mkdir -p $(ECO)/reports
-	rm -f $(ECO)/logs/*_route_*.log
+	rm -f $(ECO)/logs/*_route_*.log $(ECO)/eco_hold.txt
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco.tcl > $(ECO)/logs/2_eco.log 2>&1 || { tail -20 $(ECO)/logs/2_eco.log; exit 1; }
 	$(call eco_route,eco_route,7_postroute3,$(FROZEN))
-	EXTRACT_STAGE=eco_route KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/extract.tcl > $(ECO)/logs/3_extract.log 2>&1 || { tail -20 $(ECO)/logs/3_extract.log; exit 1; }
-	POSTROUTE_FROM=eco_route POSTROUTE_TO=eco_hold POSTROUTE_HOLD_ONLY=1 KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/postroute.tcl > $(ECO)/logs/3_hold.log 2>&1 || { tail -20 $(ECO)/logs/3_hold.log; exit 1; }
-	{ echo "hold round on the extracted wires"; grep -A4 -E "^(routed|repaired)$$" $(ECO)/logs/3_hold.log | grep -v "^--"; grep -E "^nets rerouted|RSZ-0032" $(ECO)/logs/3_hold.log; } > $(ECO)/eco_hold.txt
-	$(call eco_route,eco_hold,eco_route,$(ECO))
+	$(call eco_round,eco_route,eco_fast,fast)
+	$(call eco_round,eco_fast,eco_typical,typical)
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_finish.tcl > $(ECO)/logs/4_finish.log 2>&1 || { tail -20 $(ECO)/logs/4_finish.log; exit 1; }
 	sed -n '/^ECO record/,$$p' $(ECO)/logs/4_finish.log
 
@@ -75,11 +81,13 @@ eco-signoff: $(ECO)/8_final.gds eco-views
 ECO_CHECK_SETTINGS := CHECKS=$(ECO_CHECKS) CHECK_DB=$(ECO)/8_final.odb CHECK_SYNTH=$(FROZEN)/1_synth.v \
 	CHECK_SPEF_slow=$(ECO)/8_final_slow.spef CHECK_SPEF_fast=$(ECO)/8_final_fast.spef
 
+# The checks take the ECO database as it stands (-o): remade from here, with the updated kit named, its chain would
+# rebuild the frozen stages on that kit. The updated kit reaches only the check sessions, through KIT_DIR.
 eco-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power check-utilization $(ECO_CHECK_SETTINGS) KIT=$(KIT_ECO) || status=1; \
-	$(MAKE) --no-print-directory check-banned $(ECO_CHECK_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory check-frozen-names $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(ECO)/8_final.odb check-scan check-skew check-slvt check-idle-power check-utilization $(ECO_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO)/8_final.odb check-banned $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO)/8_final.odb check-frozen-names $(ECO_CHECK_SETTINGS) || status=1; \
 	exit $$status
 
 check-frozen-names: $(CHECKS)/database.sum $(KIT)/kit.stamp
@@ -90,4 +98,4 @@ fault-frozen-names:
 
 # the ECO's two own checks on their bad cases, planted in the ECO database
 eco-faults:
-	$(MAKE) --no-print-directory -k fault-banned fault-frozen-names $(ECO_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory -k -o $(ECO)/8_final.odb fault-banned fault-frozen-names $(ECO_CHECK_SETTINGS)

@@ -1,5 +1,5 @@
 source eco/scenes.tcl
-read_checkpoint eco_hold
+read_checkpoint eco_typical
 set block [ord::get_db_block]
 
 proc timing {title} {

@@ -24,3 +24,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 020,12,placement repeat (two builds; CI clone of 43bd6cb),47440,,-23.0,-64.7,13.3,,,34992,,020_repeatable_placement.rst
 019,12,GDS and sign-off,47423,58129,24.8,0.0,7.6,0,0,34992,58.9,019_closure_second.rst
 021,12,post-route rounds and sign-off,47423,58140,21.6,0.0,7.0,0,0,34992,58.9,021_postroute_rebuild.rst
+022,12,ECO and sign-off (fails hold at FF and TT and slew),47423,59458,44.0,0.0,-7.2,0,0,34992,59.2,022_eco_first.rst
