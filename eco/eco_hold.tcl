@@ -68,16 +68,26 @@ report_scene "repaired"
 
 # Only new and resized cells move, and every net whose pins changed or moved is routed again.
 set locked {}
+set fixed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [lindex [dict get $masters_before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set status [$inst getPlacementStatus]
+    if {[dict exists $masters_before $name] && [lindex [dict get $masters_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {$status eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend fixed $inst
     }
 }
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $fixed {
+    $inst setPlacementStatus FIRM
 }
 check_placement
 global_connect
