@@ -112,6 +112,47 @@ The latency below counts from a rising clock edge at the block's pin to the regi
      - 103.3 ps
      - 139.5 ps
 
+.. list-table:: Clock latency of the ECO (run 023)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - ``clk``
+     - SS
+     - 470.6 ps
+     - 439.4 ps
+     - 516.5 ps
+   * - ``clk``
+     - TT
+     - 361.0 ps
+     - 333.6 ps
+     - 405.3 ps
+   * - ``clk``
+     - FF
+     - 297.9 ps
+     - 273.0 ps
+     - 341.5 ps
+   * - ``hclk``
+     - SS
+     - 177.7 ps
+     - 165.5 ps
+     - 210.4 ps
+   * - ``hclk``
+     - TT
+     - 136.6 ps
+     - 126.7 ps
+     - 166.9 ps
+   * - ``hclk``
+     - FF
+     - 113.6 ps
+     - 104.7 ps
+     - 142.4 ps
+
+The ECO's wires carry the updated kit's higher capacitance, so its latencies are 8 to 14 ps longer at SS. A level above that times the ECO's views balances its tree to these.
+
 The port budgets count from the mean arrival, so the level above balances its tree to it. The block's ``clk`` pin receives the edge earlier than the port registers of the cores that face it, by the block's mean latency less the latency of those registers. Sign-off times the block with the constraints' BUFx4_ASAP7_75t_R driving each clock pin, so its latencies hold the delay of that driver as well. The latest ``hclk`` arrival is the lockup latch ``scan_lockup_0``, which opens on the falling edge.
 
 Resets
@@ -205,7 +246,7 @@ The specification allows a static drop of 2.5% on each rail, with 3 mW for each 
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (run 021)
+     - Drop inside the block (runs 021 and 023)
      - Left to the level above
    * - ``VDD``
      - 1.14% (7.95 mV at 0.7 V)
@@ -214,7 +255,7 @@ The specification allows a static drop of 2.5% on each rail, with 3 mW for each 
      - 1.28% (8.97 mV at 0.7 V)
      - 1.22%
 
-The block's figure holds only where the level above supplies every strap. A grid that feeds fewer points adds lateral drop on M9 inside the block, which sign-off of the block does not see. Sign-off estimates the power of the testbench workload at 94.8 mW, 83.5 mW of it in the macros (run 021).
+The block's figure holds only where the level above supplies every strap. A grid that feeds fewer points adds lateral drop on M9 inside the block, which sign-off of the block does not see. Sign-off estimates the power of the testbench workload at 94.8 mW, 83.5 mW of it in the macros (run 021), and at 95.1 mW for the ECO (run 023).
 
 Scan
 ----
@@ -238,7 +279,7 @@ Shifting runs both clocks from the tester at 100 MHz, in phase, with ``scan_en``
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the final database, GDS, netlist and SPEF that ``make finish`` leaves in ``build/flow``, and builds nothing before them. ``make views FLOW=FOLDER`` does the same from the final files of another folder, such as the ECO's, with ``KIT`` naming the kit that the folder was built with. The views below were built from the final database of run 021 in ``build/flow/views``, and ``make eco-views`` built the same set from the ECO database of run 022 in ``build/eco/views``.
+``make views`` writes the hand-off views into ``build/flow/views`` from the final database, GDS, netlist and SPEF that ``make finish`` leaves in ``build/flow``, and builds nothing before them. ``make views FLOW=FOLDER`` does the same from the final files of another folder, such as the ECO's, with ``KIT`` naming the kit that the folder was built with. The views below were built from the final database of run 021 in ``build/flow/views``, and ``make eco-views`` built the same set from the ECO database of run 023 in ``build/eco/views``.
 
 .. list-table::
    :header-rows: 1

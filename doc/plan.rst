@@ -537,26 +537,34 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rai
 RTL freeze
 ----------
 
-The RTL is frozen at commit ba8010b, the last change to ``rtl/``. The frozen design has ``WALK_TRACKERS`` at 12, the lowest accepted value, and a core of 216.00 x 162.00 um in a die of 220.32 x 165.24 um. Synthesis gives 47,440 cells by its own count (47,423 by the sign-off's), against the requirements' estimate of about 48,000. The closure run placed 58,129 cells by the sign-off's count. By the flow's own count of the final database, without fill and taps, they are:
+The RTL is frozen at commit ba8010b, the last change to ``rtl/``. The frozen design has ``WALK_TRACKERS`` at 12, the lowest accepted value, and a core of 216.00 x 162.00 um in a die of 220.32 x 165.24 um. Synthesis gives 47,440 cells by its own count (47,423 by the sign-off's), against the requirements' estimate of about 48,000. The closure run placed 58,129 cells by the sign-off's count (run 019), and the rebuild of its post-route rounds 58,140 (run 021). By the flow's own count of the final database, without fill and taps, they are:
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Run 019
+     - Run 021
    * - logic from synthesis, with its resized and cloned gates
+     - 47,498
      - 47,498
    * - repair buffers of placement, routing and the post-route rounds
      - 4,055
+     - 4,055
    * - hold buffers
      - 2,835
+     - 2,846
    * - clock tree, balance and macro clock buffers
+     - 2,701
      - 2,701
    * - port buffers
      - 670
+     - 670
    * - tie cells
      - 369
+     - 369
    * - scan lockup latch
+     - 1
      - 1
 
 Scan adds no cell of its own beyond the lockup latch, since every flop is mapped to a scan flop. Later work on the layout and the kit update leaves ``rtl/`` and the frozen flow scripts as they are, and any change to the logic after freeze is an ECO on the routed database.

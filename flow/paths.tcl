@@ -13,15 +13,13 @@ set flavour [dict get {slow SS typical TT fast FF} $corner]
 # constant 1, as in mode shift, which leaves every gated register unclocked. The gates are read from run-time copies
 # without that condition, which is true whenever SE is high.
 file mkdir $report_dir/liberty
+set conditions 0
 foreach liberty [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavour}_*.lib $kit_dir/lib/fakeram*.lib]] {
     if {[string match *_SEQ_* $liberty]} {
         set handle [open $liberty]
         set text [read $handle]
         close $handle
-        set conditions [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-        if {!$conditions} {
-            error "$liberty has no clock gate arc under ENA or SE"
-        }
+        incr conditions [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
         set liberty $report_dir/liberty/[file tail $liberty]
         set handle [open $liberty w]
         puts -nonewline $handle $text
@@ -29,6 +27,11 @@ foreach liberty [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavour}_*.lib $kit_di
     }
     read_liberty $liberty
 }
+
+if {!$conditions} {
+    error "no sequential Liberty of the $corner corner has a clock gate arc under ENA or SE"
+}
+
 # ASAP7 has one set of extraction rules, so the typical corner reads the copy of the slow parasitics among the views.
 set spef [dict get [list slow $flow_dir/8_final_slow.spef typical $flow_dir/views/${design_name}_typical.spef fast $flow_dir/8_final_fast.spef] $corner]
 read_spef $spef

@@ -25,3 +25,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 019,12,GDS and sign-off,47423,58129,24.8,0.0,7.6,0,0,34992,58.9,019_closure_second.rst
 021,12,post-route rounds and sign-off,47423,58140,21.6,0.0,7.0,0,0,34992,58.9,021_postroute_rebuild.rst
 022,12,ECO and sign-off (fails hold at FF and TT and slew),47423,59458,44.0,0.0,-7.2,0,0,34992,59.2,022_eco_first.rst
+023,12,ECO with hold rounds at FF and TT and sign-off (fails clock slew at TT),47423,59814,43.6,0.0,5.9,0,0,34992,59.3,023_eco_hold_rounds.rst

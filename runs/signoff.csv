@@ -22,3 +22,26 @@ delphinium_mmu,setup_slack_ns,0.024844
 delphinium_mmu,synth_cells,47423
 delphinium_mmu,timed_endpoints,46394
 delphinium_mmu,wire_length_um,639025
+delphinium_mmu_eco,bench_clear_cycles,522
+delphinium_mmu_eco,bench_cycles,9053
+delphinium_mmu_eco,bench_hit_latency_cycles,6
+delphinium_mmu_eco,bench_hits_per_kcycle,1000
+delphinium_mmu_eco,bench_idle_begin_ns,2022
+delphinium_mmu_eco,bench_idle_end_ns,24242
+delphinium_mmu_eco,bench_invalidation_cycles,557
+delphinium_mmu_eco,bench_lookups_per_kcycle,1000
+delphinium_mmu_eco,bench_workload_begin_ns,3841
+delphinium_mmu_eco,bench_workload_end_ns,8285
+delphinium_mmu_eco,cell_area_um2,9158.24
+delphinium_mmu_eco,core_area_um2,34992
+delphinium_mmu_eco,die_area_um2,36405.7
+delphinium_mmu_eco,excepted_endpoints,1082
+delphinium_mmu_eco,exceptions,11
+delphinium_mmu_eco,hold_slack_ns,0.005861
+delphinium_mmu_eco,max_delays_ns,1.111
+delphinium_mmu_eco,period_ns,1.111
+delphinium_mmu_eco,power_mw,95.1005
+delphinium_mmu_eco,setup_slack_ns,0.043574
+delphinium_mmu_eco,synth_cells,58140
+delphinium_mmu_eco,timed_endpoints,46394
+delphinium_mmu_eco,wire_length_um,643756

@@ -15,6 +15,10 @@ gds = "$eco/8_final.gds"
 [frozen]
 start = "$frozen/8_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# The raised capacitance took three sinks of this leaf over the 60 ps of clock slew allowed at TT. Its buffer takes
+# the next size, BUFx24 for BUFx12f, and is legalized 1.35 um east and 1.62 um south, where the wider cell fits.
+except = ["clkbuf_3_2_0_walker.misses._9167_"]
+reason = "one clock leaf buffer upsized for the clock slew limit at TT under the raised wire capacitance"
 
 # The updated kit: Liberty without the withdrawn cells, and extraction rules with the raised wire capacitance.
 # ASAP7 has one set of rules, so every corner reads the same file. The withdrawn cells' own Liberty is read

@@ -2,46 +2,50 @@
 
 Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core cluster of a confidential-computing server processor. Each core sends lookups that name an IPA page, a VMID, a plane and an access type, and the unit returns PA bits 43:12, memory attributes and the merged permissions of the primary tree and the plane's auxiliary tree, or a translation, permission or tree-synchronization fault. It holds a 4-way TLB of 1,024 entries, a permission cache, a walk cache and a table of 64 realm contexts in 17 SRAM macros, coalesces misses into 12 walk trackers, reads descriptors over its own channel, and is managed over AHB-Lite. It is built flat as `delphinium_mmu` on ASAP7, with a core clock of 900 MHz and a fabric clock of 450 MHz, by the project's own Yosys and OpenROAD flow.
 
-![Routed design, run 019](doc/routed.png)
+![Routed design, run 021](doc/routed.png)
 
-The frozen design passes the whole sign-off but for one project target. The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um), and the flow runs from synthesis to GDS. In the closure run (run 019, flow of commit 916bb74), `signoff run` on `build/flow/8_final` ended `SIGNOFF PASS delphinium_mmu: 29 passed` once the pending rows under which nothing failed any longer were removed. The project's skew check still finds one macro clock pin 13.3 ps ahead of the mean flop at SS, against 10 ps, so the frozen design is **not signed off**. The ECO for the late kit update is scripted (`make eco`, `signoff/delphinium_mmu_eco.toml`), but its routing has not yet completed on this database, so the ECO level has no verdict and release 1.0 is not made. Open items stand in `signoff/pending` with their figures.
+The frozen design is **signed off**. The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um), and the flow runs from synthesis to GDS. In run 021 (flow of commit 296db58, post-route rounds rebuilt from the routed database of run 019), `signoff run signoff/delphinium_mmu.toml` on `build/flow/8_final` ended `SIGNOFF PASS delphinium_mmu: 29 passed`, and every own check of the project passed. The ECO for the late kit update (run 023, scripts of commit 5fb257b) replaced all 2,801 withdrawn hold buffers on the frozen database, repaired hold at FF and at TT, and routed clean. Its sign-off, `signoff run signoff/delphinium_mmu_eco.toml`, ended `SIGNOFF FAIL delphinium_mmu_eco: 28 passed; failed: clocks` on clock slew at TT (62.6 ps against 60 ps, at 8 of 10,754 clock pins), so the ECO is **not signed off** and release 1.0 is not made. That miss stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
-Figures are from run 019 (`runs/019_closure_second.rst`, sign-off in `runs/signoff.csv`) unless the row says otherwise. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+Figures of the frozen design are from run 021 (`runs/021_postroute_rebuild.rst`), and those of the ECO from run 023 (`runs/023_eco_hold_rounds.rst`). Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Measured, run 019 | Source |
-|---|---|---|---|
-| Lookups per kcycle, four busy ports | at least 1000 | 1000 | sign-off `bench`, `test=workload` |
-| Hits per kcycle, four busy ports | at least 1000 | 1000 | same |
-| Hit latency, one busy port | at most 6 cycles | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,129 placed (`doc/plan.rst`, RTL freeze) | sign-off `size`, `placement` |
-| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, core 216.00 x 162.00 um, 58.9% utilization | sign-off `goals`, `placement`, own floorplan and utilization checks |
-| Setup, mode `func` | met at SS, TT and FF | +24.8 ps at SS, +164.1 ps at TT, +237.1 ps at FF | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.9 ps at SS, +15.2 ps at TT, +7.6 ps at FF | sign-off `slack` |
-| Setup, mode `shift` | met | +569.8 ps at SS | sign-off `slack` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.7 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | 13.3 ps at SS (open), 8.1 ps at FF | own skew check |
-| Clock slew at TT | at most 60 ps | 56.4 ps | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | sign-off `electrical` |
-| Idle power against full load | at most 15% | 8.4% | own idle power check |
-| Power, workload | | 94.8 mW, 83.5 of it in macros | sign-off `power` |
-| SLVT share | at most 32% of cells | under 0.5% | own SLVT check |
-| Static IR drop | 2.5% per rail | 1.28% | sign-off `ir` |
-| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
-| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | own scan shift check |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | sign-off `coverage` |
-| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | sign-off `mutants`, `make unit-mutants` |
+| Target | Limit | Frozen design, run 021 | ECO, run 023 | Source |
+|---|---|---|---|---|
+| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
+| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | same |
+| Hit latency, one busy port | at most 6 cycles | 6 | 6 | same |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | sign-off `size`, `placement`, `frozen` |
+| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | sign-off `slack` |
+| Setup, mode `shift` | met | +4,790.8 ps at SS (lockup latch) | +4,788.9 ps at SS (lockup latch) | sign-off `slack` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | own skew check |
+| Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | sign-off `clocks` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over | sign-off `electrical` |
+| Idle power against full load | at most 15% | 8.6% | 8.6% | own idle power check |
+| Power, workload | | 94.8 mW, 83.5 of it in macros | 95.1 mW | sign-off `power` |
+| SLVT share | at most 32% of cells | 0.47% | 0.47% | own SLVT check |
+| Static IR drop | 2.5% per rail | 1.28% | 1.28% | sign-off `ir` |
+| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
+| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | own scan shift check |
+| Banned cells, names kept | none, every register and macro | | no withdrawn master among 515,244 instances, all 10,962 registers and 17 macros kept | own ECO checks |
+| Equivalence to the frozen netlist | proved | | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
+| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | sign-off `coverage` |
+| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | sign-off `mutants`, `make unit-mutants` |
 
 ![Congestion of global routing, run 019](doc/congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. Continuous integration on a clean clone of commit 43bd6cb passed in 13 minutes, and its synthesized netlist and placed database were byte for byte those of run 019 (run 020).
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map. Run 021 kept run 019's global route, so the picture holds for both. The worst setup and hold paths of each mode at SS and FF are in `runs/021_paths.rst` and `runs/023_paths.rst`. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the frozen design in run 019 and for the ECO in run 023.
 
 ## Status
 
-Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. Every check of `signoff run` on the frozen design passes in run 019, with the pending rows of run 015 removed. The hold buffers fell from 8,615 (run 015) to 2,835, most of them because the scan chains are now stitched along the clock leaves.
+Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. The frozen design passes `signoff run` and every own check in run 021. Its post-route rounds route at the first attempt but for round 1, whose first route still stops on DRT-1231 at one scan flop's SE pin (cause in the run 021 record).
 
-Open: one macro clock pin 13.3 ps early at SS (own skew check). The ECO: its first run on this database replaced every banned cell and repaired timing (+43.2 ps setup at SS, hold -27.2 ps at FF before repair, with the new capacitance), and its detailed route then stopped three times on DRT-1231 within one session. The route now runs in sessions of its own as in the post-route stage, and that run was started but has not finished. The hand-off views of the ECO, its sign-off and its own checks have not been run, nor `signoff run --release`.
+Open: the ECO's clock slew at TT. The raised wire capacitance takes 8 clock sinks to 62.6 ps. Their leaf buffers are already BUFx24, and the ECO can upsize a leaf but not yet split one onto a sibling buffer, as the frozen post-route stage does. The ECO's TT round and the stages after it were run by hand with the committed scripts after a legalization fix, and its fingerprint was written from the committed files (run 023 record). No `signoff run --release` has been made on either level, and the release run from a clean checkout (`make signoff`) is still to come.
+
+Also open or weak: the first post-route route of the frozen flow still stops once on DRT-1231, whose cause is traced only as far as the run 021 record shows. The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session, which the ECO's hold rounds avoid by loading one corner at a time. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
 
 ## Building and testing
 
@@ -53,9 +57,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make synth`, `floorplan`, `pins`, `pdn`, `place` | one flow stage each, checkpoint in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-floorplan-bad` | floorplan and scan targets of the placed design |
-| `make cts`, `route`, `postroute`, `finish` | clock tree, routing, two rounds of repair and incremental routing on the extracted wires, and fill with the final database, SPEF, netlist and GDS |
+| `make cts`, `route`, `postroute`, `finish` | clock tree, routing, three rounds of repair and incremental routing on the extracted wires, and fill with the final database, SPEF, netlist and GDS |
+| `make paths` | worst setup and hold path of each mode at SS, TT and FF, and both hops of every scan lockup latch, in `build/flow/reports` (`FLOW=build/eco KIT=build/kit_eco` for the ECO); `flow/path_record.sh` turns them into a run's excerpts |
 | `make views` | GDS, LEF, Liberty and SPEF of SS, TT and FF, netlist and the SDC of each mode for hand-off, in `build/flow/views` (after `make finish`); `make eco-views` the same for the ECO in `build/eco/views` |
 | `make kit-eco`, `eco` | the updated kit in `build/kit_eco`, and the ECO of the frozen database in `build/eco` |
+| `make eco-checks` | the own checks on the ECO database as it stands |
 | `make signoff` | the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`) |
 | `make check-faults` | each own check on its bad input, which it must fail |
 | `make picture`, `routed-picture`, `congestion-picture` | the placed and routed layout pictures, and the congestion of global routing |
