@@ -72,7 +72,7 @@ eco-views: $(ECO)/8_final.gds
 # sign-off of the ECO, then its own checks, both run whatever the first gives
 eco-signoff: $(ECO)/8_final.gds eco-views
 	status=0; \
-	$(SIGNOFF) run signoff/delphinium_mmu_eco.toml -j $(THREADS) -D eco=$(ECO) -D frozen=$(FROZEN) -D kit=$(KIT_ECO) --out build/signoff/eco || status=1; \
+	$(SIGNOFF) run signoff/delphinium_mmu_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) -D eco=$(ECO) -D frozen=$(FROZEN) -D kit=$(KIT_ECO) --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

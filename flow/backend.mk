@@ -135,9 +135,12 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS
 	$(call view_session,$*)
 
 # Both levels are judged, the frozen design and then its ECO, each with its own checks.
+# SIGNOFF_ARGS and ECO_SIGNOFF_ARGS pass options to each level's run, such as --release and --record at a release.
+SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
 signoff: $(FLOW)/8_final.gds views
 	status=0; \
-	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

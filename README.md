@@ -62,7 +62,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make views` | GDS, LEF, Liberty and SPEF of SS, TT and FF, netlist and the SDC of each mode for hand-off, in `build/flow/views` (after `make finish`); `make eco-views` the same for the ECO in `build/eco/views` |
 | `make kit-eco`, `eco` | the updated kit in `build/kit_eco`, and the ECO of the frozen database in `build/eco` |
 | `make eco-checks` | the own checks on the ECO database as it stands |
-| `make signoff` | the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`) |
+| `make signoff` | the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`); `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options such as `--release` and `--record` to each level's run |
 | `make check-faults` | each own check on its bad input, which it must fail |
 | `make picture`, `routed-picture`, `congestion-picture` | the placed and routed layout pictures, and the congestion of global routing |
 | `make unit`, `unit-mutants` | the unit benches, and the two mutants that the maintenance and descriptor-channel benches must catch |
