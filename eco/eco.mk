@@ -17,7 +17,7 @@ $(KIT_ECO)/update.stamp: $(KIT)/kit.stamp $(LAYOUT_KIT) eco/kit_update.tcl eco/b
 eco: $(ECO)/8_final.gds
 
 $(ECO)/eco.sum: FORCE $(FROZEN)/8_final.odb $(KIT_ECO)/update.stamp
-	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_hold.tcl eco/eco_finish.tcl flow/extract.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
+	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/eco.mk eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_hold.tcl eco/eco_finish.tcl flow/clock_split.tcl flow/extract.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
 
 # Timing of the frozen design and the replacement of the banned cells run on the installed kit,
 # where every master of the frozen database has views.
@@ -50,14 +50,20 @@ define eco_round
 	$(call eco_route,$(2),$(1),$(ECO))
 endef
 
-# Repair and route, then hold rounds on the extracted wires at FF and at TT, each with its corner alone.
+# Repair and route, then rounds on the extracted wires at TT and at FF, each with its corner alone. The TT round
+# mends clock slew first, and a split leaf clocks its moved sinks earlier, so the FF round comes after it and mends
+# the hold that this costs at FF, on wires extracted with the split in place (-7.2 ps at FF in the other order, run 025).
+# A leaf whose sinks moved is routed again, which can take a sink left on it over the limit (66.4 ps at one sink in
+# run 027), so a second pair of rounds follows on the wires of the first.
 $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	mkdir -p $(ECO)/reports
 	rm -f $(ECO)/logs/*_route_*.log $(ECO)/eco_hold.txt
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco.tcl > $(ECO)/logs/2_eco.log 2>&1 || { tail -20 $(ECO)/logs/2_eco.log; exit 1; }
 	$(call eco_route,eco_route,7_postroute3,$(FROZEN))
-	$(call eco_round,eco_route,eco_fast,fast)
-	$(call eco_round,eco_fast,eco_typical,typical)
+	$(call eco_round,eco_route,eco_typical,typical)
+	$(call eco_round,eco_typical,eco_fast,fast)
+	$(call eco_round,eco_fast,eco_typical2,typical)
+	$(call eco_round,eco_typical2,eco_fast2,fast)
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_finish.tcl > $(ECO)/logs/4_finish.log 2>&1 || { tail -20 $(ECO)/logs/4_finish.log; exit 1; }
 	sed -n '/^ECO record/,$$p' $(ECO)/logs/4_finish.log
 

@@ -1,5 +1,5 @@
 source eco/scenes.tcl
-read_checkpoint eco_typical
+read_checkpoint eco_fast2
 set block [ord::get_db_block]
 
 proc timing {title} {

@@ -21,11 +21,15 @@ define_scene $corner -liberty $libraries
 
 read_checkpoint $from
 set ::clock_tree_built 1
-read_constraints func
+# The extracted wires are read before the constraints, as sign-off reads them, since the constraints pick each port
+# budget's reference register by its clock arrival. Read after them, the register is picked without wires, and once
+# the TT round had moved port-side sinks to new leaves, the FF round read +7.0 ps of hold where sign-off found
+# -11.2 ps at 363 port endpoints (run 026).
 wire_parasitics
+read_spef -corner $corner $flow_dir/$from.spef
+read_constraints func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-read_spef -corner $corner $flow_dir/$from.spef
 set block [ord::get_db_block]
 
 proc report_scene {title} {
@@ -46,20 +50,36 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# The raised capacitance takes a few clock sinks over the 60 ps that sign-off allows at TT. Their leaf buffers take
-# the next size, which changes the clock tree by those cells alone.
+# The raised capacitance takes a few clock sinks over the 60 ps that sign-off allows at TT. Their sinks over 57 ps move
+# to a new buffer among them, of the leaf's own size, fed from the leaf's own input net, as the frozen post-route stage
+# does for a leaf that is already the largest buffer. The new cells are clkbuf_eco_split_N on nets clknet_eco_split_N,
+# and are legalized with the other new cells below. A leaf is not upsized instead: the slow sinks are those far from
+# their leaf, and an upsized leaf, whose wires are routed again once it is legalized, came out at 82.4 ps on a longer
+# route to sinks 45 um away (run 026), where it had passed in run 023.
 if {$corner eq "typical"} {
     set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    set upsized {}
+    set slow_leaves [dict create]
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= 57.0} continue
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        set inst [$driver getInst]
-        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $clock_sizes] - 1 || [$inst getName] in $upsized} continue
-        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
-        lappend upsized [$inst getName]
-        puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps, [$inst getName] takes [[$inst getMaster] getName]"
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [[[$iterm getNet] getFirstOutput] getInst]
+        if {[[$inst getMaster] getName] ni $clock_sizes} {
+            puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps under [$inst getName], which is no clock buffer and is left"
+            continue
+        }
+        dict lappend slow_leaves [$inst getName] $iterm
+        puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps under [$inst getName]"
+    }
+    source flow/clock_split.tcl
+    set split [last_split_index clkbuf_eco_split_]
+    dict for {name slow} $slow_leaves {
+        incr split
+        split_clock_leaf [$block findInst $name] $slow clkbuf_eco_split_$split clknet_eco_split_$split
+    }
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > 57.0} {
+            puts "clock slew: [get_full_name $pin] still [format %.1f [get_property $pin slew_max]] ps"
+        }
     }
 }
 

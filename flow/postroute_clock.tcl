@@ -30,12 +30,8 @@ puts "clock buffers upsized: $upsized"
 
 # Where the largest buffer is still too slow, its slow sinks move to a buffer of their own among them, fed from the
 # same parent net, so that they stay at the latency of their old leaf.
-set split 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_split_(\d+)$} [$inst getName] -> index]} {
-        set split [expr {max($split, $index)}]
-    }
-}
+source flow/clock_split.tcl
+set split [last_split_index clkbuf_split_]
 foreach inst [slow_clock_drivers] {
     if {[[$inst getMaster] getName] ne [lindex $clock_sizes end]} continue
     set leaf [[$inst findITerm Y] getNet]
@@ -45,32 +41,8 @@ foreach inst [slow_clock_drivers] {
             lappend slow $iterm
         }
     }
-    set x 0
-    set y 0
-    foreach iterm $slow {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-    }
-    set x [expr {$x / [llength $slow]}]
-    set y [expr {$y / [llength $slow]}]
-    set nearest [lindex [lsort -integer -index 0 [lmap iterm $slow {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y
-    }]] 0]
     incr split
-    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
-    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-    set net [odb::dbNet_create $block clknet_split_$split]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $slow {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    puts "clock slew: [llength $slow] sinks of [$leaf getName] moved to clkbuf_split_$split"
+    split_clock_leaf $inst $slow clkbuf_split_$split clknet_split_$split
 }
 
 # The tree is balanced on the extracted wires. A subtree is shifted by a buffer beside its driver, so the extracted

@@ -15,10 +15,40 @@ gds = "$eco/8_final.gds"
 [frozen]
 start = "$frozen/8_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-# The raised capacitance took three sinks of this leaf over the 60 ps of clock slew allowed at TT. Its buffer takes
-# the next size, BUFx24 for BUFx12f, and is legalized 1.35 um east and 1.62 um south, where the wider cell fits.
-except = ["clkbuf_3_2_0_walker.misses._9167_"]
-reason = "one clock leaf buffer upsized for the clock slew limit at TT under the raised wire capacitance"
+# The raised capacitance takes clock sinks over the 60 ps of clock slew allowed at TT, and the ECO's TT round mends
+# them in the clock tree (eco/eco_hold.tcl): the sinks over 57 ps of each leaf move to a new buffer among them,
+# clkbuf_eco_split_N, fed from the leaf's own input net. In run 028 the first TT round moved 23 sinks to nine new
+# buffers, and the second moved 3 more, left over the limit by the new routes of their leaves, to two more. The 26
+# sinks below are named as the frozen check prints them, by their instance.
+except = ["clkbuf_eco_split_*",
+    "lookup_pipeline.core[0].request.entry_valid[0]$_SDFF_PP0_",
+    "lookup_pipeline.core[0].request.entry_valid[1]$_SDFF_PP0_",
+    "lookup_pipeline.core[0].request.read_pointer$_SDFF_PP0_",
+    "lookup_pipeline.core[0].request.ready_q$_SDFF_PP0_",
+    "lookup_pipeline.core[0].request.write_pointer$_SDFF_PP0_",
+    "lookup_pipeline.core[3].request.entry_valid[1]$_SDFF_PP0_",
+    "lookup_pipeline.core[3].request.read_pointer$_SDFF_PP0_",
+    "scan_lockup_0",
+    "walker.misses.page[506]$_DFFE_PP_",
+    "walker.misses.page[630]$_DFFE_PP_",
+    "walker.misses.page[631]$_DFFE_PP_",
+    "walker.misses.page[644]$_DFFE_PP_",
+    "walker.misses.page[781]$_DFFE_PP_",
+    "walker.misses.plane[42]$_DFFE_PP_",
+    "walker.misses.slot[21].entry_vmid[12]$_DFFE_PP_",
+    "walker.misses.slot[21].entry_vmid[1]$_DFFE_PP_",
+    "walker.misses.slot[8].entry_vmid[11]$_DFFE_PP_",
+    "walker.misses.slot[8].entry_vmid[7]$_DFFE_PP_",
+    "walker.tracker[5].walk.page[16]$_DFFE_PP_",
+    "walker.tracker[5].walk.page[30]$_DFFE_PP_",
+    "walker.tracker[5].walk.vmid[1]$_DFFE_PP_",
+    "walker.tracker[5].walk.vmid[4]$_DFFE_PP_",
+    "walker.tracker[5].walk.vmid[6]$_DFFE_PP_",
+    "walker.tracker[6].walk.page[16]$_DFFE_PP_",
+    "walker.tracker[6].walk.page[30]$_DFFE_PP_",
+    "walker.tracker[6].walk.vmid[1]$_DFFE_PP_",
+]
+reason = "clock slew at TT under the raised wire capacitance: the sinks over 57 ps of clock leaves moved to new buffers among them, in two rounds"
 
 # The updated kit: Liberty without the withdrawn cells, and extraction rules with the raised wire capacitance.
 # ASAP7 has one set of rules, so every corner reads the same file. The withdrawn cells' own Liberty is read
