@@ -52,7 +52,15 @@ Mode ``shift`` is not loaded in the repair. With both modes in one session, Open
 
 The detailed route runs through ``flow/postroute_route.tcl`` in sessions of its own, as in the frozen flow's post-route rounds. It starts with the pins that stopped the last round of the frozen flow, whose nets near them lose their wires. An attempt that stops with DRT-1231 names its pin, and the next attempt also routes the nets of every cell within 2 um of it, up to four attempts.
 
-Two hold rounds follow on the extracted wires, first at FF and then at TT (``eco/eco_hold.tcl``). Each session loads its corner alone, so that every port delay counts from the register nearest that corner's mean clock arrival, as sign-off takes it. With SS and FF in one session the register is chosen for both, and at FF the ports then read up to 15 ps more hold slack than sign-off gives them (run 022). Each round repairs hold with a margin of 10 ps, legalizes only new cells, routes the nets it changed in the same way, and the TT round first gives the next size to the leaf buffer of any clock sink over 57 ps of slew at TT. ``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
+Rounds follow on the extracted wires, at TT and then at FF, twice (``eco/eco_hold.tcl``). Each session loads its corner alone, so that every port delay counts from the register nearest that corner's mean clock arrival, as sign-off takes it. With SS and FF in one session the register is chosen for both, and at FF the ports then read up to 15 ps more hold slack than sign-off gives them (run 022). Each round repairs hold with a margin of 10 ps, legalizes only new and resized cells, and routes the nets it changed in the same way.
+
+The TT round first mends clock slew, which sign-off limits to 60 ps at TT and which the raised capacitance takes over that limit at the far sinks of a few leaves (62.6 ps at 8 pins in run 023). The sinks over 57 ps of each leaf move to a new buffer of the leaf's own size, ``clkbuf_eco_split_N`` on net ``clknet_eco_split_N``, placed at the slow sink nearest their centre and fed from the leaf's own input net, by the procedure that the frozen flow's post-route clock step also uses (``flow/clock_split.tcl``). Upsizing the leaf instead, as the ECO of release 1.0 did, leaves the far sinks on a long net that is routed again once the larger buffer is legalized, and one such net came out at 82.4 ps (run 026). The moved sinks are then clocked earlier than before, by the wire and load of the old leaf, and the flops that they launch lose hold. The FF round therefore comes after the TT round and repairs that hold on wires extracted with the new buffers in place; in the other order, the flow read -7.2 ps of hold at FF after the ECO (run 025). Every sink that moves is named under ``except`` in the ``[frozen]`` table of ``signoff/delphinium_mmu_eco.toml``, with the new buffers, and its reason.
+
+A leaf whose sinks moved is routed again, and its new route can take a sink left on it over the limit (66.4 ps at one sink in run 027), so a second pair of rounds, at TT and then at FF, follows on the wires of the first; its new buffers are numbered after the first pair's. ``eco/eco_finish.tcl`` reads the database of the last round, ``eco_fast2``.
+
+Each round reads the extracted wires before the constraints, as sign-off does, because the constraints pick the reference register of every port budget by its clock arrival. Read the other way round, the register is picked without wires: once the TT round had moved port-side sinks, the FF round read +7.0 ps of hold where sign-off found -11.2 ps at 363 port endpoints (run 026).
+
+``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
 
 ``flow/stream.py`` then writes ``8_final.gds`` from the DEF with the updated kit's LEF, in which a banned master left in the DEF would find no view.
 
@@ -153,7 +161,7 @@ Own checks
 Runs
 ----
 
-Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict, and run 023 (``runs/023_eco_hold_rounds.rst``) is the ECO of the scripts described here.
+Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 027 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``) brought the leaf split, the order of the rounds and the order of reading described here.
 
 Make targets
 ------------

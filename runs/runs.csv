@@ -26,3 +26,7 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 021,12,post-route rounds and sign-off,47423,58140,21.6,0.0,7.0,0,0,34992,58.9,021_postroute_rebuild.rst
 022,12,ECO and sign-off (fails hold at FF and TT and slew),47423,59458,44.0,0.0,-7.2,0,0,34992,59.2,022_eco_first.rst
 023,12,ECO with hold rounds at FF and TT and sign-off (fails clock slew at TT),47423,59814,43.6,0.0,5.9,0,0,34992,59.3,023_eco_hold_rounds.rst
+024,12,release 1.0: one make signoff from a clean clone (frozen PASS under --release; ECO OPEN on clock slew at TT),47423,58140,21.6,0.0,7.0,0,0,34992,58.9,024_release.rst
+025,12,ECO with clock leaf split and the FF round first (flow figures and frozen check only),47423,,26.5,0.0,-7.2,,,34992,,025_eco_clock_split_first.rst
+026,12,ECO with clock leaf split and the TT round first (fails hold at FF and TT and clock slew),47423,59379,44.2,0.0,-11.2,0,0,34992,59.2,026_eco_clock_split.rst
+027,12,ECO with every slow clock leaf split and the parasitics read before the constraints (fails clock slew at TT at one pin),47423,59869,43.9,0.0,7.2,0,0,34992,59.3,027_eco_clock_split_read_order.rst

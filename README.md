@@ -2,50 +2,65 @@
 
 Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core cluster of a confidential-computing server processor. Each core sends lookups that name an IPA page, a VMID, a plane and an access type, and the unit returns PA bits 43:12, memory attributes and the merged permissions of the primary tree and the plane's auxiliary tree, or a translation, permission or tree-synchronization fault. It holds a 4-way TLB of 1,024 entries, a permission cache, a walk cache and a table of 64 realm contexts in 17 SRAM macros, coalesces misses into 12 walk trackers, reads descriptors over its own channel, and is managed over AHB-Lite. It is built flat as `delphinium_mmu` on ASAP7, with a core clock of 900 MHz and a fabric clock of 450 MHz, by the project's own Yosys and OpenROAD flow.
 
-![Routed design, run 021](doc/routed.png)
+![Routed design of release 1.0, run 024](runs/024_routed.png)
 
-The frozen design is **signed off**. The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um), and the flow runs from synthesis to GDS. In run 021 (flow of commit 296db58, post-route rounds rebuilt from the routed database of run 019), `signoff run signoff/delphinium_mmu.toml` on `build/flow/8_final` ended `SIGNOFF PASS delphinium_mmu: 29 passed`, and every own check of the project passed. The ECO for the late kit update (run 023, scripts of commit 5fb257b) replaced all 2,801 withdrawn hold buffers on the frozen database, repaired hold at FF and at TT, and routed clean. Its sign-off, `signoff run signoff/delphinium_mmu_eco.toml`, ended `SIGNOFF FAIL delphinium_mmu_eco: 28 passed; failed: clocks` on clock slew at TT (62.6 ps against 60 ps, at 8 of 10,754 clock pins), so the ECO is **not signed off** and release 1.0 is not made. That miss stands in `signoff/pending` with its cause.
+## Release 1.0
+
+Release 1.0 is commit da6bb0a. Run 024 built it with one `make signoff` from a fresh clone of that commit, in a build folder of its own that was empty at the start, at 10 threads (`runs/024_release.rst`). The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), and the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um).
+
+- **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release` on run 024's database ended `SIGNOFF PASS delphinium_mmu: 29 passed`, and every own check of the project passed. `make signoff` was given `--release --record` together for this level, which `signoff` refuses (`SIGNOFF ERROR`), so the level was judged on the same build folder by `signoff run --record` and then by `signoff run --release`, each in a run of its own. Every figure equals run 021's.
+- **ECO for the late kit update: not signed off in release 1.0.** Run 024's ECO replaced all 2,801 withdrawn hold buffers and routed clean, and `signoff run signoff/delphinium_mmu_eco.toml --record` ended `SIGNOFF OPEN delphinium_mmu_eco (not signed off): 28 passed; open: clocks`, on clock slew at TT (62.6 ps against 60 ps at 8 of 10,754 clock pins), which stands in `signoff/pending`. Every figure equals run 023's.
+
+## After release 1.0
+
+The ECO's scripts changed after the release, at commit a138df6: the TT round moves every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, the rounds run at TT and then at FF, and each round reads the extracted wires before the constraints, as sign-off does. On release 1.0's frozen database, run 027 (the scripts of a138df6 with one pair of rounds) ended `SIGNOFF FAIL delphinium_mmu_eco (not signed off): 28 passed; failed: clocks`, on one sink at 66.4 ps that its leaf's new route took over the limit; hold, setup and every other check passed. The ECO is **not signed off**, and its miss stands in `signoff/pending`. Commit a138df6 adds a second pair of rounds for such a sink; run 028 of it had not ended when this was written. Runs 025 to 027 record the steps on the way. Their stages after the ECO's first route were run by hand with the commands that `make -n` printed for the recipe, so no `make eco` from a checkout has yet built this ECO; the frozen post-route step, which now calls the shared clock-split procedure, rebuilt round 1 byte for byte.
 
 ## Targets and results
 
-Figures of the frozen design are from run 021 (`runs/021_postroute_rebuild.rst`), and those of the ECO from run 023 (`runs/023_eco_hold_rounds.rst`). Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`), and those of the ECO after the release from run 027 (a138df6, `runs/027_eco_clock_split_read_order.rst`). Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Frozen design, run 021 | ECO, run 023 | Source |
-|---|---|---|---|---|
-| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
-| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | same |
-| Hit latency, one busy port | at most 6 cycles | 6 | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | sign-off `size`, `placement`, `frozen` |
-| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
-| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | sign-off `slack` |
-| Setup, mode `shift` | met | +4,790.8 ps at SS (lockup latch) | +4,788.9 ps at SS (lockup latch) | sign-off `slack` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | own skew check |
-| Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | no pin over | sign-off `electrical` |
-| Idle power against full load | at most 15% | 8.6% | 8.6% | own idle power check |
-| Power, workload | | 94.8 mW, 83.5 of it in macros | 95.1 mW | sign-off `power` |
-| SLVT share | at most 32% of cells | 0.47% | 0.47% | own SLVT check |
-| Static IR drop | 2.5% per rail | 1.28% | 1.28% | sign-off `ir` |
-| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
-| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | own scan shift check |
-| Banned cells, names kept | none, every register and macro | | no withdrawn master among 515,244 instances, all 10,962 registers and 17 macros kept | own ECO checks |
-| Equivalence to the frozen netlist | proved | | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | sign-off `coverage` |
-| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | sign-off `mutants`, `make unit-mutants` |
+| Target | Limit | Frozen design, release 1.0 (run 024, da6bb0a) | ECO, release 1.0 (run 024, da6bb0a) | ECO after the release (run 027, a138df6) | Source |
+|---|---|---|---|---|---|
+| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
+| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | same |
+| Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | same |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | 59,869 placed: 1,729 added, 2,801 replaced, 9 clock buffers added, 23 clock sinks moved | sign-off `size`, `placement`, `frozen` |
+| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | +43.9 / +204.4 / +265.6 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | +11.7 / +14.0 / +7.2 ps | sign-off `slack` |
+| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,788.9 ps setup, +126.2 ps hold into the latch at SS | passed in sign-off `slack`; no `make paths` run | sign-off `slack`, `make paths` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | 57.9 ps at SS, 57.1 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | none early at SS (1.6 ps late), 0.0 ps at FF | own skew check |
+| Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | **66.4 ps, 1 pin over (open)** | sign-off `clocks` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over | no pin over | sign-off `electrical` |
+| Idle power against full load | at most 15% | 8.6% | 8.6% | 8.8% | own idle power check |
+| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.1 mW | sign-off `power` |
+| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.47% | own SLVT check |
+| Static IR drop | 2.5% per rail | 1.28% | 1.28% | 1.28% | sign-off `ir` |
+| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
+| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | same | own scan shift check |
+| Banned cells, names kept | none, every register and macro |  | no withdrawn master, all 10,962 registers and 17 macros kept | no withdrawn master, all 10,962 registers and 17 macros kept | own ECO checks |
+| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
+| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | same RTL | sign-off `coverage` |
+| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | same RTL | sign-off `mutants`, `make unit-mutants` |
+| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **OPEN**, 28 passed, clocks open | **FAIL**, 28 passed, clocks failed (1 pin) | `signoff run` |
 
-![Congestion of global routing, run 019](doc/congestion.png)
+![Congestion of global routing, run 024](runs/024_congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map. Run 021 kept run 019's global route, so the picture holds for both. The worst setup and hold paths of each mode at SS and FF are in `runs/021_paths.rst` and `runs/023_paths.rst`. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the frozen design in run 019 and for the ECO in run 023.
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 024's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/024_paths.rst` for the frozen design and `runs/024_paths_eco.rst` for the ECO of release 1.0; no path report was made for the ECO after it. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the frozen design in run 024 and for the ECO in run 027.
 
 ## Status
 
-Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. The frozen design passes `signoff run` and every own check in run 021. Its post-route rounds route at the first attempt but for round 1, whose first route still stops on DRT-1231 at one scan flop's SE pin (cause in the run 021 record).
+Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. Release 1.0 (commit da6bb0a) was built by one `make signoff` from a clean checkout in 4 h 03 min (run 024), and its frozen design passes `signoff run --release` and every own check. Its post-route rounds route at the first attempt but for round 1, whose first route still stops on DRT-1231 at one scan flop's SE pin (cause in the run 021 record).
 
-Open: the ECO's clock slew at TT. The raised wire capacitance takes 8 clock sinks to 62.6 ps. Their leaf buffers are already BUFx24, and the ECO can upsize a leaf but not yet split one onto a sibling buffer, as the frozen post-route stage does. The ECO's TT round and the stages after it were run by hand with the committed scripts after a legalization fix, and its fingerprint was written from the committed files (run 023 record). No `signoff run --release` has been made on either level, and the release run from a clean checkout (`make signoff`) is still to come.
+Open: the ECO's clock slew at TT. Release 1.0's ECO has 8 sinks at 62.6 ps (run 024); after the release, run 027 has one, `walker.misses.page[781]`, at 66.4 ps, which the second pair of rounds in the committed scripts is meant to split (run 028, not ended when this was written). No ECO has yet been built by `make eco` from a checkout with the scripts after the release.
 
-Also open or weak: the first post-route route of the frozen flow still stops once on DRT-1231, whose cause is traced only as far as the run 021 record shows. The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session, which the ECO's hold rounds avoid by loading one corner at a time. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
+Also open or weak:
+
+- `make signoff` of release 1.0 passed `--release --record` together to the frozen level's run, which `signoff` refuses, so that level was judged in two runs of its own on the release build folder (run 024 record). The make rule itself is unchanged; a release run passes `SIGNOFF_ARGS=--release` once the record is written.
+- The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
+- The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
+- In the ECO of release 1.0, legalization in the FF round moved 671 cells by 1.9 um on average, which is not explained.
 
 ## Building and testing
 
