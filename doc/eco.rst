@@ -161,7 +161,7 @@ Own checks
 Runs
 ----
 
-Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 027 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``) brought the leaf split, the order of the rounds and the order of reading described here.
+Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 028 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``, ``runs/028_eco_second_rounds.rst``) brought the leaf split, the order of the rounds and the order of reading described here.
 
 Make targets
 ------------

@@ -13,26 +13,26 @@ Release 1.0 is commit da6bb0a. Run 024 built it with one `make signoff` from a f
 
 ## After release 1.0
 
-The ECO's scripts changed after the release, at commit a138df6: the TT round moves every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, the rounds run at TT and then at FF, and each round reads the extracted wires before the constraints, as sign-off does. On release 1.0's frozen database, run 027 (the scripts of a138df6 with one pair of rounds) ended `SIGNOFF FAIL delphinium_mmu_eco (not signed off): 28 passed; failed: clocks`, on one sink at 66.4 ps that its leaf's new route took over the limit; hold, setup and every other check passed. The ECO is **not signed off**, and its miss stands in `signoff/pending`. Commit a138df6 adds a second pair of rounds for such a sink; run 028 of it had not ended when this was written. Runs 025 to 027 record the steps on the way. Their stages after the ECO's first route were run by hand with the commands that `make -n` printed for the recipe, so no `make eco` from a checkout has yet built this ECO; the frozen post-route step, which now calls the shared clock-split procedure, rebuilt round 1 byte for byte.
+The ECO's scripts changed after the release, at commit a138df6, which changes only the ECO's scripts and the clock-split procedure that it shares with the frozen post-route step: the TT round moves every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, the rounds run at TT and then at FF, twice, and each round reads the extracted wires before the constraints, as sign-off does. On release 1.0's frozen database, run 028 ended `SIGNOFF FAIL delphinium_mmu_eco (not signed off): 28 passed; failed: electrical`. Clock slew at TT now passes (55.3 ps), as do hold, setup and every other check, but one scan input reads 328.7 ps of slew at SS against 320 ps, which no step of the rounds checks. The ECO is **not signed off**, and that miss stands in `signoff/pending`. Runs 025 to 027 record the steps on the way. The stages of runs 026 to 028 after the ECO's first route were run by hand with the commands that `make -n` printed for the recipe, so no `make eco` from a checkout has yet built this ECO; the frozen post-route step, which now calls the shared procedure, rebuilt round 1 byte for byte.
 
 ## Targets and results
 
-Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`), and those of the ECO after the release from run 027 (a138df6, `runs/027_eco_clock_split_read_order.rst`). Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`), and those of the ECO after the release from run 028 (a138df6, `runs/028_eco_second_rounds.rst`). Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Frozen design, release 1.0 (run 024, da6bb0a) | ECO, release 1.0 (run 024, da6bb0a) | ECO after the release (run 027, a138df6) | Source |
+| Target | Limit | Frozen design, release 1.0 (run 024, da6bb0a) | ECO, release 1.0 (run 024, da6bb0a) | ECO after the release (run 028, a138df6) | Source |
 |---|---|---|---|---|---|
 | Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
 | Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | same |
 | Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | 59,869 placed: 1,729 added, 2,801 replaced, 9 clock buffers added, 23 clock sinks moved | sign-off `size`, `placement`, `frozen` |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | 59,916 placed: 1,776 added, 2,801 replaced, 11 clock buffers added, 26 clock sinks moved | sign-off `size`, `placement`, `frozen` |
 | Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
-| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | +43.9 / +204.4 / +265.6 ps | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | +11.7 / +14.0 / +7.2 ps | sign-off `slack` |
-| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,788.9 ps setup, +126.2 ps hold into the latch at SS | passed in sign-off `slack`; no `make paths` run | sign-off `slack`, `make paths` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | 57.9 ps at SS, 57.1 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | none early at SS (1.6 ps late), 0.0 ps at FF | own skew check |
-| Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | **66.4 ps, 1 pin over (open)** | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | no pin over | no pin over | sign-off `electrical` |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | +44.2 / +201.0 / +265.6 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | +11.7 / +14.0 / +7.6 ps | sign-off `slack` |
+| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,788.9 ps setup at SS | passed in sign-off `slack`; no `make paths` run | sign-off `slack`, `make paths` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | 58.0 ps at SS, 56.9 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | none early at SS (1.7 ps late), 0.1 ps at FF | own skew check |
+| Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | 55.3 ps | sign-off `clocks` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over | **one pin at 328.7 ps at SS (open)** | sign-off `electrical` |
 | Idle power against full load | at most 15% | 8.6% | 8.6% | 8.8% | own idle power check |
 | Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.1 mW | sign-off `power` |
 | SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.47% | own SLVT check |
@@ -43,17 +43,17 @@ Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`)
 | Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
 | Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | same RTL | sign-off `coverage` |
 | Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | same RTL | sign-off `mutants`, `make unit-mutants` |
-| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **OPEN**, 28 passed, clocks open | **FAIL**, 28 passed, clocks failed (1 pin) | `signoff run` |
+| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **OPEN**, 28 passed, clocks open | **FAIL**, 28 passed, electrical failed (1 pin) | `signoff run` |
 
 ![Congestion of global routing, run 024](runs/024_congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 024's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/024_paths.rst` for the frozen design and `runs/024_paths_eco.rst` for the ECO of release 1.0; no path report was made for the ECO after it. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the frozen design in run 024 and for the ECO in run 027.
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 024's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/024_paths.rst` for the frozen design and `runs/024_paths_eco.rst` for the ECO of release 1.0; no path report was made for the ECO after it. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the frozen design in run 024 and for the ECO in run 028.
 
 ## Status
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. Release 1.0 (commit da6bb0a) was built by one `make signoff` from a clean checkout in 4 h 03 min (run 024), and its frozen design passes `signoff run --release` and every own check. Its post-route rounds route at the first attempt but for round 1, whose first route still stops on DRT-1231 at one scan flop's SE pin (cause in the run 021 record).
 
-Open: the ECO's clock slew at TT. Release 1.0's ECO has 8 sinks at 62.6 ps (run 024); after the release, run 027 has one, `walker.misses.page[781]`, at 66.4 ps, which the second pair of rounds in the committed scripts is meant to split (run 028, not ended when this was written). No ECO has yet been built by `make eco` from a checkout with the scripts after the release.
+Open: the ECO. Release 1.0's ECO misses clock slew at TT (62.6 ps at 8 sinks, run 024). After the release, run 028 closes clock slew but misses signal slew at one scan input at SS (328.7 ps against 320 ps), and no ECO with the scripts after the release has been built by `make eco` from a checkout.
 
 Also open or weak:
 
