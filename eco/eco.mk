@@ -17,7 +17,7 @@ $(KIT_ECO)/update.stamp: $(KIT)/kit.stamp $(LAYOUT_KIT) eco/kit_update.tcl eco/b
 eco: $(ECO)/8_final.gds
 
 $(ECO)/eco.sum: FORCE $(FROZEN)/8_final.odb $(KIT_ECO)/update.stamp
-	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/eco.mk eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_hold.tcl eco/eco_finish.tcl flow/clock_split.tcl flow/extract.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
+	@$(call fingerprint,$(FROZEN)/8_final.odb $(BACKEND_SCRIPTS) eco/eco.mk eco/scenes.tcl eco/frozen_timing.tcl eco/replace_banned.tcl eco/eco.tcl eco/eco_hold.tcl eco/eco_electrical.tcl eco/eco_legalize.tcl eco/eco_finish.tcl flow/clock_split.tcl flow/extract.tcl flow/postroute_route.tcl $(KIT_ECO)/banned_masters.txt $(KIT_ECO)/rcx_patterns.rules)
 
 # Timing of the frozen design and the replacement of the banned cells run on the installed kit,
 # where every master of the frozen database has views.
@@ -46,7 +46,15 @@ endef
 define eco_round
 	EXTRACT_STAGE=$(1) KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/extract.tcl > $(ECO)/logs/$(1)_extract.log 2>&1 || { tail -20 $(ECO)/logs/$(1)_extract.log; exit 1; }
 	CORNER=$(3) ECO_FROM=$(1) ECO_TO=$(2) KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_hold.tcl > $(ECO)/logs/$(2).log 2>&1 || { tail -20 $(ECO)/logs/$(2).log; exit 1; }
-	{ echo "hold round at the $(3) corner alone"; sed -n '/^routed$$/,/violations/p; /^repaired$$/,/violations/p; /^clock slew:/p; /RSZ-0032/p; /^nets rerouted/p' $(ECO)/logs/$(2).log; } >> $(ECO)/eco_hold.txt
+	{ echo "hold round at the $(3) corner alone"; sed -n '/^routed$$/,/violations/p; /^repaired$$/,/violations/p; /^clock slew:/p; /RSZ-0032/p; /^legalized:/p; /^nets rerouted/p' $(ECO)/logs/$(2).log; } >> $(ECO)/eco_hold.txt
+	$(call eco_route,$(2),$(1),$(ECO))
+endef
+
+# The electrical step on the extracted wires of stage $(1), with the three corners loaded, routed as stage $(2)
+define eco_electrical
+	EXTRACT_STAGE=$(1) KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) flow/extract.tcl > $(ECO)/logs/$(1)_extract.log 2>&1 || { tail -20 $(ECO)/logs/$(1)_extract.log; exit 1; }
+	ECO_FROM=$(1) ECO_TO=$(2) KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_electrical.tcl > $(ECO)/logs/$(2).log 2>&1 || { tail -20 $(ECO)/logs/$(2).log; exit 1; }
+	{ echo "electrical step at the three corners"; sed -n '/^extracted$$/,/^  pins over 288/p; /^slew and capacitance repaired/,/^  pins over 288/p; /^hold repaired$$/,/^  pins over 288/p; /RSZ-003[48]/p; /RSZ-0032/p; /^legalized:/p; /^nets rerouted/p' $(ECO)/logs/$(2).log; } >> $(ECO)/eco_hold.txt
 	$(call eco_route,$(2),$(1),$(ECO))
 endef
 
@@ -54,7 +62,8 @@ endef
 # mends clock slew first, and a split leaf clocks its moved sinks earlier, so the FF round comes after it and mends
 # the hold that this costs at FF, on wires extracted with the split in place (-7.2 ps at FF in the other order, run 025).
 # A leaf whose sinks moved is routed again, which can take a sink left on it over the limit (66.4 ps at one sink in
-# run 027), so a second pair of rounds follows on the wires of the first.
+# run 027), so a second pair of rounds follows on the wires of the first. The rounds read one corner each and mend
+# hold alone, so the electrical step comes last and mends slew and capacitance at every corner, then hold behind it.
 $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	mkdir -p $(ECO)/reports
 	rm -f $(ECO)/logs/*_route_*.log $(ECO)/eco_hold.txt
@@ -64,6 +73,7 @@ $(ECO)/8_final.odb: $(ECO)/eco_replaced.odb $(ECO)/frozen_timing.txt
 	$(call eco_round,eco_typical,eco_fast,fast)
 	$(call eco_round,eco_fast,eco_typical2,typical)
 	$(call eco_round,eco_typical2,eco_fast2,fast)
+	$(call eco_electrical,eco_fast2,eco_electrical)
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(ECO) $(OPENROAD) eco/eco_finish.tcl > $(ECO)/logs/4_finish.log 2>&1 || { tail -20 $(ECO)/logs/4_finish.log; exit 1; }
 	sed -n '/^ECO record/,$$p' $(ECO)/logs/4_finish.log
 
@@ -78,7 +88,7 @@ eco-views: $(ECO)/8_final.gds
 # sign-off of the ECO, then its own checks, both run whatever the first gives
 eco-signoff: $(ECO)/8_final.gds eco-views
 	status=0; \
-	$(SIGNOFF) run signoff/delphinium_mmu_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) -D eco=$(ECO) -D frozen=$(FROZEN) -D kit=$(KIT_ECO) --out build/signoff/eco || status=1; \
+	$(call signoff_level,signoff/delphinium_mmu_eco.toml,$(ECO_SIGNOFF_ARGS),-D eco=$(ECO) -D frozen=$(FROZEN) -D kit=$(KIT_ECO) --out build/signoff/eco) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

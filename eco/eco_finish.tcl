@@ -1,5 +1,5 @@
 source eco/scenes.tcl
-read_checkpoint eco_fast2
+read_checkpoint eco_electrical
 set block [ord::get_db_block]
 
 proc timing {title} {
@@ -9,7 +9,6 @@ proc timing {title} {
     return [utl::teeStringEnd]
 }
 set ::clock_tree_built 1
-read_constraints func
 wire_parasitics
 
 # fill and the final views, written before extraction drops the router's patches
@@ -35,7 +34,10 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 foreach corner {slow fast} {
     write_spef $flow_dir/8_final_$corner.spef
 }
+# The constraints follow the extracted wires, as sign-off reads them, since they pick each port budget's reference
+# register by its clock arrival.
 read_scene_parasitics $flow_dir/8_final
+read_constraints func
 set final_timing [timing "ECO, updated kit"]
 foreach scene $scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup_$scene.rpt
@@ -50,3 +52,4 @@ foreach file {eco_replaced.txt frozen_timing.txt eco_edits.txt eco_hold.txt} {
     close $handle
 }
 puts -nonewline $final_timing
+report_electrical "ECO, updated kit, extracted"

@@ -40,14 +40,8 @@ proc report_scene {title} {
 }
 report_scene "routed"
 
-set masters_before [dict create]
-set pins_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
+source eco/eco_legalize.tcl
+eco_snapshot
 global_route -start_incremental
 
 # The raised capacitance takes a few clock sinks over the 60 ps that sign-off allows at TT. Their sinks over 57 ps move
@@ -87,49 +81,7 @@ repair_timing -hold -hold_margin 10
 report_scene "repaired"
 
 # Only new and resized cells move, and every net whose pins changed or moved is routed again.
-set locked {}
-set fixed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    if {[dict exists $masters_before $name] && [lindex [dict get $masters_before $name] 0] eq [[$inst getMaster] getName]} {
-        if {$status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } elseif {$status eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-        lappend fixed $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $fixed {
-    $inst setPlacementStatus FIRM
-}
-check_placement
-global_connect
-check_supplies
-
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [list [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]]} {
-            set moved 1
-        }
-    }
-    if {!$moved && [dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq $pins} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "nets rerouted: $rerouted"
+eco_legalize
+eco_unroute
 global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $report_dir/${to}_congestion.rpt
 write_checkpoint ${to}_global

@@ -39,3 +39,34 @@ proc report_corners {title} {
             [expr {[sta::worst_slack_scene $found min] * 1e12}]]
     }
 }
+
+# Worst slew, capacitance and fanout, and worst setup and hold, at each corner, and the pins over 100%, 95% and 90% of
+# the 320 ps slew limit at any corner. The ECO's electrical step and its finish report them.
+proc report_electrical {title} {
+    puts $title
+    foreach scene $::scenes {
+        set found [sta::find_scene $scene]
+        puts [format "  %-7s setup %7.1f ps  hold %7.1f ps" $scene \
+            [expr {[sta::worst_slack_scene $found max] * 1e12}] [expr {[sta::worst_slack_scene $found min] * 1e12}]]
+        report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -digits 1 > $::report_dir/electrical.rpt
+        set handle [open $::report_dir/electrical.rpt]
+        set said [read $handle]
+        close $handle
+        foreach {check} {slew capacitance fanout} {
+            if {[regexp "max $check\\s*\\n\\s*\\nPin\[^\\n\]*\\n-+\\n(\[^\\n\]+)" $said -> line]} {
+                puts "    worst $check: [string trim $line]"
+            } elseif {[regexp "max $check" $said]} {
+                error "report_check_types gave a max $check section that was not read:\n$said"
+            } else {
+                puts "    worst $check: no limit on any pin"
+            }
+        }
+    }
+    puts "  pins over their slew or capacitance limit: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+    foreach scale {1.0 0.95 0.9} {
+        set_max_transition [expr {320.0 * $scale}] [current_design]
+        puts "  pins over [format %.0f [expr {320.0 * $scale}]] ps of slew at any corner: [sta::max_slew_violation_count]"
+    }
+    # Every Liberty limit of the kit and the macros is 320 ps or less, so this restores the limits that it lowered.
+    set_max_transition 320.0 [current_design]
+}

@@ -138,9 +138,16 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS
 # SIGNOFF_ARGS and ECO_SIGNOFF_ARGS pass options to each level's run, such as --release and --record at a release.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
+
+# One level's sign-off: configuration $(1), options $(2), further options $(3). signoff refuses --release together
+# with --record, so given both, the level is recorded in one run and then judged for release in a run of its own.
+signoff_level = $(if $(and $(filter --release,$(2)),$(filter --record,$(2))),\
+	$(SIGNOFF) run $(1) -j $(THREADS) $(filter-out --release,$(2)) $(3) && $(SIGNOFF) run $(1) -j $(THREADS) $(filter-out --record,$(2)) $(3),\
+	$(SIGNOFF) run $(1) -j $(THREADS) $(2) $(3))
+
 signoff: $(FLOW)/8_final.gds views
 	status=0; \
-	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(call signoff_level,signoff/delphinium_mmu.toml,$(SIGNOFF_ARGS),--out build/signoff/full) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
