@@ -56,15 +56,39 @@ Rounds follow on the extracted wires, at TT and then at FF, twice (``eco/eco_hol
 
 The TT round first mends clock slew, which sign-off limits to 60 ps at TT and which the raised capacitance takes over that limit at the far sinks of a few leaves (62.6 ps at 8 pins in run 023). The sinks over 57 ps of each leaf move to a new buffer of the leaf's own size, ``clkbuf_eco_split_N`` on net ``clknet_eco_split_N``, placed at the slow sink nearest their centre and fed from the leaf's own input net, by the procedure that the frozen flow's post-route clock step also uses (``flow/clock_split.tcl``). Upsizing the leaf instead, as the ECO of release 1.0 did, leaves the far sinks on a long net that is routed again once the larger buffer is legalized, and one such net came out at 82.4 ps (run 026). The moved sinks are then clocked earlier than before, by the wire and load of the old leaf, and the flops that they launch lose hold. The FF round therefore comes after the TT round and repairs that hold on wires extracted with the new buffers in place; in the other order, the flow read -7.2 ps of hold at FF after the ECO (run 025). Every sink that moves is named under ``except`` in the ``[frozen]`` table of ``signoff/delphinium_mmu_eco.toml``, with the new buffers, and its reason.
 
-A leaf whose sinks moved is routed again, and its new route can take a sink left on it over the limit (66.4 ps at one sink in run 027), so a second pair of rounds, at TT and then at FF, follows on the wires of the first; its new buffers are numbered after the first pair's. ``eco/eco_finish.tcl`` reads the database of the last round, ``eco_fast2``.
+A leaf whose sinks moved is routed again, and its new route can take a sink left on it over the limit (66.4 ps at one sink in run 027), so a second pair of rounds, at TT and then at FF, follows on the wires of the first; its new buffers are numbered after the first pair's. The electrical step below follows the rounds, and ``eco/eco_finish.tcl`` reads its database, ``eco_electrical``.
+
+Every round and the electrical step lock each cell that they leave alone around ``detailed_placement`` and set it back to PLACED after it (``eco/eco_legalize.tcl``), so only new and resized cells move. The log of each says how many cells it added and resized and how many other cells moved (``legalized:``), and ``eco_hold.txt`` in the run record repeats that line.
 
 Each round reads the extracted wires before the constraints, as sign-off does, because the constraints pick the reference register of every port budget by its clock arrival. Read the other way round, the register is picked without wires: once the TT round had moved port-side sinks, the FF round read +7.0 ps of hold where sign-off found -11.2 ps at 363 port endpoints (run 026).
+
+Electrical step
+~~~~~~~~~~~~~~~
+
+The rounds load one corner each and repair hold alone, so nothing after them reads signal slew, capacitance or fanout at SS. Run 028 failed sign-off on one pin for that reason: the scan input ``command_crossing.command_vmid[15]$_DFFE_PP_/SI`` read 328.7 ps of slew at SS against the kit's 320 ps. Its net is a scan hop driven straight from the ``QN`` of ``lookup_pipeline.tlb_array.pair0.tag0_q[3]$_DFF_P_`` (``SDFHx1``) 86 um away, with one other load beside the driver and no buffer; its wire, 92.7 um with 77.1 um on M3, is the same in every stage of the ECO. Traced at SS on the databases of run 028, one session for each stage, its slew was 278.9 ps in the frozen design, 305.5 ps once the banned cells were replaced on the raised capacitance, and 305.6 ps after the first route and the first pair of rounds. It rose to 328.7 ps in the TT round of the second pair, whose route ran a placement buffer's net (``net7004``, 18 loads over 80 um) beside the hop: the hop's coupling to that net went from none to 2.0 fF and its wire capacitance from 20.0 to 21.5 fF (SPEF of ``eco_fast`` and ``eco_typical2``). No hold buffer is on that net, and the step named by the pending row was a route, not a placement.
+
+``eco/eco_electrical.tcl`` runs after the last round, on its extracted wires. It loads the three corners as sign-off reads them, each corner's Liberty, then the extracted wires, then the constraints of mode ``func``, and reads the same worst setup and hold as sign-off. It reports the worst slew, capacitance and fanout at SS, TT and FF and the worst setup and hold at each, then:
+
+1. runs ``repair_design`` with a slew and a capacitance margin of 10%, once with each corner as OpenSTA's command scene, since ``repair_design`` judges that scene alone (in a trial on run 028's wires, the run at SS found 19 nets and buffered them; the runs at TT and FF each found one more, the net of step 2, and left it),
+2. moves the loads that are still over the margin to a new buffer where their driver is a buffer, since ``repair_design`` finds such a net but leaves it when its slow pins are the far loads of a strong buffer (in the trial: ``wire13230``, a ``BUFx16f`` with 85 loads, at 304.7 ps at FF and 288.2 ps at TT on its far loads). The loads move to a new buffer of the driver's master, ``eco_load_split_N`` on net ``net_eco_load_split_N``, placed at the load nearest their centre and fed from the driver's own input net by the procedure that splits a clock leaf (``flow/clock_split.tcl``), so every path keeps its depth,
+3. runs ``repair_timing -hold`` with a margin of 10 ps on all three corners, since a buffered net is faster than the slow wire that it replaces (in the same trial a repeater on the wire from ``walker.fill_tlb_data[41]`` took hold at a macro data input to -28.7 ps at FF, and this repair brought it back to +10.0 ps),
+4. reports the same figures again, legalizes the new and resized cells alone, and removes the wires of every net that changed, for a detailed route in sessions of its own as in the rounds.
+
+Nets that the repair changes are timed from a placement estimate of their wires, with the flow's scaled wire values, and every other net keeps its extracted wires: ``estimate_parasitics -placement`` runs before the SPEF is read. Without it the resizer timed a new net by wire-load models (EST-0027), which the kit's Liberty does not have, so a new net had no wire at all; the hold rounds still do so.
+
+The margin of 10% takes each pin to 288 ps of slew or less. It is derived from what can move a pin's slew after the step:
+
+* On a net that the step leaves alone, the step reads what sign-off reads: the flow's extraction with the updated rules gave the hop above 328.7 ps at SS, as sign-off did.
+* The step's own route can run a new wire beside such a net. The only such rise on record is the hop above: +23.1 ps, 7.6% of its 305.6 ps, from 1.5 fF more wire capacitance (7.1% of its 21.2 fF).
+* A net that the step changes is timed from an estimate of its wire until it is routed and extracted. The finish reports every corner again on the extracted wires, and the run record compares the two.
+
+A margin of 10% (32 ps at 320 ps) covers the rise on record with 2.4 points to spare for the estimate of the changed nets; a pin that the step leaves at 288 ps must then gain 11% before the route can take it over the limit. The same 10% applies to capacitance, whose rise on record was 7.1%. Neither the kit's Liberty nor the constraints set a fanout limit, so the step has no fanout to repair, and its log says so for each corner.
 
 ``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
 
 ``flow/stream.py`` then writes ``8_final.gds`` from the DEF with the updated kit's LEF, in which a banned master left in the DEF would find no view.
 
-The end of ``logs/4_finish.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at each corner at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO), and the lines of each hold round.
+The end of ``logs/4_finish.log`` holds the record of the run: the banned instances replaced, the cells added, removed, resized and moved, the nets rerouted, and the slack at each corner at four points (frozen, frozen with the new capacitance, banned cells replaced, after the ECO), the lines of each hold round and of the electrical step, and the worst slew, capacitance and fanout at each corner on the final extracted wires. The finish reads the extracted wires before the constraints, as sign-off does.
 
 Replacing the hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +185,7 @@ Own checks
 Runs
 ----
 
-Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 028 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``, ``runs/028_eco_second_rounds.rst``) brought the leaf split, the order of the rounds and the order of reading described here.
+Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 028 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``, ``runs/028_eco_second_rounds.rst``) brought the leaf split, the order of the rounds and the order of reading described here. Run 029 (``runs/029_eco_electrical.rst``) traced run 028's slew miss, added the electrical step, and was the first ECO of the scripts after release 1.0 that ``make eco`` built from a checkout with no command run by hand; its sign-off ended ``SIGNOFF PASS delphinium_mmu_eco: 29 passed``. On its extracted wires no pin is over 288 ps of slew at any corner (worst 288.0 ps at SS), so the 10% margin held through the step's route.
 
 Make targets
 ------------

@@ -3,7 +3,7 @@
 # mends signal slew, capacitance and fanout at every corner to the margins derived in doc/eco.rst. The hold rounds load
 # one corner each and mend hold alone, so before this step nothing after them read slew at SS: run 028's sign-off
 # failed on one scan hop at 328.7 ps at SS, 23.1 ps more than the same wire read after the replacement, since a net
-# that the typical2 round rerouted beside it added 1.5 fF of coupling.
+# whose wire changed beside it in the second TT round raised its wire capacitance by 1.5 fF (run 029 record).
 source eco/scenes.tcl
 source eco/eco_legalize.tcl
 set from $::env(ECO_FROM)

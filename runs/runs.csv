@@ -31,3 +31,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 026,12,ECO with clock leaf split and the TT round first (fails hold at FF and TT and clock slew),47423,59379,44.2,0.0,-11.2,0,0,34992,59.2,026_eco_clock_split.rst
 027,12,ECO with every slow clock leaf split and the parasitics read before the constraints (fails clock slew at TT at one pin),47423,59869,43.9,0.0,7.2,0,0,34992,59.3,027_eco_clock_split_read_order.rst
 028,12,ECO with a second pair of rounds (clock slew closed; fails one signal slew at SS),47423,59916,44.2,0.0,7.6,0,0,34992,59.3,028_eco_second_rounds.rst
+029,12,ECO with an electrical step after the rounds and built by make eco (SIGNOFF PASS with --record; frozen record unchanged),47423,59958,45.7,0.0,8.1,0,0,34992,59.3,029_eco_electrical.rst

@@ -32,16 +32,16 @@ delphinium_mmu_eco,bench_invalidation_cycles,557
 delphinium_mmu_eco,bench_lookups_per_kcycle,1000
 delphinium_mmu_eco,bench_workload_begin_ns,3841
 delphinium_mmu_eco,bench_workload_end_ns,8285
-delphinium_mmu_eco,cell_area_um2,9169.16
+delphinium_mmu_eco,cell_area_um2,9175.73
 delphinium_mmu_eco,core_area_um2,34992
 delphinium_mmu_eco,die_area_um2,36405.7
 delphinium_mmu_eco,excepted_endpoints,1082
 delphinium_mmu_eco,exceptions,11
-delphinium_mmu_eco,hold_slack_ns,0.007579
+delphinium_mmu_eco,hold_slack_ns,0.008088
 delphinium_mmu_eco,max_delays_ns,1.111
 delphinium_mmu_eco,period_ns,1.111
-delphinium_mmu_eco,power_mw,95.1225
-delphinium_mmu_eco,setup_slack_ns,0.044172
+delphinium_mmu_eco,power_mw,95.1246
+delphinium_mmu_eco,setup_slack_ns,0.045704
 delphinium_mmu_eco,synth_cells,58140
 delphinium_mmu_eco,timed_endpoints,46394
-delphinium_mmu_eco,wire_length_um,643944
+delphinium_mmu_eco,wire_length_um,644198

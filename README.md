@@ -13,54 +13,61 @@ Release 1.0 is commit da6bb0a. Run 024 built it with one `make signoff` from a f
 
 ## After release 1.0
 
-The ECO's scripts changed after the release, at commit a138df6, which changes only the ECO's scripts and the clock-split procedure that it shares with the frozen post-route step: the TT round moves every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, the rounds run at TT and then at FF, twice, and each round reads the extracted wires before the constraints, as sign-off does. On release 1.0's frozen database, run 028 ended `SIGNOFF FAIL delphinium_mmu_eco (not signed off): 28 passed; failed: electrical`. Clock slew at TT now passes (55.3 ps), as do hold, setup and every other check, but one scan input reads 328.7 ps of slew at SS against 320 ps, which no step of the rounds checks. The ECO is **not signed off**, and that miss stands in `signoff/pending`. Runs 025 to 027 record the steps on the way. The stages of runs 026 to 028 after the ECO's first route were run by hand with the commands that `make -n` printed for the recipe, so no `make eco` from a checkout has yet built this ECO; the frozen post-route step, which now calls the shared procedure, rebuilt round 1 byte for byte.
+The ECO's scripts changed after the release, at commits a138df6 and b5110e7; the frozen design's RTL, scripts and database are as released. a138df6 made the TT round move every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, ran the rounds at TT and then at FF, twice, and read the extracted wires before the constraints in each round, as sign-off does; run 028 then failed only on one scan input at 328.7 ps of slew at SS. b5110e7 adds an electrical step after the last round (`eco/eco_electrical.tcl`, derived and described in `doc/eco.rst`): on the extracted wires, with SS, TT and FF loaded, it repairs slew and capacitance at every corner to 90% of their limits and then hold at every corner.
+
+Run 029 built the ECO of b5110e7 with `make eco` at 10 threads from release 1.0's frozen database, with no command run by hand, in 79 minutes, and then ran `make eco-signoff` (`runs/029_eco_electrical.rst`). The ECO has no pin over 288 ps of slew at any corner after routing (worst 288.0 ps at SS), hold is +8.1 ps at FF and setup +45.7 ps at SS, and every own check passes. Its first sign-off run failed only on the pending row of run 028's miss, which nothing failed under any more ("remove the row"); with the row removed, `signoff run signoff/delphinium_mmu_eco.toml --record` in a run of its own ended **`SIGNOFF PASS delphinium_mmu_eco: 29 passed`**, and `signoff/pending` is empty. The frozen design's `signoff run --record` on the same build folder ended `SIGNOFF PASS delphinium_mmu: 28 passed` with the figures of run 024 unchanged.
+
+Release 1.1, one clean `make signoff` of the commit to be released with `--release` passed to both levels, has not been run.
 
 ## Targets and results
 
-Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`), and those of the ECO after the release from run 028 (a138df6, `runs/028_eco_second_rounds.rst`). Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`), and those of the ECO after the release from run 029 (b5110e7, `runs/029_eco_electrical.rst`), whose scan lockup figures come from `make paths` on its database. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Frozen design, release 1.0 (run 024, da6bb0a) | ECO, release 1.0 (run 024, da6bb0a) | ECO after the release (run 028, a138df6) | Source |
+| Target | Limit | Frozen design, release 1.0 (run 024, da6bb0a) | ECO, release 1.0 (run 024, da6bb0a) | ECO after the release (run 029, b5110e7) | Source |
 |---|---|---|---|---|---|
 | Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
 | Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | same |
 | Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | 59,916 placed: 1,776 added, 2,801 replaced, 11 clock buffers added, 26 clock sinks moved | sign-off `size`, `placement`, `frozen` |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | sign-off `size`, `placement`, `frozen` |
 | Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
-| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | +44.2 / +201.0 / +265.6 ps | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | +11.7 / +14.0 / +7.6 ps | sign-off `slack` |
-| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,788.9 ps setup at SS | passed in sign-off `slack`; no `make paths` run | sign-off `slack`, `make paths` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | 58.0 ps at SS, 56.9 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | none early at SS (1.7 ps late), 0.1 ps at FF | own skew check |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | +45.7 / +205.1 / +265.6 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | +11.7 / +14.0 / +8.1 ps | sign-off `slack` |
+| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,788.9 ps setup at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | sign-off `slack`, `make paths` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | 58.7 ps at SS, 57.9 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | none early at SS (2.2 ps late) or at FF (0.0 ps) | own skew check |
 | Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | 55.3 ps | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | no pin over | **one pin at 328.7 ps at SS (open)** | sign-off `electrical` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | sign-off `electrical` |
 | Idle power against full load | at most 15% | 8.6% | 8.6% | 8.8% | own idle power check |
 | Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.1 mW | sign-off `power` |
 | SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.47% | own SLVT check |
 | Static IR drop | 2.5% per rail | 1.28% | 1.28% | 1.28% | sign-off `ir` |
 | Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
 | Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | same | own scan shift check |
-| Banned cells, names kept | none, every register and macro |  | no withdrawn master, all 10,962 registers and 17 macros kept | no withdrawn master, all 10,962 registers and 17 macros kept | own ECO checks |
+| Banned cells, names kept | none, every register and macro |  | no withdrawn master, all 10,962 registers and 17 macros kept | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | own ECO checks |
 | Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
 | Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | same RTL | sign-off `coverage` |
 | Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | same RTL | sign-off `mutants`, `make unit-mutants` |
-| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **OPEN**, 28 passed, clocks open | **FAIL**, 28 passed, electrical failed (1 pin) | `signoff run` |
+| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **OPEN**, 28 passed, clocks open | **PASS**, 29 passed (with `--record`) | `signoff run` |
 
 ![Congestion of global routing, run 024](runs/024_congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 024's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/024_paths.rst` for the frozen design and `runs/024_paths_eco.rst` for the ECO of release 1.0; no path report was made for the ECO after it. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the frozen design in run 024 and for the ECO in run 028.
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 024's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/024_paths.rst` for the frozen design, `runs/024_paths_eco.rst` for the ECO of release 1.0 and `runs/029_paths_eco.rst` for the ECO of run 029. The routed ECO of run 029 is `runs/029_routed_eco.png`. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels in run 029; the frozen design's equal run 024's.
 
 ## Status
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. Release 1.0 (commit da6bb0a) was built by one `make signoff` from a clean checkout in 4 h 03 min (run 024), and its frozen design passes `signoff run --release` and every own check. Its post-route rounds route at the first attempt but for round 1, whose first route still stops on DRT-1231 at one scan flop's SE pin (cause in the run 021 record).
 
-Open: the ECO. Release 1.0's ECO misses clock slew at TT (62.6 ps at 8 sinks, run 024). After the release, run 028 closes clock slew but misses signal slew at one scan input at SS (328.7 ps against 320 ps), and no ECO with the scripts after the release has been built by `make eco` from a checkout.
+Open: release 1.1. Release 1.0's ECO misses clock slew at TT (62.6 ps at 8 sinks, run 024). The ECO of b5110e7, built by `make eco` from the committed scripts in run 029, passes sign-off as recorded in the run record, but no clean `make signoff` of a released commit has yet given both levels' verdicts under `--release`.
 
 Also open or weak:
 
-- `make signoff` of release 1.0 passed `--release --record` together to the frozen level's run, which `signoff` refuses, so that level was judged in two runs of its own on the release build folder (run 024 record). The make rule itself is unchanged; a release run passes `SIGNOFF_ARGS=--release` once the record is written.
-- The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
-- The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
-- In the ECO of release 1.0, legalization in the FF round moved 671 cells by 1.9 um on average, which is not explained.
+- `make signoff` now splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level (release 1.0's run passed both to one run, which `signoff` refuses). The release procedure is: record each level in a run of its own on a build of the commit, commit `runs/signoff.csv`, then one clean `make signoff THREADS=10 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from a fresh clone. The rule's commands were printed for each combination of the two options by evaluating it in make (`make --eval`); it has not yet run in a release.
+- The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
+- The ECO's hold rounds time each new hold buffer's net without a wire: with no parasitic estimate, the resizer falls back to wire-load models (EST-0027), which the kit's Liberty does not have. The electrical step estimates new nets from their placement; the rounds were left as they are, and the electrical step after them reads every net extracted.
+- The electrical step's 10% slew margin rests on one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop); no wider sample of such rises was taken.
+- The frozen post-route stage and `eco/eco_legalize.tcl` hold the same 19 lines that lock unchanged cells around legalization; the frozen stage keeps its own copy as released.
+- The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session with the constraints read before the wires. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
+- `repair_design` and `repair_timing` give different results at different thread counts (34 and 28 buffers for the same electrical step at 10 and 4 threads, the second while the updated kit was being rewritten); runs pin `THREADS`, and run 029 used 10.
 
 ## Building and testing
 
