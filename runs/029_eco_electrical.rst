@@ -107,6 +107,8 @@ The first ``signoff run signoff/delphinium_mmu_eco.toml -j 10 --record``, inside
 - 59,958 cells placed, 59.3% utilization; routing, DRC and LVS clean; IR drop 1.28%; power 95.1 mW.
 - ``--record`` wrote the ECO's row of ``runs/signoff.csv``: setup 45.704 ps, hold 8.088 ps, cell area 9,175.73 um2, power 95.1246 mW, wire length 644,198 um.
 
+After the record was written, ``signoff run signoff/delphinium_mmu_eco.toml -j 10 --release`` on the same database, in a run of its own (``--out build/signoff/eco_release``), ended ``SIGNOFF PASS delphinium_mmu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``record`` passing 25 of 25 items. This is not a release: the build is not a clean one of a released commit.
+
 On the same build folder, ``signoff run signoff/delphinium_mmu.toml -j 4 --record`` judged the frozen design in a run of its own: ``SIGNOFF PASS delphinium_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the frozen rows of ``runs/signoff.csv`` came out unchanged from run 024.
 
 ``make eco-checks`` passed every own check: scan shift through 24 chains, skew 58.7 ps at SS and 57.9 ps at FF (the earliest macro clock pin 2.2 ps after the flop mean at SS, 0.0 ps at FF), SLVT share 0.47% (280 of 59,589 logic cells), idle power 8.8% of full load, utilization, no withdrawn master among 514,783 instances, and all 10,962 registers and 17 macros under their names.
@@ -124,7 +126,7 @@ Worst paths
 Not done, and weak points
 -------------------------
 
-- No ``--release`` run of either level comes from this build's commit in a clean ``make signoff``; release 1.1 has not been made.
+- No clean ``make signoff`` of a released commit has given both levels' verdicts under ``--release``; release 1.1 has not been made. CI on a clean clone of 827db0a ended "9 passed, 0 failed" in 16 min 18 s at 4 threads.
 - The margin of 10% rests on one measured rise (7.6%); the ECO's other reroutes were not sampled for such rises.
 - The hold rounds still time new hold buffers with no wire (EST-0027); the electrical step reads them extracted afterwards.
 - ``repair_design`` found the ``BUFx16f`` net at TT and FF and made no move on it; the load split mends it, but why ``repair_design`` left it was not traced.

@@ -15,7 +15,7 @@ Release 1.0 is commit da6bb0a. Run 024 built it with one `make signoff` from a f
 
 The ECO's scripts changed after the release, at commits a138df6 and b5110e7; the frozen design's RTL, scripts and database are as released. a138df6 made the TT round move every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, ran the rounds at TT and then at FF, twice, and read the extracted wires before the constraints in each round, as sign-off does; run 028 then failed only on one scan input at 328.7 ps of slew at SS. b5110e7 adds an electrical step after the last round (`eco/eco_electrical.tcl`, derived and described in `doc/eco.rst`): on the extracted wires, with SS, TT and FF loaded, it repairs slew and capacitance at every corner to 90% of their limits and then hold at every corner.
 
-Run 029 built the ECO of b5110e7 with `make eco` at 10 threads from release 1.0's frozen database, with no command run by hand, in 79 minutes, and then ran `make eco-signoff` (`runs/029_eco_electrical.rst`). The ECO has no pin over 288 ps of slew at any corner after routing (worst 288.0 ps at SS), hold is +8.1 ps at FF and setup +45.7 ps at SS, and every own check passes. Its first sign-off run failed only on the pending row of run 028's miss, which nothing failed under any more ("remove the row"); with the row removed, `signoff run signoff/delphinium_mmu_eco.toml --record` in a run of its own ended **`SIGNOFF PASS delphinium_mmu_eco: 29 passed`**, and `signoff/pending` is empty. The frozen design's `signoff run --record` on the same build folder ended `SIGNOFF PASS delphinium_mmu: 28 passed` with the figures of run 024 unchanged.
+Run 029 built the ECO of b5110e7 with `make eco` at 10 threads from release 1.0's frozen database, with no command run by hand, in 79 minutes, and then ran `make eco-signoff` (`runs/029_eco_electrical.rst`). The ECO has no pin over 288 ps of slew at any corner after routing (worst 288.0 ps at SS), hold is +8.1 ps at FF and setup +45.7 ps at SS, and every own check passes. Its first sign-off run failed only on the pending row of run 028's miss, which nothing failed under any more ("remove the row"); with the row removed, `signoff run signoff/delphinium_mmu_eco.toml --record` in a run of its own ended **`SIGNOFF PASS delphinium_mmu_eco: 29 passed`**, and `signoff/pending` is empty. On the same database, a later `signoff run ... --release` of the ECO ended `SIGNOFF PASS delphinium_mmu_eco: 30 passed`; that build is not a clean one of a released commit, so it is no release. The frozen design's `signoff run --record` on the same build folder ended `SIGNOFF PASS delphinium_mmu: 28 passed` with the figures of run 024 unchanged.
 
 Release 1.1, one clean `make signoff` of the commit to be released with `--release` passed to both levels, has not been run.
 
