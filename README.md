@@ -67,7 +67,7 @@ Also open or weak:
 - The electrical step's 10% slew margin rests on one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop); no wider sample of such rises was taken.
 - The frozen post-route stage and `eco/eco_legalize.tcl` hold the same 19 lines that lock unchanged cells around legalization; the frozen stage keeps its own copy as released.
 - The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session with the constraints read before the wires. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
-- `repair_design` and `repair_timing` give different results at different thread counts (34 and 28 buffers for the same electrical step at 10 and 4 threads, the second while the updated kit was being rewritten); runs pin `THREADS`, and run 029 used 10.
+- Two trials of the electrical step on the same input gave 34 repeaters at 10 threads and 28 at 4 threads; the second read the updated kit while `make` was rewriting it, so whether the thread count alone changes the result was not settled. Runs pin `THREADS`, and run 029 used 10.
 
 ## Building and testing
 
