@@ -70,7 +70,7 @@ The rounds load one corner each and repair hold alone, so nothing after them rea
 ``eco/eco_electrical.tcl`` runs after the last round, on its extracted wires. It loads the three corners as sign-off reads them, each corner's Liberty, then the extracted wires, then the constraints of mode ``func``, and reads the same worst setup and hold as sign-off. It reports the worst slew, capacitance and fanout at SS, TT and FF and the worst setup and hold at each, then:
 
 1. runs ``repair_design`` with a slew and a capacitance margin of 10%, once with each corner as OpenSTA's command scene, since ``repair_design`` judges that scene alone (in a trial on run 028's wires, the run at SS found 19 nets and buffered them; the runs at TT and FF each found one more, the net of step 2, and left it),
-2. moves the loads that are still over the margin to a new buffer where their driver is a buffer, since ``repair_design`` finds such a net but leaves it when its slow pins are the far loads of a strong buffer (in the trial: ``wire13230``, a ``BUFx16f`` with 85 loads, at 304.7 ps at FF and 288.2 ps at TT on its far loads). The loads move to a new buffer of the driver's master, ``eco_load_split_N`` on net ``net_eco_load_split_N``, placed at the load nearest their centre and fed from the driver's own input net by the procedure that splits a clock leaf (``flow/clock_split.tcl``), so every path keeps its depth,
+2. moves the loads that are still over the margin to a new buffer where their driver is a buffer, since ``repair_design`` finds such a net but leaves it when its slow pins are the far loads of a strong buffer (in the trial: ``wire13230``, a ``BUFx16f`` with 85 loads, at 304.7 ps at FF and 288.2 ps at TT on its far loads). Run 031 traced why (``eco/trace_net.tcl``, ``runs/031_electrical_trials.rst``): the placement estimate, with no vias and the kit's 32.3 Ohm per um, reads that load at 114 to 126 ps, while the routed net, 97 um on four layers around 85 loads in a box of 29.4 x 5.1 um, puts 3.39 kOhm between driver and load and reads 285 to 305 ps, for the same wire capacitance. That fits a net counted from the extracted wires and buffered from the estimate, where it is within its limit; this is inferred from the figures, since OpenROAD's source is not on this machine and was not read. The loads move to a new buffer of the driver's master, ``eco_load_split_N`` on net ``net_eco_load_split_N``, placed at the load nearest their centre and fed from the driver's own input net by the procedure that splits a clock leaf (``flow/clock_split.tcl``), so every path keeps its depth,
 3. runs ``repair_timing -hold`` with a margin of 10 ps on all three corners, since a buffered net is faster than the slow wire that it replaces (in the same trial a repeater on the wire from ``walker.fill_tlb_data[41]`` took hold at a macro data input to -28.7 ps at FF, and this repair brought it back to +10.0 ps),
 4. reports the same figures again, legalizes the new and resized cells alone, and removes the wires of every net that changed, for a detailed route in sessions of its own as in the rounds.
 

@@ -67,7 +67,8 @@ Also open or weak:
 - The electrical step's 10% slew margin rests on one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop); no wider sample of such rises was taken.
 - The frozen post-route stage and `eco/eco_legalize.tcl` hold the same 19 lines that lock unchanged cells around legalization; the frozen stage keeps its own copy as released.
 - The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session with the constraints read before the wires. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
-- Two trials of the electrical step on the same input gave 34 repeaters at 10 threads and 28 at 4 threads; the second read the updated kit while `make` was rewriting it, so whether the thread count alone changes the result was not settled. Runs pin `THREADS`, and run 029 used 10.
+- Run 031 ran the electrical step again at 4 threads on run 029's input, and its log equals run 029's at 10 threads line for line (34 repeaters, one load split, 3 hold buffers). An earlier trial at 4 threads had given 28 repeaters while `make` rewrote the updated kit that it read; that the rewrite made the difference is likely but was not shown. Runs pin `THREADS`.
+- `repair_design` does not mend a net whose slew comes from its routed resistance: run 031 traced `net13228` (a `BUFx16f` with 85 loads in a 29.4 x 5.1 um box), whose far load reads 114 to 126 ps from the placement estimate and 285 to 305 ps from the extracted wires, with 3.39 kOhm between driver and load where a straight wire at the estimate's rate has 958 Ohm. The electrical step's load split mends it; that `repair_design` buffers from the estimate is inferred from these figures, as OpenROAD's source is not on this machine.
 
 ## Building and testing
 
