@@ -82,7 +82,7 @@ The margin of 10% takes each pin to 288 ps of slew or less. It is derived from w
 * The step's own route can run a new wire beside such a net. The only such rise on record is the hop above: +23.1 ps, 7.6% of its 305.6 ps, from 1.5 fF more wire capacitance (7.1% of its 21.2 fF).
 * A net that the step changes is timed from an estimate of its wire until it is routed and extracted. The finish reports every corner again on the extracted wires, and the run record compares the two.
 
-A margin of 10% (32 ps at 320 ps) covers the rise on record with 2.4 points to spare for the estimate of the changed nets; a pin that the step leaves at 288 ps must then gain 11% before the route can take it over the limit. The same 10% applies to capacitance, whose rise on record was 7.1%. Neither the kit's Liberty nor the constraints set a fanout limit, so the step has no fanout to repair, and its log says so for each corner.
+A margin of 10% (32 ps at 320 ps) covers the rise on record with 2.4 points to spare for the estimate of the changed nets; a pin that the step leaves at 288 ps must then gain 11% before the route can take it over the limit. The same 10% applies to capacitance, whose rise on record was 7.1%. Run 031 then measured the rise at every pin of run 029 at 200 ps or more whose own net kept its wire (``eco/slew_dump.tcl`` and ``eco/slew_shift.py``, ``runs/031_electrical_trials.rst``): across the four hold rounds, 99% of about 4,000 such pins at SS moved by 1.1% or less, but two nets rose by 12.7% and 14.7% at SS, from 2.9 and 2.5 fF more coupling to a new neighbour (the second one a wire of the electrical step's own repeaters). The 10% margin therefore covers almost every pin but not the largest rise measured: a pin left at 288 ps with such a neighbour would reach about 330 ps. It held in run 029 because both large rises were on pins far under the limit (205 and 263 ps). A margin that covers the largest rise measured would be 15%, or the step would read the wires again after its own route and repair what went over; neither is in the flow, and sign-off's reading of the final wires is the judge. Neither the kit's Liberty nor the constraints set a fanout limit, so the step has no fanout to repair, and its log says so for each corner.
 
 ``eco/eco_finish.tcl`` then places fillers, connects the supplies, writes the database, DEF and netlist as ``8_final.*``, extracts the design with the updated rules and writes one SPEF for each corner.
 

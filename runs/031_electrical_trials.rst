@@ -1,7 +1,7 @@
 Run 031: the ECO's electrical step at 4 threads, and why repair_design left a buffer's net
 =========================================================================================
 
-Two questions that run 029 left open, answered on run 029's own databases while the release run (run 030) built in a folder of its own. Neither changes a script of the flow or of the ECO.
+Three questions that run 029 left open, answered on run 029's own databases while the release run (run 030) built in a folder of its own. Neither changes a script of the flow or of the ECO.
 
 What ran
 --------
@@ -10,6 +10,7 @@ Both trials read a copy of run 029's ``eco_fast2.odb`` and ``eco_fast2.spef`` (t
 
 1. ``ECO_FROM=eco_fast2 ECO_TO=electrical_t4 openroad -threads 4 eco/eco_electrical.tcl``, the electrical step as ``make eco`` runs it, at 4 threads instead of 10. It ends with the global route of the changed nets.
 2. ``TRACE_STAGE=eco_fast2 TRACE_NET=net13228 openroad -threads 1 eco/trace_net.tcl``, a new script that reads one net from the placement estimate and then from the extracted wires, at SS, TT and FF.
+3. ``eco/slew_dump.tcl`` (2 threads) on three stages of run 029, each with its own extracted wires, loaded as sign-off reads them: ``eco_route`` (the first route after the replacement), ``eco_fast2`` (after the four hold rounds) and ``8_final`` (after the electrical step, its route and the fill). It lists every pin over 150 ps of slew at SS, TT and FF with its net. ``eco/slew_shift.py`` then compares two stages at the pins whose own net kept its wire (the same resistors in both SPEF files).
 
 The electrical step at 4 threads
 --------------------------------
@@ -43,3 +44,35 @@ The estimate and the extracted wires give the net the same wire capacitance (20.
 The timing that ``repair_design`` counts violations on reads the extracted wires (the electrical step reads them after the estimate, so they stand for every net that the step does not change), which is why it found the net. It then repaired the net with nothing added, which fits a buffering that works from the estimate's wire values, where the net is 2.5 times inside its limit. OpenROAD's source is not on this machine and was not read, so that the buffering works from the estimate is inferred from these figures and from the estimate's reading of the net, not shown from the code.
 
 What follows for the flow: ``repair_design`` on extracted wires does not mend a net whose slew comes from its routed resistance rather than from its length or load, so the electrical step's load split (the last step of its slew repair) is what mends such a net, and it must stay. Only one net in run 029 was of this kind.
+
+How far a rerouted neighbour moves a pin's slew
+-----------------------------------------------
+
+``doc/eco.rst`` derived the electrical step's 10% margin from one measured rise, run 028's scan hop (+7.6% at SS from a rerouted neighbour). ``eco/slew_shift.py`` measures it at every pin at 200 ps or more whose own net kept its wire, so that only its neighbours and its driver's input changed.
+
+Across the four hold rounds (``eco_route`` to ``eco_fast2``)::
+
+    corner     pins   rose   fell   median      99%  largest   >5%  >7.6%  >10%
+    slow       4056   1351   1108   +0.00%   +1.11%  +12.71%     9      6     6
+    typical     727    219    225   +0.00%   +0.50%   +8.01%     1      1     0
+    fast        622    197    195   +0.00%   +0.48%   +0.53%     0      0     0
+    largest rises
+      slow     lookup_pipeline.core[3].request.entry_valid[1]$_SDFF_PP0_/SI (lookup_pipeline.core[1].request._0_): 262.8 -> 296.2 ps, +12.71%
+      slow     lookup_pipeline.core[1].request._481_/A1 (lookup_pipeline.core[1].request._0_): 247.3 -> 276.6 ps, +11.85%
+      typical  command_crossing.command_vmid[15]$_DFFE_PP_/SI (lookup_pipeline.tlb_array.pair0._4_): 221.1 -> 238.8 ps, +8.01%
+
+Across the electrical step, its route and the fill (``eco_fast2`` to ``8_final``)::
+
+    corner     pins   rose   fell   median      99%  largest   >5%  >7.6%  >10%
+    slow       4008    602    784   +0.00%   +0.79%  +14.70%     9      9     9
+    typical     722    107    123   +0.00%   +0.21%   +0.64%     0      0     0
+    fast        634     88     93   +0.00%   +0.21%   +0.63%     0      0     0
+    largest rises
+      slow     walker.misses._21476_/A1 (walker.misses._15301_): 204.8 -> 234.9 ps, +14.70%
+
+In both comparisons no pin rose from under 150 ps to 200 ps or more on a net that kept its wire. The largest rises sit on two nets, each a flop's ``QN`` driving a few loads:
+
+- ``walker.misses._15301_`` (``page[25]`` to four loads): its wire capacitance went from 13.0 to 15.4 fF between ``eco_fast2`` and ``8_final``. It gained 4.1 fF of coupling to ``net15321``, a net that the electrical step made (the wire from its new repeater ``wire15323``, ``BUFx4f``, to ``walker.misses._20609_/B1``; the net is not in ``eco_fast2``), and lost 1.6 fF to ``walker.misses._423_``, the net that the repeater split.
+- ``lookup_pipeline.core[1].request._0_`` (``write_pointer`` to its loads, the scan hop among them): its wire capacitance went from 14.9 to 17.1 fF in the hold rounds, with 2.9 fF more coupling. Which round and which neighbour were not traced.
+
+So a neighbour's new wire moved a pin's slew by up to 14.7% at SS in run 029, twice the rise on which the 10% margin was derived. At 99% of the pins the move was 1.1% or less. Both large rises were on pins far under the limit (205 and 263 ps before), and no pin of run 029 ended over 288 ps. A pin left at 288 ps by the electrical step with such a neighbour would reach about 330 ps, over the limit: the margin does not cover the largest rise measured, and sign-off's reading of the final wires stays the judge. ``doc/eco.rst`` takes these figures.

@@ -64,7 +64,7 @@ Also open or weak:
 - `make signoff` now splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level (release 1.0's run passed both to one run, which `signoff` refuses). The release procedure is: record each level in a run of its own on a build of the commit, commit `runs/signoff.csv`, then one clean `make signoff THREADS=10 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from a fresh clone. The rule's commands were printed for each combination of the two options by evaluating it in make (`make --eval`); it has not yet run in a release.
 - The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
 - The ECO's hold rounds time each new hold buffer's net without a wire: with no parasitic estimate, the resizer falls back to wire-load models (EST-0027), which the kit's Liberty does not have. The electrical step estimates new nets from their placement; the rounds were left as they are, and the electrical step after them reads every net extracted.
-- The electrical step's 10% slew margin rests on one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop); no wider sample of such rises was taken.
+- The electrical step's 10% slew margin was derived from one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop). Run 031 measured every pin of run 029 at 200 ps or more whose own wire stayed: 99% moved by 1.1% or less at SS, but two nets rose by 12.7% and 14.7% from a new neighbour's coupling, so the margin does not cover the largest rise measured. No pin of run 029 ended over 288 ps, and sign-off judges the final wires; a 15% margin, or a second reading of the wires after the step's own route, is not in the flow.
 - The frozen post-route stage and `eco/eco_legalize.tcl` hold the same 19 lines that lock unchanged cells around legalization; the frozen stage keeps its own copy as released.
 - The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session with the constraints read before the wires. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
 - Run 031 ran the electrical step again at 4 threads on run 029's input, and its log equals run 029's at 10 threads line for line (34 repeaters, one load split, 3 hold buffers). An earlier trial at 4 threads had given 28 repeaters while `make` rewrote the updated kit that it read; that the rewrite made the difference is likely but was not shown. Runs pin `THREADS`.
