@@ -3,7 +3,7 @@ Delphinium-MMU integration notes
 
 Delphinium-MMU is delivered to the cluster as one hard block, ``delphinium_mmu``, built flat on ASAP7 with its 17 SRAM macros inside. The level above places it as a macro, connects its four port groups, two clocks, two resets and two supplies, and times it through the Liberty views described below. The behaviour at the ports is specified in interface.rst, and the internal structure in plan.rst and floorplan.rst.
 
-Figures of both levels come from run 024 (``runs/024_release.rst``), the release run of release 1.0, which rebuilt both from a clean checkout: the frozen design, whose final database passed sign-off under ``--release``, and its ECO for the updated kit, which release 1.0 does not sign off (clock slew at TT). Every figure of run 024 equals that of run 021 for the frozen design and of run 023 for the ECO. Every timing and power figure rests on the typical-only macro models and is therefore an estimate (see `Macro models`_).
+Figures of both levels come from run 030 (``runs/030_release.rst``), the release run of release 1.1 (commit 47085c4), which rebuilt both from a clean checkout with one ``make signoff`` and judged each under ``--release``: the frozen design, whose final database is release 1.0's byte for byte (run 024), and its ECO for the updated kit, whose DEF, netlist and extracted wires equal run 029's. Every timing and power figure rests on the typical-only macro models and is therefore an estimate (see `Macro models`_).
 
 Outline and pins
 ----------------
@@ -73,7 +73,7 @@ Each clock enters at its west pin and is distributed by the block's own tree. Co
 
 The latency below counts from a rising clock edge at the block's pin to the register clock pins, without the on-chip variation derates, as the Liberty views carry it. The mean is taken over every flop, macros and clock gates aside, and is the point from which the port budgets count. The earliest and latest arrivals are those of the early and late analysis over every register clock pin. Each Liberty session of ``make views`` prints these figures in its log.
 
-.. list-table:: Clock latency of the frozen design (run 024, as run 021)
+.. list-table:: Clock latency of the frozen design (run 030, as run 024)
    :header-rows: 1
 
    * - Clock
@@ -112,7 +112,7 @@ The latency below counts from a rising clock edge at the block's pin to the regi
      - 103.3 ps
      - 139.5 ps
 
-.. list-table:: Clock latency of the ECO of release 1.0 (run 024, as run 023)
+.. list-table:: Clock latency of the ECO (run 030)
    :header-rows: 1
 
    * - Clock
@@ -122,36 +122,36 @@ The latency below counts from a rising clock edge at the block's pin to the regi
      - Latest
    * - ``clk``
      - SS
-     - 470.6 ps
-     - 439.4 ps
-     - 516.5 ps
+     - 469.3 ps
+     - 437.0 ps
+     - 516.4 ps
    * - ``clk``
      - TT
-     - 361.0 ps
-     - 333.6 ps
-     - 405.3 ps
+     - 360.1 ps
+     - 331.7 ps
+     - 404.3 ps
    * - ``clk``
      - FF
-     - 297.9 ps
-     - 273.0 ps
-     - 341.5 ps
+     - 297.1 ps
+     - 271.3 ps
+     - 340.7 ps
    * - ``hclk``
      - SS
-     - 177.7 ps
+     - 179.5 ps
      - 165.5 ps
-     - 210.4 ps
+     - 201.2 ps
    * - ``hclk``
      - TT
-     - 136.6 ps
+     - 137.7 ps
      - 126.7 ps
-     - 166.9 ps
+     - 154.9 ps
    * - ``hclk``
      - FF
-     - 113.6 ps
+     - 114.3 ps
      - 104.7 ps
-     - 142.4 ps
+     - 129.2 ps
 
-The ECO's wires carry the updated kit's higher capacitance, so its latencies are 8 to 14 ps longer at SS. A level above that times the ECO's views balances its tree to these.
+The ECO's wires carry the updated kit's higher capacitance, and its TT round moved the slowest clock sinks to new buffers, so its mean ``clk`` latency is 12.0 ps longer than the frozen design's at SS, 9.4 ps at TT and 7.9 ps at FF, and its latest ``clk`` arrival 22.5 ps later at SS; the mean ``hclk`` latency is 3.8 ps longer at SS. A level above that times the ECO's views balances its tree to these.
 
 The port budgets count from the mean arrival, so the level above balances its tree to it. The block's ``clk`` pin receives the edge earlier than the port registers of the cores that face it, by the block's mean latency less the latency of those registers. Sign-off times the block with the constraints' BUFx4_ASAP7_75t_R driving each clock pin, so its latencies hold the delay of that driver as well. The latest ``hclk`` arrival is the lockup latch ``scan_lockup_0``, which opens on the falling edge.
 
@@ -246,7 +246,7 @@ The specification allows a static drop of 2.5% on each rail, with 3 mW for each 
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (runs 021 and 023)
+     - Drop inside the block (run 030, both levels)
      - Left to the level above
    * - ``VDD``
      - 1.14% (7.95 mV at 0.7 V)
@@ -255,7 +255,7 @@ The specification allows a static drop of 2.5% on each rail, with 3 mW for each 
      - 1.28% (8.97 mV at 0.7 V)
      - 1.22%
 
-The block's figure holds only where the level above supplies every strap. A grid that feeds fewer points adds lateral drop on M9 inside the block, which sign-off of the block does not see. Sign-off estimates the power of the testbench workload at 94.8 mW, 83.5 mW of it in the macros, and at 95.1 mW for the ECO (run 024).
+The block's figure holds only where the level above supplies every strap. A grid that feeds fewer points adds lateral drop on M9 inside the block, which sign-off of the block does not see. Sign-off estimates the power of the testbench workload at 94.8 mW, 83.5 mW of it in the macros, and at 95.1 mW for the ECO (run 030).
 
 Scan
 ----
@@ -272,14 +272,14 @@ Scan
    * - ``scan_out[23:0]``
      - Chain outputs, bit i coming from chain i
 
-Every flop but the two ``reset_sync`` flops is in one of the 24 chains, and the macros are not scanned. In run 024 the chains hold 10,751 flops, 448 in chains 0 to 22 and 447 in chain 23. Chain 0 begins with the 405 flops of the fabric domain and passes to core-domain flops through the lockup latch ``scan_lockup_0``, which is the only crossing between the clocks in any chain. The kit's scan flops have only an inverted output, so the data is inverted at every flop, and a chain with an odd number of flops returns its input inverted (chain 23).
+Every flop but the two ``reset_sync`` flops is in one of the 24 chains, and the macros are not scanned. In run 030 the chains hold 10,751 flops, 448 in chains 0 to 22 and 447 in chain 23. Chain 0 begins with the 405 flops of the fabric domain and passes to core-domain flops through the lockup latch ``scan_lockup_0``, which is the only crossing between the clocks in any chain. The kit's scan flops have only an inverted output, so the data is inverted at every flop, and a chain with an odd number of flops returns its input inverted (chain 23).
 
-Shifting runs both clocks from the tester at 100 MHz, in phase, with ``scan_en`` high. The shift simulation of the project (``make check-scan``) holds ``rst_n`` and ``ahb_hresetn`` high, drives no other input, and passes a random pattern through every chain of the netlist, which it did in run 024 for both levels. Mode ``shift`` removes the hold checks from ``hclk`` to the functional inputs of ``clk`` registers, because shifting captures only at the scan inputs. The one chain that crosses does so through the lockup latch, and both of its hops are timed (run 024, frozen design at SS: +4,790.8 ps setup and +124.9 ps hold into the latch, +5,077.6 ps setup and +4,721.6 ps hold out of it; ``runs/024_paths.rst``). The flops are ordered by location when the chains are stitched after placement, so the order is that of the delivered netlist, and the chain trace of ``make check-scan`` (``chains.txt``) lists it. No capture mode is constrained, and no test patterns are delivered.
+Shifting runs both clocks from the tester at 100 MHz, in phase, with ``scan_en`` high. The shift simulation of the project (``make check-scan``) holds ``rst_n`` and ``ahb_hresetn`` high, drives no other input, and passes a random pattern through every chain of the netlist, which it did in run 030 for both levels. Mode ``shift`` removes the hold checks from ``hclk`` to the functional inputs of ``clk`` registers, because shifting captures only at the scan inputs. The one chain that crosses does so through the lockup latch, and both of its hops are timed (run 030, frozen design at SS: +4,790.8 ps setup and +124.9 ps hold into the latch, +5,077.6 ps setup and +4,721.6 ps hold out of it, ``runs/030_paths.rst``; ECO at SS: +4,765.4 ps and +144.9 ps into the latch, +5,108.0 ps and +4,693.7 ps out of it, ``runs/030_paths_eco.rst``). The flops are ordered by location when the chains are stitched after placement, so the order is that of the delivered netlist, and the chain trace of ``make check-scan`` (``chains.txt``) lists it. No capture mode is constrained, and no test patterns are delivered.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the final database, GDS, netlist and SPEF that ``make finish`` leaves in ``build/flow``, and builds nothing before them. ``make views FLOW=FOLDER`` does the same from the final files of another folder, such as the ECO's, with ``KIT`` naming the kit that the folder was built with. Run 024, the release run, built the views below from its final database in ``build/flow/views`` (``make views``, within ``make signoff``), and the same set from its ECO database in ``build/eco/views`` (``make eco-views``): ``delphinium_mmu.gds``, ``delphinium_mmu.lef``, ``delphinium_mmu.v``, ``delphinium_mmu_slow.lib``, ``delphinium_mmu_typical.lib``, ``delphinium_mmu_fast.lib``, ``delphinium_mmu_slow.spef``, ``delphinium_mmu_typical.spef``, ``delphinium_mmu_fast.spef``, ``delphinium_mmu_func.sdc`` and ``delphinium_mmu_shift.sdc`` in each folder. No views are committed; ``make views`` and ``make eco-views`` build them from a checkout.
+``make views`` writes the hand-off views into ``build/flow/views`` from the final database, GDS, netlist and SPEF that ``make finish`` leaves in ``build/flow``, and builds nothing before them. ``make views FLOW=FOLDER`` does the same from the final files of another folder, such as the ECO's, with ``KIT`` naming the kit that the folder was built with. Run 030, the release run of release 1.1, built the views below from its final database in ``build/flow/views`` (``make views``, within ``make signoff``), and the same set from its ECO database in ``build/eco/views`` (``make eco-views``): ``delphinium_mmu.gds``, ``delphinium_mmu.lef``, ``delphinium_mmu.v``, ``delphinium_mmu_slow.lib``, ``delphinium_mmu_typical.lib``, ``delphinium_mmu_fast.lib``, ``delphinium_mmu_slow.spef``, ``delphinium_mmu_typical.spef``, ``delphinium_mmu_fast.spef``, ``delphinium_mmu_func.sdc`` and ``delphinium_mmu_shift.sdc`` in each folder. No views are committed; ``make views`` and ``make eco-views`` build them from a checkout.
 
 .. list-table::
    :header-rows: 1

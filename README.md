@@ -2,66 +2,64 @@
 
 Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core cluster of a confidential-computing server processor. Each core sends lookups that name an IPA page, a VMID, a plane and an access type, and the unit returns PA bits 43:12, memory attributes and the merged permissions of the primary tree and the plane's auxiliary tree, or a translation, permission or tree-synchronization fault. It holds a 4-way TLB of 1,024 entries, a permission cache, a walk cache and a table of 64 realm contexts in 17 SRAM macros, coalesces misses into 12 walk trackers, reads descriptors over its own channel, and is managed over AHB-Lite. It is built flat as `delphinium_mmu` on ASAP7, with a core clock of 900 MHz and a fabric clock of 450 MHz, by the project's own Yosys and OpenROAD flow.
 
-![Routed design of release 1.0, run 024](runs/024_routed.png)
+![Routed design of release 1.1, run 030](runs/030_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit da6bb0a. Run 024 built it with one `make signoff` from a fresh clone of that commit, in a build folder of its own that was empty at the start, at 10 threads (`runs/024_release.rst`). The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), and the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um).
+Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=10 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`, started first in its session, from a fresh clone of that commit and a build folder of its own that was empty at the start, in 4 h 22 min with exit status 0 and no step by hand (`runs/030_release.rst`). The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), and the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um).
 
-- **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release` on run 024's database ended `SIGNOFF PASS delphinium_mmu: 29 passed`, and every own check of the project passed. `make signoff` was given `--release --record` together for this level, which `signoff` refuses (`SIGNOFF ERROR`), so the level was judged on the same build folder by `signoff run --record` and then by `signoff run --release`, each in a run of its own. Every figure equals run 021's.
-- **ECO for the late kit update: not signed off in release 1.0.** Run 024's ECO replaced all 2,801 withdrawn hold buffers and routed clean, and `signoff run signoff/delphinium_mmu_eco.toml --record` ended `SIGNOFF OPEN delphinium_mmu_eco (not signed off): 28 passed; open: clocks`, on clock slew at TT (62.6 ps against 60 ps at 8 of 10,754 clock pins), which stands in `signoff/pending`. Every figure equals run 023's.
+- **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
+- **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
 
-## After release 1.0
+`signoff/pending` is empty. The commits after 47085c4 add only run records, documents and the diagnostic scripts of run 031 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`), which no rule of the build runs.
 
-The ECO's scripts changed after the release, at commits a138df6 and b5110e7; the frozen design's RTL, scripts and database are as released. a138df6 made the TT round move every clock sink over 57 ps to a new buffer among the slow sinks instead of upsizing a leaf, ran the rounds at TT and then at FF, twice, and read the extracted wires before the constraints in each round, as sign-off does; run 028 then failed only on one scan input at 328.7 ps of slew at SS. b5110e7 adds an electrical step after the last round (`eco/eco_electrical.tcl`, derived and described in `doc/eco.rst`): on the extracted wires, with SS, TT and FF loaded, it repairs slew and capacitance at every corner to 90% of their limits and then hold at every corner.
+## Earlier releases
 
-Run 029 built the ECO of b5110e7 with `make eco` at 10 threads from release 1.0's frozen database, with no command run by hand, in 79 minutes, and then ran `make eco-signoff` (`runs/029_eco_electrical.rst`). The ECO has no pin over 288 ps of slew at any corner after routing (worst 288.0 ps at SS), hold is +8.1 ps at FF and setup +45.7 ps at SS, and every own check passes. Its first sign-off run failed only on the pending row of run 028's miss, which nothing failed under any more ("remove the row"); with the row removed, `signoff run signoff/delphinium_mmu_eco.toml --record` in a run of its own ended **`SIGNOFF PASS delphinium_mmu_eco: 29 passed`**, and `signoff/pending` is empty. On the same database, a later `signoff run ... --release` of the ECO ended `SIGNOFF PASS delphinium_mmu_eco: 30 passed`; that build is not a clean one of a released commit, so it is no release. The frozen design's `signoff run --record` on the same build folder ended `SIGNOFF PASS delphinium_mmu: 28 passed` with the figures of run 024 unchanged.
-
-Release 1.1, one clean `make signoff` of the commit to be released with `--release` passed to both levels, has not been run.
+Release 1.0 (commit da6bb0a, run 024, `runs/024_release.rst`) signed off the frozen design, with the same database as release 1.1. Its ECO replaced all 2,801 withdrawn hold buffers and routed clean, but ended `SIGNOFF OPEN` on clock slew at TT (62.6 ps against 60 ps at 8 of 10,754 clock pins). After it, commit a138df6 made the ECO's TT round move every clock sink over 57 ps to a new buffer among the slow sinks and ran the rounds at TT and then at FF, twice (runs 025 to 028; run 028 then failed on one scan input at 328.7 ps of slew at SS), and commit b5110e7 added the electrical step after the last round (`eco/eco_electrical.tcl`, derived in `doc/eco.rst`): on the extracted wires, with SS, TT and FF loaded, it repairs slew and capacitance at every corner to 90% of their limits, moves the far loads of a buffer that the repair leaves to a new buffer, and then repairs hold at every corner. Run 029 built that ECO with `make eco` and it passed `signoff run --record`, which wrote the record that release 1.1 was judged against. Release 1.0's run passed `--release --record` together to the frozen level, which `signoff` refuses, and the level was judged by hand; `make signoff` now splits the two into a record run and a release run of the level, and release 1.1 passed `--release` alone.
 
 ## Targets and results
 
-Figures of release 1.0 are from run 024 (commit da6bb0a, `runs/024_release.rst`), and those of the ECO after the release from run 029 (b5110e7, `runs/029_eco_electrical.rst`), whose scan lockup figures come from `make paths` on its database. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+Every figure is from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`); the scan lockup figures come from `make paths` on its databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Frozen design, release 1.0 (run 024, da6bb0a) | ECO, release 1.0 (run 024, da6bb0a) | ECO after the release (run 029, b5110e7) | Source |
-|---|---|---|---|---|---|
-| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
-| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | same |
-| Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,814 placed: 1,674 added, 2,801 replaced, 1 clock buffer upsized | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | sign-off `size`, `placement`, `frozen` |
-| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
-| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +43.6 / +204.6 / +264.7 ps | +45.7 / +205.1 / +265.6 ps | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.6 / +14.0 / +5.9 ps | +11.7 / +14.0 / +8.1 ps | sign-off `slack` |
-| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,788.9 ps setup at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | sign-off `slack`, `make paths` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 57.4 ps at SS, 56.8 ps at FF | 58.7 ps at SS, 57.9 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early (2.1 ps late at SS, 0.2 ps late at FF) | none early at SS (2.2 ps late) or at FF (0.0 ps) | own skew check |
-| Clock slew at TT | at most 60 ps | 56.3 ps | **62.6 ps, 8 pins over (open)** | 55.3 ps | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | sign-off `electrical` |
-| Idle power against full load | at most 15% | 8.6% | 8.6% | 8.8% | own idle power check |
-| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.1 mW | sign-off `power` |
-| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.47% | own SLVT check |
-| Static IR drop | 2.5% per rail | 1.28% | 1.28% | 1.28% | sign-off `ir` |
-| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
-| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | same | own scan shift check |
-| Banned cells, names kept | none, every register and macro |  | no withdrawn master, all 10,962 registers and 17 macros kept | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | own ECO checks |
-| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | same RTL | sign-off `coverage` |
-| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | same RTL | sign-off `mutants`, `make unit-mutants` |
-| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **OPEN**, 28 passed, clocks open | **PASS**, 29 passed (with `--record`) | `signoff run` |
+| Target | Limit | Frozen design, release 1.1 (run 030, 47085c4) | ECO, release 1.1 (run 030, 47085c4) | Source |
+|---|---|---|---|---|
+| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
+| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | same |
+| Hit latency, one busy port | at most 6 cycles | 6 | 6 | same |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | sign-off `size`, `placement`, `frozen` |
+| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +45.7 / +205.1 / +265.6 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.7 / +14.0 / +8.1 ps | sign-off `slack` |
+| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | sign-off `slack`, `make paths` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | own skew check |
+| Clock slew at TT | at most 60 ps | 56.3 ps | 55.3 ps | sign-off `clocks` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | sign-off `electrical`, the ECO's finish |
+| Idle power against full load | at most 15% | 8.6% | 8.8% | own idle power check |
+| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | sign-off `power` |
+| SLVT share | at most 32% of cells | 0.46% | 0.47% | own SLVT check |
+| Static IR drop | 2.5% per rail | 1.14% on `VDD`, 1.28% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | sign-off `ir` |
+| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
+| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | own scan shift check |
+| Banned cells, names kept | none, every register and macro |  | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | own ECO checks |
+| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
+| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | sign-off `coverage` |
+| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | sign-off `mutants`, `make unit-mutants` |
+| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **PASS** under `--release`, 30 passed | `signoff run` |
 
-![Congestion of global routing, run 024](runs/024_congestion.png)
+![Congestion of global routing, run 030](runs/030_congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 024's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/024_paths.rst` for the frozen design, `runs/024_paths_eco.rst` for the ECO of release 1.0 and `runs/029_paths_eco.rst` for the ECO of run 029. The routed ECO of run 029 is `runs/029_routed_eco.png`. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels in run 029; the frozen design's equal run 024's.
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 030's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The routed ECO of run 030 is `runs/030_routed_eco.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/030_paths.rst` for the frozen design and `runs/030_paths_eco.rst` for the ECO. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels on run 029's build, against which run 030's `record` items compared.
 
 ## Status
 
-Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, and the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views. Release 1.0 (commit da6bb0a) was built by one `make signoff` from a clean checkout in 4 h 03 min (run 024), and its frozen design passes `signoff run --release` and every own check. Its post-route rounds route at the first attempt but for round 1, whose first route still stops on DRT-1231 at one scan flop's SE pin (cause in the run 021 record).
+Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, and release 1.1 (commit 47085c4, run 030), built by one `make signoff` from a clean checkout, whose two levels both pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record).
 
-Open: release 1.1. Release 1.0's ECO misses clock slew at TT (62.6 ps at 8 sinks, run 024). The ECO of b5110e7, built by `make eco` from the committed scripts in run 029, passes sign-off as recorded in the run record, but no clean `make signoff` of a released commit has yet given both levels' verdicts under `--release`.
+Open: nothing that release 1.1 was to close. The weaknesses below stand, each with its figure.
 
-Also open or weak:
+Weak, or not done:
 
-- `make signoff` now splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level (release 1.0's run passed both to one run, which `signoff` refuses). The release procedure is: record each level in a run of its own on a build of the commit, commit `runs/signoff.csv`, then one clean `make signoff THREADS=10 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from a fresh clone. The rule's commands were printed for each combination of the two options by evaluating it in make (`make --eval`); it has not yet run in a release.
+- `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
 - The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
 - The ECO's hold rounds time each new hold buffer's net without a wire: with no parasitic estimate, the resizer falls back to wire-load models (EST-0027), which the kit's Liberty does not have. The electrical step estimates new nets from their placement; the rounds were left as they are, and the electrical step after them reads every net extracted.
 - The electrical step's 10% slew margin was derived from one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop). Run 031 measured every pin of run 029 at 200 ps or more whose own wire stayed: 99% moved by 1.1% or less at SS, but two nets rose by 12.7% and 14.7% from a new neighbour's coupling, so the margin does not cover the largest rise measured. No pin of run 029 ended over 288 ps, and sign-off judges the final wires; a 15% margin, or a second reading of the wires after the step's own route, is not in the flow.
