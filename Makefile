@@ -13,6 +13,12 @@ KIT ?= build/kit
 FLOW ?= build/flow
 export KIT_DIR := $(KIT)
 export FLOW_DIR := $(FLOW)
+
+# A derivative level keeps its settings, macro arrangement and pin order in a folder of its own.
+LEVEL_DIR ?=
+export LEVEL_SETTINGS := $(if $(LEVEL_DIR),$(LEVEL_DIR)/settings.tcl)
+MACRO_SCRIPT := $(or $(LEVEL_DIR),flow)/macros.tcl
+PIN_ORDER := $(if $(wildcard $(LEVEL_DIR)/pin_order.cfg),$(LEVEL_DIR)/pin_order.cfg,flow/pin_order.cfg)
 LOGS := $(FLOW)/logs
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
@@ -51,7 +57,7 @@ $(KIT)/kit.stamp:
 synth: $(FLOW)/1_synth.v
 
 $(FLOW)/synth.sum: FORCE $(KIT)/kit.stamp
-	@$(call fingerprint,design.json $(RTL) flow/settings.tcl flow/synth.tcl flow/scan_flops.v $(KIT)/kit.stamp)
+	@$(call fingerprint,design.json $(RTL) flow/settings.tcl $(LEVEL_SETTINGS) flow/synth.tcl flow/scan_flops.v $(KIT)/kit.stamp)
 
 $(FLOW)/1_synth.v: $(FLOW)/synth.sum
 	mkdir -p $(LOGS)
@@ -59,7 +65,7 @@ $(FLOW)/1_synth.v: $(FLOW)/synth.sum
 	grep -E "Chip area|cells$$" $(FLOW)/reports/synth_stat.txt | tail -2
 
 # floorplan, pins, power grid and placement
-STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl $(LEVEL_SETTINGS)
 
 floorplan: $(FLOW)/2_floorplan.odb
 pins: $(FLOW)/3_pins.odb
@@ -68,14 +74,14 @@ place: $(FLOW)/5_place.odb
 flow: place
 
 $(FLOW)/floorplan.sum: FORCE $(FLOW)/1_synth.v
-	@$(call fingerprint,$(FLOW)/1_synth.v $(STAGE_SCRIPTS) flow/floorplan.tcl flow/constraints/func.sdc)
+	@$(call fingerprint,$(FLOW)/1_synth.v $(STAGE_SCRIPTS) flow/floorplan.tcl $(MACRO_SCRIPT) $(PIN_ORDER) flow/constraints/func.sdc)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.sum
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 
 $(FLOW)/pins.sum: FORCE $(FLOW)/2_floorplan.odb
-	@$(call fingerprint,$(FLOW)/2_floorplan.odb $(STAGE_SCRIPTS) flow/pins.tcl flow/pin_order.cfg)
+	@$(call fingerprint,$(FLOW)/2_floorplan.odb $(STAGE_SCRIPTS) flow/pins.tcl $(PIN_ORDER))
 
 $(FLOW)/3_pins.odb: $(FLOW)/pins.sum
 	mkdir -p $(LOGS)
@@ -126,6 +132,7 @@ clean-flow:
 # stages after placement
 -include flow/backend.mk
 -include eco/eco.mk
+-include flow/compact/compact.mk
 -include flow/paths.mk
 
 # unit benches, and two mutants of the sign-off draw that only they can see, each on a patched copy of the RTL

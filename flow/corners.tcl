@@ -1,24 +1,28 @@
 source flow/setup.tcl
 
-# Two scenes for repair: slow from the SS views that setup.tcl reads, fast from the FF views.
-# The FF views are read once the SS ones are linked, so the netlist keeps the SS cells.
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-foreach liberty [lsort [glob $kit_dir/lib/asap7sc7p5t_*_FF_*.lib]] {
-    read_liberty $liberty
-}
-set fast_libraries {}
-foreach library [get_libs *] {
-    set name [get_name $library]
-    if {$name ni $slow_libraries || [string match fakeram* $name]} {
-        lappend fast_libraries $name
+# One scene for each repair corner: slow from the SS views that setup.tcl reads, the others from their own views,
+# read once the SS ones are linked, so the netlist keeps the SS cells.
+set scene_libraries(slow) [lmap library [get_libs *] {get_name $library}]
+foreach corner [lrange $repair_corners 1 end] {
+    set known [lmap library [get_libs *] {get_name $library}]
+    foreach liberty [lsort [glob $kit_dir/lib/asap7sc7p5t_*_[dict get {typical TT fast FF} $corner]_*.lib]] {
+        read_liberty $liberty
+    }
+    set scene_libraries($corner) {}
+    foreach library [get_libs *] {
+        set name [get_name $library]
+        if {$name ni $known || [string match fakeram* $name]} {
+            lappend scene_libraries($corner) $name
+        }
     }
 }
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty $fast_libraries
+foreach corner $repair_corners {
+    define_scene $corner -liberty $scene_libraries($corner)
+}
 
 proc report_corners {title} {
     puts "$title"
-    foreach scene {slow fast} {
+    foreach scene $::repair_corners {
         set found [sta::find_scene $scene]
         puts [format "  %-4s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $scene \
             [expr {[sta::worst_slack_scene $found max] * 1e12}] \

@@ -131,11 +131,11 @@ report_corners "setup repaired"
 
 # Hold at the macro inputs takes about two delay cells each. The kit's delay cells are among the banned sizes, so the
 # two smaller RVT ones are freed for this repair alone. The larger ones cost setup on the paths that share a port.
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
-unset_dont_use $hold_cells
+set tree_hold_cells [get_lib_cells $cts_hold_cells]
+unset_dont_use $tree_hold_cells
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+set_dont_use $tree_hold_cells
 report_corners "hold repaired"
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 report_corners "setup repaired again"

@@ -30,43 +30,32 @@ proc place_on_grid {pattern x y orientation} {
     return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
 }
 
-# array of the twelve 256x64 macros, tags in the south row
-set macro_width [microns [[[macro_named *tlb_tag_way0*] getMaster] getWidth]]
-set macro_height [microns [[[macro_named *tlb_tag_way0*] getMaster] getHeight]]
-set context_width [microns [[[macro_named *realm_context*] getMaster] getWidth]]
-set array_left [expr {$core_left + $context_width + $array_west_gap}]
-set grid 2.16
-set tag_row [expr {$grid * round(($core_bottom + $array_south) / $grid)}]
-set data_row [expr {$grid * round(($tag_row + $macro_height + $array_row_gap) / $grid)}]
-set pairs {
-    {tlb_tag_way0 tlb_data_way0 tlb_tag_way1 tlb_data_way1}
-    {tlb_tag_way2 tlb_data_way2 tlb_tag_way3 tlb_data_way3}
-    {perm_tag_way0 perm_data_way0 perm_tag_way1 perm_data_way1}
-}
-set x $array_left
-set channel_centres {}
-foreach pair $pairs {
-    lassign $pair west_tag west_data east_tag east_data
-    place_on_grid *$west_data* $x $data_row MY
-    set x [place_on_grid *$west_tag* $x $tag_row MY]
-    lappend channel_centres [expr {$x + $array_channel / 2}]
-    place_on_grid *$east_data* [expr {$x + $array_channel}] $data_row R0
-    set x [place_on_grid *$east_tag* [expr {$x + $array_channel}] $tag_row R0]
+# Array of the twelve 256x64 macros from its west edge, tags in the south row. In each column pair the west macro is
+# mirrored, so both pin edges face the channel between them. Returns the channel centres.
+proc place_array {left} {
+    set height [microns [[[macro_named *tlb_tag_way0*] getMaster] getHeight]]
+    set grid 2.16
+    set tag_row [expr {$grid * round(($::core_bottom + $::array_south) / $grid)}]
+    set data_row [expr {$grid * round(($tag_row + $height + $::array_row_gap) / $grid)}]
+    set pairs {
+        {tlb_tag_way0 tlb_data_way0 tlb_tag_way1 tlb_data_way1}
+        {tlb_tag_way2 tlb_data_way2 tlb_tag_way3 tlb_data_way3}
+        {perm_tag_way0 perm_data_way0 perm_tag_way1 perm_data_way1}
+    }
+    set x $left
+    set centres {}
+    foreach pair $pairs {
+        lassign $pair west_tag west_data east_tag east_data
+        place_on_grid *$west_data* $x $data_row MY
+        set x [place_on_grid *$west_tag* $x $tag_row MY]
+        lappend centres [expr {$x + $::array_channel / 2}]
+        place_on_grid *$east_data* [expr {$x + $::array_channel}] $data_row R0
+        set x [place_on_grid *$east_tag* [expr {$x + $::array_channel}] $tag_row R0]
+    }
+    return $centres
 }
 
-# walk cache against the north edge, above the middle channel
-set walk_width [microns [[[macro_named *walk_tag_way0*] getMaster] getWidth]]
-set walk_height [microns [[[macro_named *walk_tag_way0*] getMaster] getHeight]]
-set x [expr {[lindex $channel_centres 1] - $walk_cache_channel / 2 - $walk_width}]
-set tag_top [expr {$core_top - $walk_height - $walk_cache_row_gap}]
-place_on_grid *walk_data_way0* $x [expr {$core_top - $walk_height}] MY
-set x [place_on_grid *walk_tag_way0* $x [expr {$tag_top - $walk_height}] MY]
-place_on_grid *walk_data_way1* [expr {$x + $walk_cache_channel}] [expr {$core_top - $walk_height}] R0
-place_on_grid *walk_tag_way1* [expr {$x + $walk_cache_channel}] [expr {$tag_top - $walk_height}] R0
-
-# realm context in the north-west corner, pins facing east
-set context_height [microns [[[macro_named *realm_context*] getMaster] getHeight]]
-place_on_grid *realm_context* $core_left [expr {$core_top - $context_height}] MY
+source $macro_script
 
 foreach inst [macros] {
     set box [$inst getBBox]

@@ -31,7 +31,7 @@ proc macro_extent {pattern along} {
 
 # groups from the team's pin order
 set placed {}
-set handle [open flow/pin_order.cfg]
+set handle [open $pin_order_file]
 set lines [split [read $handle] \n]
 close $handle
 foreach line $lines {

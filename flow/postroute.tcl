@@ -3,15 +3,29 @@ set from [expr {[info exists ::env(POSTROUTE_FROM)] ? $::env(POSTROUTE_FROM) : "
 set to [expr {[info exists ::env(POSTROUTE_TO)] ? $::env(POSTROUTE_TO) : "7_postroute"}]
 read_checkpoint $from
 set ::clock_tree_built 1
-read_constraints func
-wire_parasitics
+
+# Parasitics extracted from the routed design. Read before the constraints, as sign-off reads them, they let each
+# port budget pick its reference register by its routed clock arrival, and the placement estimate beneath them gives
+# the nets that the repair makes a wire (without it, a new net is timed by wire-load models, EST-0027).
+proc read_routed_parasitics {} {
+    foreach scene $::repair_corners {
+        read_spef -corner $scene $::flow_dir/$::from.spef
+    }
+}
+if {$parasitics_before_constraints} {
+    wire_parasitics
+    estimate_parasitics -placement
+    read_routed_parasitics
+    read_constraints func
+} else {
+    read_constraints func
+    wire_parasitics
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
-
-# parasitics extracted from the routed design
-foreach scene {slow fast} {
-    read_spef -corner $scene $flow_dir/$from.spef
+if {!$parasitics_before_constraints} {
+    read_routed_parasitics
 }
 report_corners "routed"
 puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
@@ -51,15 +65,25 @@ if {!$hold_only} {
 # Repairs on the extracted wires. Each round's route moves hold at the macro inputs by a few ps, so the round that
 # mends hold alone keeps a wider margin.
 if {$hold_only} {
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin 10
-    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    set_dont_use [get_lib_cells $hold_cells]
 } else {
-    repair_design
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    # repair_design judges the command scene alone, which is the last one defined unless corners are named
+    if {[llength $repair_design_corners]} {
+        set command_scene [sta::cmd_scene]
+        foreach corner $repair_design_corners {
+            sta::set_cmd_scene [sta::find_scene $corner]
+            repair_design -slew_margin $postroute_margin -cap_margin $postroute_margin
+        }
+        sta::set_cmd_scene $command_scene
+    } else {
+        repair_design
+    }
+    unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -setup -setup_margin 10 -skip_buffer_removal
     repair_timing -hold -hold_margin 5
-    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    set_dont_use [get_lib_cells $hold_cells]
     repair_timing -setup -setup_margin 10 -skip_buffer_removal
 }
 report_corners "repaired"

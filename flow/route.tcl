@@ -25,10 +25,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair.rpt
 estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 10
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_timing.rpt

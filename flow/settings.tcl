@@ -23,6 +23,7 @@ set site asap7sc7p5t
 set target_utilization 0.54
 set aspect_ratio [expr {4.0 / 3.0}]
 set frozen_core {216.00 162.00}
+set macro_script flow/macros.tcl
 set core_margin_x 2.16
 set core_margin_y 1.62
 set array_south 22.0
@@ -37,6 +38,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # pins
+set pin_order_file flow/pin_order.cfg
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch 0.192
@@ -57,6 +59,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
 set wire_capacitance_scale 1.2
+# delay cells freed for hold repair alone, the two smaller ones in the clock tree stage
+set cts_hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
+set hold_cells {*/HB*xp67_ASAP7_75t_R}
+
+# post-route repair
+set repair_corners {slow fast}
+set repair_design_corners {}
+set postroute_margin 0
+set parasitics_before_constraints 0
 
 # scan
 set scan_chain_count 24
@@ -65,3 +76,8 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.60
 set slvt_share_limit 0.32
+
+# A derivative level names its own settings file, read last.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

@@ -124,7 +124,7 @@ verdict macros $faults
 
 # pin sides and order
 set faults {}
-set handle [open flow/pin_order.cfg]
+set handle [open $pin_order_file]
 set lines [split [read $handle] \n]
 close $handle
 lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top

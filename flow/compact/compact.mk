@@ -1,0 +1,38 @@
+# The compact derivative: the frozen RTL on the updated kit in a smaller outline, built by the shared stage rules
+# from its own folder, with the settings, macro arrangement and pin order of flow/compact.
+.PHONY: compact compact-views compact-early compact-signoff compact-checks compact-faults
+
+COMPACT ?= build/compact
+COMPACT_CHECKS ?= build/checks/compact
+COMPACT_LEVEL := FLOW=$(COMPACT) KIT=$(KIT_ECO) LEVEL_DIR=flow/compact
+COMPACT_CONFIG := signoff/delphinium_mmu_compact.toml -D compact=$(COMPACT) -D kit=$(KIT_ECO)
+
+compact: compact-8_final compact-views
+
+# any stage or rule of the shared flow on the derivative, as compact-place, compact-route or compact-views
+compact-%: $(KIT_ECO)/update.stamp
+	$(MAKE) --no-print-directory $(patsubst 8_final,$(COMPACT)/8_final.gds,$*) $(COMPACT_LEVEL)
+
+compact-early: compact-place
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) --early $(COMPACT)/5_place.odb --out build/signoff/compact-early
+
+# sign-off of the derivative, then its own checks, both run whatever the first gives
+COMPACT_SIGNOFF_ARGS ?=
+
+compact-signoff: compact
+	status=0; \
+	$(call signoff_level,$(COMPACT_CONFIG),$(COMPACT_SIGNOFF_ARGS),--out build/signoff/compact) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	exit $$status
+
+# The own checks read the derivative's database and wires with the updated kit. The banned-cell check keeps the
+# installed kit, from which the rule derives the withdrawn masters.
+COMPACT_CHECK_SETTINGS := CHECKS=$(COMPACT_CHECKS) CHECK_DB=$(COMPACT)/8_final.odb CHECK_SYNTH=$(COMPACT)/1_synth.v \
+	CHECK_SPEF_slow=$(COMPACT)/8_final_slow.spef CHECK_SPEF_fast=$(COMPACT)/8_final_fast.spef
+
+compact-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k compact-check-floorplan compact-check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power $(COMPACT_CHECK_SETTINGS) $(COMPACT_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory check-banned $(COMPACT_CHECK_SETTINGS) || status=1; \
+	exit $$status

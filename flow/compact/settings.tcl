@@ -1,0 +1,19 @@
+# floorplan
+set target_utilization 0.60
+set frozen_core {203.04 152.28}
+set macro_script flow/compact/macros.tcl
+set context_slot below
+set context_channel 12.0
+
+# The updated kit withdraws the delay cells, so hold is mended with the smallest buffers it keeps.
+set cts_hold_cells {}
+set hold_cells {}
+
+# post-route repair
+set repair_corners {slow typical fast}
+set repair_design_corners {slow typical fast}
+set postroute_margin 15
+set parasitics_before_constraints 1
+
+# targets held by the floorplan and scan check
+set placed_utilization_limit 0.70

@@ -1,0 +1,103 @@
+include = "signoff/delphinium_mmu_compact.limits.toml"
+design = "design.json"
+
+[vars]
+compact = "build/compact"
+kit = "build/kit_eco"
+
+[files]
+synth = "$compact/1_synth.v"
+odb = "$compact/8_final.odb"
+gds = "$compact/8_final.gds"
+
+# The updated kit from synthesis on: Liberty and LEF without the withdrawn cells, and extraction rules with the
+# raised wire capacitance. ASAP7 has one set of rules, so every corner reads the same file.
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["$kit/lib/asap7sc7p5t_*_SS_*.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["$kit/lib/asap7sc7p5t_*_TT_*.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["$kit/lib/asap7sc7p5t_*_FF_*.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[platform]
+lef = ["$kit/lef/asap7_tech_1x_201209.lef", "$kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Scan ports are idle in mode func, and the tester's strobes in mode shift leave 6 ns of the 10 ns period inside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v", "sim/macros/single_port_ram.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v", "sim/macros/single_port_ram.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v", "sim/macros/single_port_ram.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and scan_en is low in functional operation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from hclk to clk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "every AHB access is taken as a 32-bit access to a whole word, so the byte offset and size are not decoded, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_rsp_data[48]", "desc_rsp_data[49]", "desc_rsp_data[50]", "desc_rsp_data[51]", "desc_rsp_data[52]", "desc_rsp_data[53]", "desc_rsp_data[54]", "desc_rsp_data[55]"]
+reason = "descriptor bits 55:48 are ignored in the table, page and permission formats alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_crossing.request$*", "command_crossing.acknowledge$*", "maintenance.core_clearing$*"]
+reason = "the command crossing's request and acknowledge, and the core domain's reset and clear state, each reach the other clock through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.request_*"]
+reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
