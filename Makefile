@@ -18,6 +18,7 @@ export FLOW_DIR := $(FLOW)
 LEVEL_DIR ?=
 export LEVEL_SETTINGS := $(if $(LEVEL_DIR),$(LEVEL_DIR)/settings.tcl)
 MACRO_SCRIPT := $(or $(LEVEL_DIR),flow)/macros.tcl
+export PICTURE_DIR := $(if $(LEVEL_DIR),doc/$(notdir $(LEVEL_DIR)),doc)
 PIN_ORDER := $(if $(wildcard $(LEVEL_DIR)/pin_order.cfg),$(LEVEL_DIR)/pin_order.cfg,flow/pin_order.cfg)
 LOGS := $(FLOW)/logs
 YOSYS := yosys
@@ -111,8 +112,10 @@ check-floorplan: $(FLOW)/5_place.odb
 	grep -E "^(pass|FAIL|  |core|flavours|scan:)|passed" $(LOGS)/check_floorplan.log
 
 # The spoiled case must fail the check on the faults it plants, and on nothing else.
+FLOORPLAN_CASE ?= tests/cases/misplaced_floorplan.tcl
+
 check-floorplan-bad: $(FLOW)/5_place.odb
-	if CASE=tests/cases/misplaced_floorplan.tcl $(OPENROAD) tests/checks/floorplan_scan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	if CASE=$(FLOORPLAN_CASE) $(OPENROAD) tests/checks/floorplan_scan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "the check passed a spoiled floorplan"; exit 1; \
 	fi
 	for planted in "FAIL utilization" "FAIL macros" "FAIL pins" "FAIL keep-outs" "FAIL scan"; do \
@@ -121,9 +124,10 @@ check-floorplan-bad: $(FLOW)/5_place.odb
 	@echo "the check failed the spoiled case on its outline, macros, pins, keep-outs and scan chains, as it must"
 
 # The image is drawn by OpenROAD's viewer, which needs a display.
-picture: doc/placed.png
+picture: $(PICTURE_DIR)/placed.png
 
-doc/placed.png: $(FLOW)/5_place.odb flow/picture.tcl
+$(PICTURE_DIR)/placed.png: $(FLOW)/5_place.odb flow/picture.tcl
+	mkdir -p $(@D)
 	xvfb-run -a $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 clean-flow:
@@ -156,7 +160,8 @@ unit-mutants: $(KIT)/kit.stamp
 
 # continuous integration: function checks, the flow through placement and the checks of the placed design
 CI_THREADS ?= 6
-CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants
+CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-compact-early ci-compact-floorplan ci-compact-floorplan-bad \
+  ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants
 
 .PHONY: ci $(CI_STEPS) model model-faults
 
@@ -172,8 +177,9 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/delphinium_mmu.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci-function
 
+# the released level and the derivative placed side by side
 ci-place:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j2 place compact-place
 
 ci-early: ci-place
 	$(MAKE) --no-print-directory early
@@ -183,6 +189,15 @@ ci-floorplan: ci-place
 
 ci-floorplan-bad: ci-place
 	$(MAKE) --no-print-directory check-floorplan-bad
+
+ci-compact-early: ci-place
+	$(MAKE) --no-print-directory compact-early
+
+ci-compact-floorplan: ci-place
+	$(MAKE) --no-print-directory compact-check-floorplan
+
+ci-compact-floorplan-bad: ci-place
+	$(MAKE) --no-print-directory compact-check-floorplan-bad
 
 ci-xcheck:
 	bash tests/xcheck/run.sh

@@ -107,3 +107,40 @@ The plan was reviewed against the requirements before design work, by working co
      - The response slot of a miss is no longer counted after S5. A stream of hits from the same core takes every slot, and the walk's answer starves or overwrites a response.
      - A slot reserved at S1 stays reserved until the response is written, so a walk answer always has its slot.
      - bench ``test=cases`` case 5: the miss among 1,500 hits is answered
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative and its limits were read against the requirements by a reader who had no part in them, with the release's run records for facts. Each finding below was worked as a concrete case and the plan changed as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 28 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 20
+     - high
+     - The plan said that every target of the requirements holds, but any die under the cap of 32,765 um2 starts at 60.3% utilization or more against the requirements' 54%, and its first candidate die of 207.36 x 154.44 um is 1.3427:1, not 4:3.
+     - The outline is the one target that differs, by the definition of the derivative, at about 61% starting utilization. The die is exactly 4:3: 207.36 x 155.52 um around a core of 203.04 x 152.28 um.
+     - the floorplan and scan check of the derivative at its own numbers, with its own spoiled case (``make compact-check-floorplan`` and ``compact-check-floorplan-bad``); sign-off's goal on die area
+   * - 21
+     - medium
+     - A first detailed route that stops on DRT-1231, as round 1 of the frozen post-route stage did at ``ring[76]/SE`` in runs 021, 024 and 030, would have stopped the derivative's build, since the plan asked every route to finish at its first attempt.
+     - The post-route stage keeps its retry, and the run record gives the attempts of each route and the cause of any second one.
+     - the derivative's run records
+   * - 22
+     - medium
+     - The idle-power check extracted with the platform's rules whatever the kit, so it would judge the derivative on wires 10 to 15% lighter than its own.
+     - Every own check that extracts wires reads the rules of its level's kit, and the idle-power report names the file.
+     - ``make compact-checks``: the idle-power log's line ``extraction rules``
+   * - 23
+     - low
+     - The plan's stack of the release's arrangement added to 165.5 um, counting the rows under the context macro twice.
+     - Restated as 22.1 + 85.2 + 54.7 = 162 um. The release's arrangement still does not fit the core's 152.28 um.
+     - none needed
+
+One finding was not taken. The reader asked for the derivative's planned size to be 48,000 cells, which would halve the size bar to 72,000 cells. The limit stays at twice the estimate, as for the released level, because synthesis settings alone move the count by half, and the derivative synthesizes on a kit without its weakest cells. Its measured count is given in the README beside the release's.

@@ -1,4 +1,4 @@
-.PHONY: cts route postroute finish views signoff routed-picture congestion-picture
+.PHONY: cts route postroute finish views signoff release-signoff routed-picture congestion-picture
 
 DESIGN := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 BACKEND_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/common.sdc flow/constraints/func.sdc
@@ -76,16 +76,18 @@ $(FLOW)/8_final.gds: $(FLOW)/8_final.odb
 	if grep -m3 -iE "invalid|not found|unknown|cannot" $(LOGS)/8_stream.log; then echo "the GDS lost shapes that the DEF names"; rm -f $@; exit 1; fi
 
 # congestion of global routing, from the viewer's heat map drawn by a script of ours
-congestion-picture: doc/congestion.png
+congestion-picture: $(PICTURE_DIR)/congestion.png
 
-doc/congestion.png: $(FLOW)/7_global_route.odb flow/congestion_picture.tcl flow/congestion_png.py
+$(PICTURE_DIR)/congestion.png: $(FLOW)/7_global_route.odb flow/congestion_picture.tcl flow/congestion_png.py
+	mkdir -p $(@D)
 	xvfb-run -a openroad -gui -no_init -threads $(THREADS) -exit flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1 || { tail -20 $(LOGS)/congestion_picture.log; exit 1; }
 	python3 flow/congestion_png.py $(FLOW)/reports/7_congestion_map.csv $@
 
 # routed layout picture
-routed-picture: doc/routed.png
+routed-picture: $(PICTURE_DIR)/routed.png
 
-doc/routed.png: $(FLOW)/8_final.odb flow/routed_picture.tcl
+$(PICTURE_DIR)/routed.png: $(FLOW)/8_final.odb flow/routed_picture.tcl
+	mkdir -p $(@D)
 	xvfb-run -a $(OPENROAD) flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
 
 # hand-off views of the final database in $(FLOW), which the ECO names with a folder of its own
@@ -134,20 +136,26 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_%.spef flow/views
 $(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef flow/views.tcl $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/%.sdc flow/constraints/common.sdc
 	$(call view_session,$*)
 
-# Both levels are judged, the frozen design and then its ECO, each with its own checks.
-# SIGNOFF_ARGS and ECO_SIGNOFF_ARGS pass options to each level's run, such as --release and --record at a release.
+# Every level is judged with its own checks: the frozen design and then its ECO, and beside them the derivative.
+# SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and COMPACT_SIGNOFF_ARGS pass options to each level's run, such as --release and
+# --record at a release.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 
-# One level's sign-off: configuration $(1), options $(2), further options $(3). signoff refuses --release together
-# with --record, so given both, the level is recorded in one run and then judged for release in a run of its own.
+# One level's sign-off: configuration $(1), options $(2), further options $(3), threads $(4) if not THREADS. signoff
+# refuses --release together with --record, so given both, the level is recorded in one run and then judged for
+# release in a run of its own.
 signoff_level = $(if $(and $(filter --release,$(2)),$(filter --record,$(2))),\
-	$(SIGNOFF) run $(1) -j $(THREADS) $(filter-out --release,$(2)) $(3) && $(SIGNOFF) run $(1) -j $(THREADS) $(filter-out --record,$(2)) $(3),\
-	$(SIGNOFF) run $(1) -j $(THREADS) $(2) $(3))
+	$(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(filter-out --release,$(2)) $(3) && $(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(filter-out --record,$(2)) $(3),\
+	$(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(2) $(3))
 
-signoff: $(FLOW)/8_final.gds views
+release-signoff: $(FLOW)/8_final.gds views
 	status=0; \
 	$(call signoff_level,signoff/delphinium_mmu.toml,$(SIGNOFF_ARGS),--out build/signoff/full) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# The chain runs at THREADS and the derivative at COMPACT_THREADS, each log kept whole.
+signoff:
+	$(MAKE) --no-print-directory -k -j2 --output-sync=recurse release-signoff compact-signoff

@@ -24,16 +24,18 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
 }
 write_verilog -remove_cells $physical_only $flow_dir/8_final.v
 
-# ASAP7 has one set of extraction rules, so both corners read the same parasitics.
+# ASAP7 has one set of extraction rules, so every corner reads the same parasitics, the typical one from the slow file.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-foreach scene {slow fast} {
-    write_spef $flow_dir/8_final_$scene.spef
-    read_spef -corner $scene $flow_dir/8_final_$scene.spef
+foreach scene $repair_corners {
+    if {$scene ne "typical"} {
+        write_spef $flow_dir/8_final_$scene.spef
+    }
+    read_spef -corner $scene $flow_dir/8_final_[string map {typical slow} $scene].spef
 }
 
 # final timing with the extracted parasitics
 report_corners "final timing"
-foreach scene {slow fast} {
+foreach scene $repair_corners {
     report_clock_skew -scenes $scene -digits 1
     report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/8_final_setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/8_final_hold_$scene.rpt

@@ -2,4 +2,4 @@ source flow/settings.tcl
 read_db $flow_dir/5_place.odb
 
 # cells, macros and pins, without the supply grid
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} doc/placed.png
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_DIR)/placed.png

@@ -76,6 +76,9 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.60
 set slvt_share_limit 0.32
+# pattern and edge pairs, for macros against a core edge and for macros whose halo keeps clear of an edge's pins
+set macros_against_edges {*walk_data* north *realm_context* north *realm_context* west}
+set macros_clear_of_pins {}
 
 # A derivative level names its own settings file, read last.
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {

@@ -14,8 +14,8 @@ if {$view eq "abstract"} {
 if {$view in {func shift}} {
     source flow/corners.tcl
     read_checkpoint 8_final
-    foreach scene {slow fast} {
-        read_spef -corner $scene $views_dir/${design_name}_$scene.spef
+    foreach scene $repair_corners {
+        read_spef -corner $scene $views_dir/${design_name}_[string map {typical slow} $scene].spef
     }
     set ::clock_tree_built 1
     read_constraints $view

@@ -4,7 +4,8 @@
 
 COMPACT ?= build/compact
 COMPACT_CHECKS ?= build/checks/compact
-COMPACT_LEVEL := FLOW=$(COMPACT) KIT=$(KIT_ECO) LEVEL_DIR=flow/compact
+COMPACT_THREADS ?= 4
+COMPACT_LEVEL := FLOW=$(COMPACT) KIT=$(KIT_ECO) LEVEL_DIR=flow/compact THREADS=$(COMPACT_THREADS) FLOORPLAN_CASE=tests/cases/misplaced_floorplan_compact.tcl
 COMPACT_CONFIG := signoff/delphinium_mmu_compact.toml -D compact=$(COMPACT) -D kit=$(KIT_ECO)
 
 compact: compact-8_final compact-views
@@ -14,14 +15,14 @@ compact-%: $(KIT_ECO)/update.stamp
 	$(MAKE) --no-print-directory $(patsubst 8_final,$(COMPACT)/8_final.gds,$*) $(COMPACT_LEVEL)
 
 compact-early: compact-place
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) --early $(COMPACT)/5_place.odb --out build/signoff/compact-early
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(COMPACT_THREADS) --early $(COMPACT)/5_place.odb --out build/signoff/compact-early
 
 # sign-off of the derivative, then its own checks, both run whatever the first gives
 COMPACT_SIGNOFF_ARGS ?=
 
 compact-signoff: compact
 	status=0; \
-	$(call signoff_level,$(COMPACT_CONFIG),$(COMPACT_SIGNOFF_ARGS),--out build/signoff/compact) || status=1; \
+	$(call signoff_level,$(COMPACT_CONFIG),$(COMPACT_SIGNOFF_ARGS),--out build/signoff/compact,$(COMPACT_THREADS)) || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
@@ -34,5 +35,5 @@ compact-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k compact-check-floorplan compact-check-floorplan-bad || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power $(COMPACT_CHECK_SETTINGS) $(COMPACT_LEVEL) || status=1; \
-	$(MAKE) --no-print-directory check-banned $(COMPACT_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-banned $(COMPACT_CHECK_SETTINGS) CHECK_THREADS=$(COMPACT_THREADS) || status=1; \
 	exit $$status

@@ -17,3 +17,5 @@ set parasitics_before_constraints 1
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70
+set macros_against_edges {*walk_cache* north *realm_context* west}
+set macros_clear_of_pins {*realm_context* west}

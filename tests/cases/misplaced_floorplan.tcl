@@ -1,4 +1,4 @@
-# A placed design spoiled in four ways, each of which the floorplan and scan check must report.
+# A placed design spoiled in five ways, each of which the floorplan and scan check must report.
 set spoiled [ord::get_db_block]
 
 # a walk-cache macro with its pins turned away from the channel

@@ -10,7 +10,7 @@ CELL_MODELS := build/checks/cells/cells.v
 LOGIC_MODELS := build/checks/cells/logic.v
 DROP_PRIMITIVES := awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}'
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-VERDICT := ^(pass|FAIL|note|     |idle |workload )
+VERDICT := ^(pass|FAIL|note|     |idle |workload |extraction rules)
 CASE := $(if $(CHECK_CASE),CASE=$(CHECK_CASE))
 
 .PHONY: own-checks check-scan check-skew check-slvt check-idle-power check-utilization check-banned check-faults
@@ -131,7 +131,7 @@ $(POWER)/netlist.v: $(CHECKS)/scan/netlist.v
 $(POWER)/obj/Vidle_power_window: $(POWER)/netlist.v $(LOGIC_MODELS) tests/checks/idle_power_window.sv $(BENCH)
 	$(call power_sim,$(POWER))
 
-check-idle-power: $(POWER)/obj/Vidle_power_window
+check-idle-power: $(POWER)/obj/Vidle_power_window $(LAYOUT_KIT)
 	$(call power_windows,$(POWER))
 	$(call session,idle_power.tcl,$(POWER)/power.log,CHECK_OUT=$(POWER))
 

@@ -31,6 +31,12 @@ proc box_microns {box} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
 }
 
+proc pin_side {pin} {
+    lassign [box_microns [[ord::get_db_block] getDieArea]] die_left die_bottom die_right die_top
+    lassign [box_microns [$pin getBBox]] left bottom right top
+    return [expr {$bottom <= $die_bottom ? "south" : $top >= $die_top ? "north" : $left <= $die_left ? "west" : $right >= $die_right ? "east" : "inside"}]
+}
+
 # outline and utilization
 set handle [open $report_dir/synth_stat.txt]
 set statistics [read $handle]
@@ -97,6 +103,27 @@ foreach {pattern orientation} {
         }
     }
 }
+
+# signal pin spans along each edge, as placed
+set pin_spans [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        set side [pin_side $pin]
+        lassign [box_microns [$pin getBBox]] left bottom right top
+        if {$side in {west east}} {
+            set span [list $bottom $top]
+        } else {
+            set span [list $left $right]
+        }
+        if {[dict exists $pin_spans $side]} {
+            lassign [dict get $pin_spans $side] low high
+            set span [list [expr {min($low, [lindex $span 0])}] [expr {max($high, [lindex $span 1])}]]
+        }
+        dict set pin_spans $side $span
+    }
+}
+
 foreach inst [macros] {
     lassign [box_microns [$inst getBBox]] left bottom right top
     set name [$inst getName]
@@ -110,14 +137,38 @@ foreach inst [macros] {
             lappend faults [format "%s faces %s across %.2f um" $name [$other getName] $gap]
         }
     }
-    if {[string match *walk_data* $name] && $core_top - $top > 0.27} {
-        lappend faults "$name is not against the north edge"
+    set distances [dict create north [expr {$core_top - $top}] south [expr {$bottom - $core_bottom}] west [expr {$left - $core_left}] east [expr {$core_right - $right}]]
+    foreach {pattern edge} $macros_against_edges {
+        if {[string match $pattern $name] && [dict get $distances $edge] > 0.27} {
+            lappend faults [format "%s stands %.2f um off the %s edge" $name [dict get $distances $edge] $edge]
+        }
     }
-    if {[string match *realm_context* $name] && ($core_top - $top > 0.27 || $left - $core_left > 0.27)} {
-        lappend faults "$name is not in the north-west corner"
+    foreach {pattern edge} $macros_clear_of_pins {
+        if {![string match $pattern $name]} continue
+        if {![dict exists $pin_spans $edge]} {
+            lappend faults "$name has no $edge pins to keep clear of"
+            continue
+        }
+        lassign [dict get $pin_spans $edge] low high
+        if {$edge in {west east}} {
+            set from [expr {$bottom - $macro_halo}]
+            set to [expr {$top + $macro_halo}]
+        } else {
+            set from [expr {$left - $macro_halo}]
+            set to [expr {$right + $macro_halo}]
+        }
+        if {$from < $high && $to > $low} {
+            lappend faults [format "%s and its halo span %.2f to %.2f um, into the %s pins at %.2f to %.2f um" $name $from $to $edge $low $high]
+        }
     }
     if {[string match *_tag_way* $name] && ![string match *walk* $name] && abs($bottom - $core_bottom - $array_south) > 2.16} {
         lappend faults [format "%s stands %.2f um above the south edge" $name [expr {$bottom - $core_bottom}]]
+    }
+}
+set macro_names [lmap inst [macros] {$inst getName}]
+foreach {pattern edge} [concat $macros_against_edges $macros_clear_of_pins] {
+    if {![llength [lsearch -all $macro_names $pattern]]} {
+        lappend faults "no macro matches the place rule $pattern $edge"
     }
 }
 verdict macros $faults
@@ -127,7 +178,6 @@ set faults {}
 set handle [open $pin_order_file]
 set lines [split [read $handle] \n]
 close $handle
-lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
 foreach line $lines {
     if {[regexp {^\s*(#|$)} $line]} continue
     set names [lassign $line edge anchor]
@@ -141,8 +191,7 @@ foreach line $lines {
                 continue
             }
             set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
-            lassign [box_microns [[lindex $pins 0] getBBox]] left bottom right top
-            set side [expr {$bottom <= $die_bottom ? "south" : $top >= $die_top ? "north" : $left <= $die_left ? "west" : $right >= $die_right ? "east" : "inside"}]
+            set side [pin_side [lindex $pins 0]]
             if {$side ne $edge} {
                 lappend faults "[$bterm getName] is on the $side edge, not $edge"
             }

@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 set root [[[ord::get_db_block] findBTerm clk] getNet]
 if {[$root getWire] ne "NULL"} {
     define_process_corner -ext_model_index 0 typical
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    puts "extraction rules: $kit_dir/rcx_patterns.rules"
 } else {
     source $kit_dir/setRC.tcl
     estimate_parasitics -placement
