@@ -228,3 +228,116 @@ Placement
 ---------
 
 Global placement is timing driven at a target density of 0.62. Output buffers are added after it, the 24 scan chains are stitched by location, and input buffers follow. Each constant input then gets its own tie cell, and ``repair_design`` mends slew and capacitance with a margin of 10%, with the scan enable released from case analysis so that it gets a buffer tree. In run 010 the placed design holds 51,970 standard cells besides the tap and end cells, at 56.0% utilization of the core, has no slew, capacitance or fanout violation, and meets setup at the slow corner in mode ``func`` by 50.1 ps with ideal clocks.
+
+Compact derivative
+------------------
+
+The derivative ``delphinium_mmu_compact`` is the frozen RTL on the updated kit in a die at least 10% smaller than the release's 36,405.7 um2, exactly 4:3. Its pins keep their edges and orders, and its grid keeps its layers and pitches. ``flow/compact/settings.tcl`` holds what differs from ``flow/settings.tcl``, ``flow/compact/macros.tcl`` the macro arrangement, and ``make compact-<stage>`` builds any stage in ``build/compact``. Figures in this section come from run 032 (``runs/032_compact_floorplans.rst``), trial A, and rest on placement estimates and typical-only macro views.
+
+.. figure:: compact/placed.png
+
+   The derivative placed in run 032, drawn by ``make compact-picture``.
+
+Outline
+~~~~~~~
+
+The largest die under the cap of 32,765 um2 on the 2.16 um step that is exactly 4:3 is 96 x 72 steps. The core keeps the release's margins of 2.16 um west and east and 1.62 um north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 207.36 x 155.52 um (32,248.6 um2, 88.6% of the release's)
+   * - Core
+     - 203.04 x 152.28 um (30,919.1 um2, 564 rows)
+   * - Area after synthesis on the updated kit, macros included
+     - 18,651.0 um2, 60.3% of the core
+   * - Placed utilization
+     - 63.8%, against a limit of 70% held by the floorplan check
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The release's vertical stack (south band 22.1 um, array 85.2 um, north band 54.7 um) is 162 um against the core's 152.28 um, so the context macro leaves the north band and the walk cache becomes one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - the array of twelve 256x64 macros
+     - as in the release, from x = 47.52 um, tags from y = 23.76 um
+     - MY in the west column of each pair, R0 in the east
+   * - ``realm_context``
+     - west strip, against the core's west edge, from y = 21.31 to 68.11 um, below the west pins
+     - MY
+   * - ``walk_tag_way0``, ``walk_tag_way1``, ``walk_data_way0``, ``walk_data_way1``
+     - one row against the north edge, from x = 70.85 to 162.30 um, centred over the array's middle channel
+     - MY, R0, MY, R0
+
+In the walk-cache row the two tag macros face each other across a channel of 12.22 um, where their compare sits, and the two data macros across a second one. The backs of ``walk_tag_way1`` and ``walk_data_way0`` stand 0.13 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Contents
+   * - South band
+     - 22.14 um high, full width
+     - request ports under their pins, arbiter, S4 and S5, response queues
+   * - Array
+     - x 47.52 to 184.77 um, y 23.76 to 108.96 um
+     - twelve 256x64 macros, three channels of 12.22 um
+   * - West strip
+     - 45.36 um wide
+     - context macro and its channel of 12.11 um, AHB slave, command crossing, maintenance
+   * - East strip
+     - 20.43 um wide
+     - walker
+   * - North band
+     - 23.33 um of rows between the array and the walk-cache row
+     - walker, walk-cache compare and select
+
+The context macro's 46.8 um fit beside the array. The west pins take 17.28 um around the middle of the west edge, so the macro stands either below or above them. Run 032 placed both, and below the pins the placed design met setup at SS by 65.9 ps against -1.5 ps above them, where the lookup logic of core 0 crowded the south-west corner. Both routed globally without overflow, and the flow keeps the macro below the pins, its halo ending 0.10 um under the lowest west pin.
+
+Pins
+~~~~
+
+``flow/pin_order.cfg`` serves both levels. The north group spans the walk-cache row, and the others their edges as in the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Step
+   * - South
+     - 452
+     - 4.51 to 202.80 um
+     - 0.440 um
+   * - North
+     - 120
+     - 71.23 to 161.90 um
+     - 0.762 um
+   * - West
+     - 90
+     - 69.22 to 86.30 um
+     - 0.192 um
+   * - East
+     - 49
+     - 73.15 to 82.37 um
+     - 0.192 um
+
+Grid and wire estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the release's, with its pitches counted from the derivative's core. The updated kit raises wire capacitance by 1.10 on M1 to M3 and by 1.15 on M4 to M7 (``doc/eco.rst``), in its extraction rules and in its ``setRC.tcl``. The derivative reads that kit from synthesis on, so its placement and global-route estimates take the raised per-layer values times the flow's calibration of 1.2 against extraction, which is 1.32 on M1 to M3 and 1.38 on M4 to M7 of the platform's values.
+
+.. figure:: compact/congestion.png
+
+   Congestion of the derivative's global route in run 032, drawn by ``make compact-congestion-picture`` in the colours of the release's picture.
