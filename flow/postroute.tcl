@@ -60,6 +60,12 @@ global_route -start_incremental
 set hold_only [expr {[info exists ::env(POSTROUTE_HOLD_ONLY)] && $::env(POSTROUTE_HOLD_ONLY)}]
 if {!$hold_only} {
     source flow/postroute_clock.tcl
+    # The tuning edits the netlist in the database, after which repair_design stops on EST-0104 while the placement
+    # estimate lies under the extracted wires. Both are read again, so the new clock nets get an estimate.
+    if {$parasitics_before_constraints} {
+        estimate_parasitics -placement
+        read_routed_parasitics
+    }
 }
 
 # Repairs on the extracted wires. Each round's route moves hold at the macro inputs by a few ps, so the round that
@@ -70,12 +76,16 @@ if {$hold_only} {
     set_dont_use [get_lib_cells $hold_cells]
 } else {
     # repair_design judges the command scene alone, which is the last one defined unless corners are named
+    # Nets that case analysis holds constant are skipped, so scan_en is released while it runs, as at placement (its
+    # routed tree reached 474.7 ps at a clock gate's SE pin at SS in run 033).
     if {[llength $repair_design_corners]} {
         set command_scene [sta::cmd_scene]
+        unset_case_analysis [get_ports scan_en]
         foreach corner $repair_design_corners {
             sta::set_cmd_scene [sta::find_scene $corner]
             repair_design -slew_margin $postroute_margin -cap_margin $postroute_margin
         }
+        set_case_analysis 0 [get_ports scan_en]
         sta::set_cmd_scene $command_scene
     } else {
         repair_design

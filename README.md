@@ -70,7 +70,7 @@ Weak, or not done:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/delphinium_mmu.toml --only lock,design,bench,coverage,mutants`, the flow through placement (`make place`, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check of the placed design and of a spoiled case that it must fail, the four-state check of the RTL with its own failing case, and the unit benches with the two mutants that only they catch. On 15 cores it takes about 13 minutes (run 020).
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/delphinium_mmu.toml --only lock,design,bench,coverage,mutants`; the flow through placement of the released design and of the compact derivative side by side (`make place` and `make compact-place`, which stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply); `signoff run --early` on each placed database; the floorplan and scan check of each placed design and of each level's spoiled case, which it must fail; the four-state check of the RTL with its own failing case; and the unit benches with the two mutants that only they catch.
 
 | Target | Does |
 |---|---|
@@ -83,7 +83,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make views` | GDS, LEF, Liberty and SPEF of SS, TT and FF, netlist and the SDC of each mode for hand-off, in `build/flow/views` (after `make finish`); `make eco-views` the same for the ECO in `build/eco/views` |
 | `make kit-eco`, `eco` | the updated kit in `build/kit_eco`, and the ECO of the frozen database in `build/eco` |
 | `make eco-checks` | the own checks on the ECO database as it stands |
-| `make signoff` | the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`); `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options such as `--release` and `--record` to each level's run |
+| `make compact-<stage>` | any stage or rule above on the compact derivative, in `build/compact` with the updated kit and `flow/compact/`, at `COMPACT_THREADS` (4): `compact-place`, `compact-route`, `compact-views`, `compact-paths`, `compact-picture` |
+| `make compact`, `compact-early`, `compact-checks` | the derivative through GDS and views, its `signoff run --early` on the placed database, and its own checks |
+| `make signoff` | every level: the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`), and beside that chain the derivative's (`make compact-signoff`); `SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `COMPACT_SIGNOFF_ARGS` pass options such as `--release` and `--record` to each level's run |
 | `make check-faults` | each own check on its bad input, which it must fail |
 | `make picture`, `routed-picture`, `congestion-picture` | the placed and routed layout pictures, and the congestion of global routing |
 | `make unit`, `unit-mutants` | the unit benches, and the two mutants that the maintenance and descriptor-channel benches must catch |
@@ -102,7 +104,7 @@ Tools the project needs, all as installed on the build machine: the `signoff` co
 | `sim/macros/` | the project's simulation models of the SRAM macros |
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models of the message protocol and of the lookup pipeline |
-| `flow/` | synthesis and layout scripts, one per stage, the pin order and the constraints by mode |
+| `flow/` | synthesis and layout scripts, one per stage, the pin order and the constraints by mode; `flow/compact/` the derivative's settings, macro arrangement and make rules |
 | `eco/` | the kit update, the ECO scripts and their make rules |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `tests/` | the project's own checks, their cases, and unit benches |
