@@ -316,3 +316,46 @@ Macro models
 The kit gives its SRAM macros (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeram7_64x256``) one Liberty view, at typical conditions (0.7 V, 25 C). The flow and sign-off read that same view at SS and at FF beside the standard cells of the corner, and derate the macros' cell delays by 10% early and late, against 5% for every other cell. Every figure that passes through a macro is therefore an estimate: the read path from a macro's clock to its read registers, setup and hold at the macro inputs, the hold buffers in front of them and the macros' power. Sign-off adds the specification's 3 mW or 1.5 mW to the power that the model gives each macro, and the IR drop is computed at that power.
 
 The Liberty views of the block model only paths between its ports and the registers beside them, and none of these passes through a macro. The macros reach the views only through the clock tree, whose latency the views carry, since the macro clock pins are balanced with the flops. The kit has no layout of the macros, so their cells in the GDS are empty and the level above must merge the memory layouts before it checks or releases the chip. The simulation models in ``sim/macros/`` are the project's own.
+
+Compact derivative
+------------------
+
+``delphinium_mmu_compact`` is the same block, with the same ports, clocks, modes, constraints and port budgets, built afresh on the updated kit in a smaller outline for a denser cluster. Its module name in every view is ``delphinium_mmu``, so the level above instantiates either outline under the same name. The figures of this section come from run 032 (outline and pins) and are fixed by the scripts.
+
+The block is a rectangle of 207.36 x 155.52 um, exactly 4:3, with its origin at the lower left corner. The core spans (2.16, 1.62) to (205.20, 153.90) um. Pins are drawn as for the released block, on the same track grid and layers, and keep their edges and orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Pin centres (um)
+     - Step (um)
+   * - South
+     - ``core0_*`` to ``core3_*``
+     - M5
+     - 452
+     - x 4.524 to 202.812
+     - 0.432 to 0.480, 0.440 on average
+   * - North
+     - ``desc_*``
+     - M5
+     - 120
+     - x 71.244 to 161.916, over the walk-cache row
+     - 0.720 to 0.768, 0.762 on average
+   * - West
+     - ``ahb_*``, ``hclk``, ``clk``, ``rst_n``
+     - M4
+     - 90
+     - y 69.228 to 86.316, around the middle of the edge
+     - 0.192
+   * - East
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M4
+     - 49
+     - y 73.164 to 82.380, around the middle of the edge
+     - 0.192
+
+The supply straps keep the grid's pitch of 10.8 um from the core's lower left corner. ``make compact-views`` writes the same set of views as ``make views`` into ``build/compact/views`` from the derivative's final files, with the updated kit's cells and extraction rules. Its clock latencies and views are given here once a run of the derivative has made them; no run has yet.

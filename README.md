@@ -13,6 +13,14 @@ Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=1
 
 `signoff/pending` is empty. The commits after 47085c4 add only run records, documents and the diagnostic scripts of run 031 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`), which no rule of the build runs.
 
+## Compact derivative (in progress, not signed off)
+
+The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels. It has not been made, and the derivative is not signed off.
+
+- **Floorplan (run 032):** the plan's arrangement, with the twelve-macro array as released, `realm_context` in the west strip below the west pins, and the walk cache in one row against the north edge. Placed setup at SS +65.9 ps with the context macro below the pins, against -1.5 ps above them; global route without overflow (+29.3 ps at SS). The floorplan and scan check passes on the placed derivative and fails its own spoiled case on all five of its faults, and `signoff run --early` passes on the placed database (commit 8e32233).
+- **Route and post-route (run 033, a trial):** the detailed route left no violation, and the extracted wires read +57.1 ps of setup at SS and -10.9 ps of hold at FF before repair. The first post-route round stopped on EST-0104 until the wires were read again after the clock tuning, and showed that the scan-enable tree was never repaired after placement (474.7 ps of slew at SS) because case analysis holds it; both are fixed in commit 7fdd824. Round 2, with both fixes, repaired the scan-enable tree and kept setup at +35.3 ps at SS and hold at +5.5 ps at FF before its route, but left 5 pins over their slew limit, which the post-route stage, unlike the ECO's electrical step, has no means to mend (`runs/033_compact_first_route.rst`).
+- **Release 1.1's chain after the level settings (run 034):** rebuilt from a fresh clone of 145dde4 at 10 threads. The frozen design's DEF, netlist and wires equal run 030's, but its databases differ from the route stage on in about 1.5 kB of records that the DEF does not carry. Its ECO's DEF, netlist and wires equal run 030's as well, and every route of both levels took as many attempts as in run 030. Pin access run alone three times gave equal databases, so it is not the cause, which stays open (`runs/034_release_rebuild.rst`).
+
 ## Earlier releases
 
 Release 1.0 (commit da6bb0a, run 024, `runs/024_release.rst`) signed off the frozen design, with the same database as release 1.1. Its ECO replaced all 2,801 withdrawn hold buffers and routed clean, but ended `SIGNOFF OPEN` on clock slew at TT (62.6 ps against 60 ps at 8 of 10,754 clock pins). After it, commit a138df6 made the ECO's TT round move every clock sink over 57 ps to a new buffer among the slow sinks and ran the rounds at TT and then at FF, twice (runs 025 to 028; run 028 then failed on one scan input at 328.7 ps of slew at SS), and commit b5110e7 added the electrical step after the last round (`eco/eco_electrical.tcl`, derived in `doc/eco.rst`): on the extracted wires, with SS, TT and FF loaded, it repairs slew and capacitance at every corner to 90% of their limits, moves the far loads of a buffer that the repair leaves to a new buffer, and then repairs hold at every corner. Run 029 built that ECO with `make eco` and it passed `signoff run --record`, which wrote the record that release 1.1 was judged against. Release 1.0's run passed `--release --record` together to the frozen level, which `signoff` refuses, and the level was judged by hand; `make signoff` now splits the two into a record run and a release run of the level, and release 1.1 passed `--release` alone.
@@ -55,9 +63,13 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, and release 1.1 (commit 47085c4, run 030), built by one `make signoff` from a clean checkout, whose two levels both pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record).
 
-Open: nothing that release 1.1 was to close. The weaknesses below stand, each with its figure.
+Open: the compact derivative and release 1.2. The derivative's floorplan, placement and global route are judged (run 032), and its first post-route rounds were tried (run 033), but no build of it has reached sign-off. Release 1.1's levels rebuild with equal DEF, netlist and wires after the level settings (run 034). The weaknesses below stand, each with its figure.
 
 Weak, or not done:
+
+- The frozen final database rebuilt after the level settings (run 034) differs from run 030's in 1,497 bytes that the DEF does not carry, from the route stage on, while its DEF, netlist, wires and stage logs are equal. Release 1.1 was built from commit 47085c4 and is not changed by this; a release of the chain from a later commit is not byte for byte release 1.1's database until the cause is found.
+- `make signoff` now runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 4) with two jobs of make; it has not run whole. The derivative at 4 threads took 70 minutes for its detailed route and about 40 minutes for each post-route round with its retries in run 033, so the derivative, not the chain, may set the time of `make signoff`.
+- The derivative's first post-route route stopped twice on DRT-1231 (run 033), at an SE pin and then at a D pin of the walker, and routed at the third attempt; the retry allows four.
 
 - `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
 - The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
