@@ -61,3 +61,44 @@ The clock tuning took setup at SS to +35.3 ps. With ``scan_en`` released, ``repa
     slew and capacitance violations: 5 0
 
 Five pins stay over their slew limit after the repair that is meant to leave every pin 15% under it. ``repair_design`` finds violations at TT and FF that it does not mend, as it left ``net13228`` of the ECO (run 031), whose slew came from its routed resistance; that these five are of the same kind is likely but was not shown. The ECO mends such nets with its electrical step, which moves the far loads of the buffer to a new buffer among them; the derivative's post-route stage has no such step yet, and the hold-only round 3 repairs no slew.
+
+Round 2 routed at its first attempt.
+
+Post-route round 3
+------------------
+
+Round 3 mends hold alone, on round 2's extracted wires. The route of round 2 had moved hold at FF from +5.5 to -27.2 ps::
+
+    routed
+      slow setup    31.9 ps  tns       0.0 ps  hold    -6.7 ps
+      typical setup   213.4 ps  tns       0.0 ps  hold   -18.1 ps
+      fast setup   281.9 ps  tns       0.0 ps  hold   -27.2 ps
+    slew and capacitance violations: 10 0
+
+It inserted 47 hold buffers for 227 endpoints, timed with the placement estimate of their new nets::
+
+    repaired
+      slow setup    31.9 ps  tns       0.0 ps  hold    19.6 ps
+      typical setup   213.4 ps  tns       0.0 ps  hold    15.5 ps
+      fast setup   281.9 ps  tns       0.0 ps  hold    10.0 ps
+    slew and capacitance violations: 10 0
+
+Ten pins are over their slew limit on round 2's wires, the worst at ``walker.misses._21668_/A`` with 354.4 ps at SS and ``ahb_slave._4876_/C`` with 325.2 ps at FF. Most lie in ``walker.misses``, driven by logic gates rather than buffers.
+
+The ECO's electrical step on the derivative
+-------------------------------------------
+
+To see whether the ECO's electrical step would close slew on the derivative, ``eco/eco_electrical.tcl`` ran, as the ECO runs it (margin 10%, SS, TT and FF loaded), on a copy of round 2's database and extracted wires in a folder of its own, with the derivative's settings and the updated kit, at 4 threads, beside round 3. ``repair_design`` found 7 violations at SS, inserted one buffer and resized one cell, then found 5 at TT and 5 at FF; the load split moved 9 far loads of ``net3466`` (a ``BUFx16f`` with 43 pins) and left 13 pins between 291 and 308 ps whose drivers are logic gates. The hold repair inserted 155 buffers. On the placement estimate of the changed nets no pin was left over its limit, one over 304 ps and 13 over 288 ps::
+
+    slew and capacitance repaired (changed nets estimated from placement)
+      slow    setup    31.9 ps  hold    -6.7 ps
+        worst slew: walker.misses._20746_/C               320.0  308.2   11.8 (MET)
+    ...
+      pins over their slew or capacitance limit: 0 0
+      pins over 320 ps of slew at any corner: 0
+      pins over 304 ps of slew at any corner: 1
+      pins over 288 ps of slew at any corner: 13
+
+The step's route finished at its first attempt with no violation. On its extracted wires, read at SS, TT and FF as sign-off reads them (``report_check_types -max_slew -violators`` after the SPEF and the constraints), no pin is over its slew limit at any corner. Setup and hold on those wires were not read. The derivative's next build therefore runs the electrical step after its hold round, as the ECO does, with the derivative's margin.
+
+Round 3 of the trial routed at its first attempt. The run was left to go on to the final stage after this record was written, and nothing past round 3's route is reported here.

@@ -34,5 +34,6 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 029,12,ECO with an electrical step after the rounds and built by make eco (SIGNOFF PASS with --record; frozen record unchanged),47423,59958,45.7,0.0,8.1,0,0,34992,59.3,029_eco_electrical.rst
 030,12,release 1.1: one make signoff of 47085c4 from a clean clone (frozen PASS under --release; ECO PASS under --release with 59958 cells and setup +45.7 ps and hold +8.1 ps),47423,58140,21.6,0.0,7.0,0,0,34992,58.9,030_release.rst
 031,12,ECO electrical step again at 4 threads on run 029 input (log equals run 029 at 10 threads); trace of net13228; slew shift from rerouted neighbours (largest +14.7% at SS),,,,,,,,,,031_electrical_trials.rst
-032,12,compact derivative first arrangement: context below (A) or above (B) the west pins; placement and global route (A: +65.9 ps placed, +29.3 ps at global route; B: -1.5 ps placed, +25.8 ps at global route; no overflow),47440,,18.9,0.0,8.5,0,,30919,63.8,032_compact_floorplans.rst
+032,12,compact derivative first arrangement with the context macro below (A) or above (B) the west pins; placement and global route (A +65.9 ps placed and +29.3 ps at global route; B -1.5 ps and +25.8 ps; no overflow),47440,,18.9,0.0,8.5,0,,30919,63.8,032_compact_floorplans.rst
+033,12,compact derivative routed (0 violations) and three post-route rounds as a trial (hold +10.0 ps at FF; 10 pins over their slew limit); the ECO's electrical step on a copy of round 2 leaves none,47440,,31.9,0.0,10.0,0,0,30919,,033_compact_first_route.rst
 034,12,release 1.1 chain rebuilt from 145dde4 at 10 threads after the level settings (frozen and ECO DEF netlist and wires equal run 030; frozen database differs in 1497 bytes outside the DEF),47423,58140,21.6,0.0,7.0,0,0,34992,58.9,034_release_rebuild.rst

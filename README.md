@@ -11,14 +11,14 @@ Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=1
 - **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
 - **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
 
-`signoff/pending` is empty. The commits after 47085c4 add only run records, documents and the diagnostic scripts of run 031 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`), which no rule of the build runs.
+`signoff/pending` is empty. The commits after 47085c4 add the diagnostic scripts of run 031 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`), which no rule of the build runs, and then the level settings and the compact derivative below; run 034 rebuilt release 1.1's chain after the level settings.
 
 ## Compact derivative (in progress, not signed off)
 
 The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels. It has not been made, and the derivative is not signed off.
 
 - **Floorplan (run 032):** the plan's arrangement, with the twelve-macro array as released, `realm_context` in the west strip below the west pins, and the walk cache in one row against the north edge. Placed setup at SS +65.9 ps with the context macro below the pins, against -1.5 ps above them; global route without overflow (+29.3 ps at SS). The floorplan and scan check passes on the placed derivative and fails its own spoiled case on all five of its faults, and `signoff run --early` passes on the placed database (commit 8e32233).
-- **Route and post-route (run 033, a trial):** the detailed route left no violation, and the extracted wires read +57.1 ps of setup at SS and -10.9 ps of hold at FF before repair. The first post-route round stopped on EST-0104 until the wires were read again after the clock tuning, and showed that the scan-enable tree was never repaired after placement (474.7 ps of slew at SS) because case analysis holds it; both are fixed in commit 7fdd824. Round 2, with both fixes, repaired the scan-enable tree and kept setup at +35.3 ps at SS and hold at +5.5 ps at FF before its route, but left 5 pins over their slew limit, which the post-route stage, unlike the ECO's electrical step, has no means to mend (`runs/033_compact_first_route.rst`).
+- **Route and post-route (run 033, a trial):** the detailed route left no violation, and the extracted wires read +57.1 ps of setup at SS and -10.9 ps of hold at FF before repair. The first post-route round stopped on EST-0104 until the wires were read again after the clock tuning, and showed that the scan-enable tree was never repaired after placement (474.7 ps of slew at SS) because case analysis holds it; both are fixed in commit 7fdd824. Round 2, with both fixes, repaired the scan-enable tree, and round 3 took hold at FF from -27.2 to +10.0 ps with setup at +31.9 ps at SS, but 10 pins stay over their slew limit on round 2's wires (worst 354.4 ps at SS in `walker.misses`), which the post-route stage, unlike the ECO's electrical step, has no means to mend. The ECO's electrical step, run on a copy of round 2's wires with the derivative's settings, left no pin over its slew limit at SS, TT or FF after its own route, so the next build adds it. (`runs/033_compact_first_route.rst`)
 - **Release 1.1's chain after the level settings (run 034):** rebuilt from a fresh clone of 145dde4 at 10 threads. The frozen design's DEF, netlist and wires equal run 030's, but its databases differ from the route stage on in about 1.5 kB of records that the DEF does not carry. Its ECO's DEF, netlist and wires equal run 030's as well, and every route of both levels took as many attempts as in run 030. Pin access run alone three times gave equal databases, so it is not the cause, which stays open (`runs/034_release_rebuild.rst`).
 
 ## Earlier releases
@@ -68,6 +68,7 @@ Open: the compact derivative and release 1.2. The derivative's floorplan, placem
 Weak, or not done:
 
 - The frozen final database rebuilt after the level settings (run 034) differs from run 030's in 1,497 bytes that the DEF does not carry, from the route stage on, while its DEF, netlist, wires and stage logs are equal. Release 1.1 was built from commit 47085c4 and is not changed by this; a release of the chain from a later commit is not byte for byte release 1.1's database until the cause is found.
+- Run 034 rebuilt the chain from 145dde4. The later commits change the post-route stage (two steps that only the derivative's settings switch on), the final stage and the views (loops over the repair corners, which for the release are the same two corners in the same order) and `flow/settings.tcl` (two lines that only the floorplan check reads). The release's commands are the same by reading; the chain has not been rebuilt from them.
 - `make signoff` now runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 4) with two jobs of make; it has not run whole. The derivative at 4 threads took 70 minutes for its detailed route and about 40 minutes for each post-route round with its retries in run 033, so the derivative, not the chain, may set the time of `make signoff`.
 - The derivative's first post-route route stopped twice on DRT-1231 (run 033), at an SE pin and then at a D pin of the walker, and routed at the third attempt; the retry allows four.
 
