@@ -39,56 +39,9 @@ foreach scene $scenes {
 }
 sta::set_cmd_scene [sta::find_scene slow]
 
-# repair_design finds a buffer's net over the margin but leaves it when the slow pins are the far loads of a strong
-# buffer (in a trial on run 028's wires: a BUFx16f with 85 loads and 304.7 ps at FF on its far pins). Those loads move
-# to a new buffer of the same master among them, fed from the same input net, by the procedure that splits a clock leaf,
-# so every path keeps its depth. The new cells are eco_load_split_N on nets net_eco_load_split_N.
-source flow/clock_split.tcl
-proc pins_over {target} {
-    set over [dict create]
-    set_max_transition $target [current_design]
-    foreach scene $::scenes {
-        report_check_types -scenes $scene -max_slew -violators -digits 1 > $::report_dir/electrical_over.rpt
-        set handle [open $::report_dir/electrical_over.rpt]
-        set lines [split [read $handle] \n]
-        close $handle
-        foreach line $lines {
-            if {[regexp {^(max slew|Pin\s+Limit.*|-+|\s*)$} $line]} continue
-            if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin slew]} {
-                error "unread line of report_check_types: $line"
-            }
-            if {![dict exists $over $pin] || [dict get $over $pin] < $slew} {
-                dict set over $pin $slew
-            }
-        }
-    }
-    set_max_transition 320.0 [current_design]
-    return $over
-}
-set target [expr {320.0 * (100 - $slew_margin) / 100.0}]
-set far_loads [dict create]
-dict for {name slew} [pins_over $target] {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} {
-        puts "load split: $name at [format %.1f $slew] ps is a driver, left"
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        puts "load split: $name at [format %.1f $slew] ps has no buffer as its driver, left"
-        continue
-    }
-    dict lappend far_loads [[$driver getInst] getName] $iterm
-}
-set split [last_split_index eco_load_split_]
-dict for {name loads} $far_loads {
-    incr split
-    set inst [$block findInst $name]
-    puts "load split: [llength $loads] loads of [[[$inst findITerm Y] getNet] getName] ([[$inst getMaster] getName], [llength [[[$inst findITerm Y] getNet] getITerms]] pins) moved to eco_load_split_$split"
-    split_clock_leaf $inst $loads eco_load_split_$split net_eco_load_split_$split
-    [$block findNet net_eco_load_split_$split] setSigType SIGNAL
-}
+# Far loads of a strong buffer that repair_design leaves move to a buffer of their own (flow/far_loads.tcl).
+source flow/far_loads.tcl
+split_far_loads [expr {320.0 * (100 - $slew_margin) / 100.0}] $scenes eco_load_split_
 report_electrical "slew and capacitance repaired (changed nets estimated from placement)"
 
 # A buffered net is faster than the slow wire that it replaces, so hold can be lost behind it: in a trial on run 028's

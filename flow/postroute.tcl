@@ -68,25 +68,44 @@ if {!$hold_only} {
     }
 }
 
+# repair_design judges the command scene alone, which is the last one defined unless corners are named, so with
+# repair_design_corners set it runs once with each named corner as that scene. Nets that case analysis holds constant
+# are skipped, so scan_en is released while it runs, as at placement (its routed tree reached 474.7 ps at a clock
+# gate's SE pin at SS in run 033). With split_loads set, the far loads of strong buffers are then split
+# (flow/far_loads.tcl) at the same margin.
+proc repair_design_at_corners {{split_loads 0}} {
+    set command_scene [sta::cmd_scene]
+    unset_case_analysis [get_ports scan_en]
+    foreach corner $::repair_design_corners {
+        sta::set_cmd_scene [sta::find_scene $corner]
+        repair_design -slew_margin $::postroute_margin -cap_margin $::postroute_margin
+    }
+    if {$split_loads} {
+        split_far_loads [expr {320.0 * (100 - $::postroute_margin) / 100.0}] $::repair_design_corners postroute_load_split_
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    sta::set_cmd_scene $command_scene
+}
+
 # Repairs on the extracted wires. Each round's route moves hold at the macro inputs by a few ps, so the round that
 # mends hold alone keeps a wider margin.
 if {$hold_only} {
+    # With hold_round_electrical set, this round first mends slew and capacitance at every repair corner on the
+    # wires of the round before, with the far loads of strong buffers split as in the ECO's electrical step, and
+    # hold behind it: in run 033, which mended hold alone here, the route of the second round left 10 pins over
+    # their slew limit at SS (worst 354.4 ps), and the ECO's electrical step on a copy of those wires left none.
+    if {$hold_round_electrical} {
+        source flow/far_loads.tcl
+        repair_design_at_corners 1
+        report_corners "slew and capacitance repaired"
+        puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+    }
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin 10
     set_dont_use [get_lib_cells $hold_cells]
 } else {
-    # repair_design judges the command scene alone, which is the last one defined unless corners are named
-    # Nets that case analysis holds constant are skipped, so scan_en is released while it runs, as at placement (its
-    # routed tree reached 474.7 ps at a clock gate's SE pin at SS in run 033).
     if {[llength $repair_design_corners]} {
-        set command_scene [sta::cmd_scene]
-        unset_case_analysis [get_ports scan_en]
-        foreach corner $repair_design_corners {
-            sta::set_cmd_scene [sta::find_scene $corner]
-            repair_design -slew_margin $postroute_margin -cap_margin $postroute_margin
-        }
-        set_case_analysis 0 [get_ports scan_en]
-        sta::set_cmd_scene $command_scene
+        repair_design_at_corners
     } else {
         repair_design
     }

@@ -68,6 +68,8 @@ set repair_corners {slow fast}
 set repair_design_corners {}
 set postroute_margin 0
 set parasitics_before_constraints 0
+# whether the round that mends hold first mends slew and capacitance at every repair corner (flow/postroute.tcl)
+set hold_round_electrical 0
 
 # scan
 set scan_chain_count 24

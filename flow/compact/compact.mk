@@ -4,7 +4,7 @@
 
 COMPACT ?= build/compact
 COMPACT_CHECKS ?= build/checks/compact
-COMPACT_THREADS ?= 4
+COMPACT_THREADS ?= 5
 COMPACT_LEVEL := FLOW=$(COMPACT) KIT=$(KIT_ECO) LEVEL_DIR=flow/compact THREADS=$(COMPACT_THREADS) FLOORPLAN_CASE=tests/cases/misplaced_floorplan_compact.tcl
 COMPACT_CONFIG := signoff/delphinium_mmu_compact.toml -D compact=$(COMPACT) -D kit=$(KIT_ECO)
 

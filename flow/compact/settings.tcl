@@ -14,6 +14,10 @@ set repair_corners {slow typical fast}
 set repair_design_corners {slow typical fast}
 set postroute_margin 15
 set parasitics_before_constraints 1
+# The last round mends slew and capacitance before hold, as the ECO's electrical step does, since the route of the
+# second round left 10 pins over their slew limit in run 033. The 15% margin covers the largest rise measured from
+# rerouted neighbours, 14.7% in run 031.
+set hold_round_electrical 1
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70

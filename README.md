@@ -69,7 +69,7 @@ Weak, or not done:
 
 - The frozen final database rebuilt after the level settings (run 034) differs from run 030's in 1,497 bytes that the DEF does not carry, from the route stage on, while its DEF, netlist, wires and stage logs are equal. Release 1.1 was built from commit 47085c4 and is not changed by this; a release of the chain from a later commit is not byte for byte release 1.1's database until the cause is found.
 - Run 034 rebuilt the chain from 145dde4. The later commits change the post-route stage (two steps that only the derivative's settings switch on), the final stage and the views (loops over the repair corners, which for the release are the same two corners in the same order) and `flow/settings.tcl` (two lines that only the floorplan check reads). The release's commands are the same by reading; the chain has not been rebuilt from them.
-- `make signoff` now runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 4) with two jobs of make; it has not run whole. The derivative at 4 threads took 70 minutes for its detailed route and about 40 minutes for each post-route round with its retries in run 033, so the derivative, not the chain, may set the time of `make signoff`.
+- `make signoff` now runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. The derivative at 4 threads took 70 minutes for its detailed route and about 40 minutes for each post-route round with its retries in run 033, so the derivative, not the chain, may set the time of `make signoff`.
 - The derivative's first post-route route stopped twice on DRT-1231 (run 033), at an SE pin and then at a D pin of the walker, and routed at the third attempt; the retry allows four.
 
 - `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
@@ -96,7 +96,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make views` | GDS, LEF, Liberty and SPEF of SS, TT and FF, netlist and the SDC of each mode for hand-off, in `build/flow/views` (after `make finish`); `make eco-views` the same for the ECO in `build/eco/views` |
 | `make kit-eco`, `eco` | the updated kit in `build/kit_eco`, and the ECO of the frozen database in `build/eco` |
 | `make eco-checks` | the own checks on the ECO database as it stands |
-| `make compact-<stage>` | any stage or rule above on the compact derivative, in `build/compact` with the updated kit and `flow/compact/`, at `COMPACT_THREADS` (4): `compact-place`, `compact-route`, `compact-views`, `compact-paths`, `compact-picture` |
+| `make compact-<stage>` | any stage or rule above on the compact derivative, in `build/compact` with the updated kit and `flow/compact/`, at `COMPACT_THREADS` (5): `compact-place`, `compact-route`, `compact-views`, `compact-paths`, `compact-picture` |
 | `make compact`, `compact-early`, `compact-checks` | the derivative through GDS and views, its `signoff run --early` on the placed database, and its own checks |
 | `make signoff` | every level: the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`), and beside that chain the derivative's (`make compact-signoff`); `SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `COMPACT_SIGNOFF_ARGS` pass options such as `--release` and `--record` to each level's run |
 | `make check-faults` | each own check on its bad input, which it must fail |
