@@ -51,30 +51,8 @@ global_route -start_incremental
 # their leaf, and an upsized leaf, whose wires are routed again once it is legalized, came out at 82.4 ps on a longer
 # route to sinks 45 um away (run 026), where it had passed in run 023.
 if {$corner eq "typical"} {
-    set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    set slow_leaves [dict create]
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] <= 57.0} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        set inst [[[$iterm getNet] getFirstOutput] getInst]
-        if {[[$inst getMaster] getName] ni $clock_sizes} {
-            puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps under [$inst getName], which is no clock buffer and is left"
-            continue
-        }
-        dict lappend slow_leaves [$inst getName] $iterm
-        puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps under [$inst getName]"
-    }
     source flow/clock_split.tcl
-    set split [last_split_index clkbuf_eco_split_]
-    dict for {name slow} $slow_leaves {
-        incr split
-        split_clock_leaf [$block findInst $name] $slow clkbuf_eco_split_$split clknet_eco_split_$split
-    }
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] > 57.0} {
-            puts "clock slew: [get_full_name $pin] still [format %.1f [get_property $pin slew_max]] ps"
-        }
-    }
+    split_slow_sinks 57.0 clkbuf_eco_split_ clknet_eco_split_
 }
 
 repair_timing -hold -hold_margin 10

@@ -41,3 +41,34 @@ proc last_split_index {prefix} {
     }
     return $last
 }
+
+# Moves the register clock sinks whose slew exceeds $limit ps, the worst of the loaded corners, under each leaf that a
+# clock buffer drives, to a new buffer of the leaf's size among them (split_clock_leaf), named ${prefix}N on nets
+# ${net_prefix}N. A sink under a cell that is no clock buffer is reported and left. The ECO's
+# TT round and the derivative's last post-route round use it.
+proc split_slow_sinks {limit prefix net_prefix} {
+    set block [ord::get_db_block]
+    set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set slow_leaves [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [[[$iterm getNet] getFirstOutput] getInst]
+        if {[[$inst getMaster] getName] ni $clock_sizes} {
+            puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps under [$inst getName], which is no clock buffer and is left"
+            continue
+        }
+        dict lappend slow_leaves [$inst getName] $iterm
+        puts "clock slew: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps under [$inst getName]"
+    }
+    set split [last_split_index $prefix]
+    dict for {name slow} $slow_leaves {
+        incr split
+        split_clock_leaf [$block findInst $name] $slow $prefix$split $net_prefix$split
+    }
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $limit} {
+            puts "clock slew: [get_full_name $pin] still [format %.1f [get_property $pin slew_max]] ps"
+        }
+    }
+}

@@ -94,8 +94,12 @@ if {$hold_only} {
     # wires of the round before, with the far loads of strong buffers split as in the ECO's electrical step, and
     # hold behind it: in run 033, which mended hold alone here, the route of the second round left 10 pins over
     # their slew limit at SS (worst 354.4 ps), and the ECO's electrical step on a copy of those wires left none.
+    # Clock sinks are judged too: in run 033, round 2's clock tuning put a balancing buffer in front of a leaf whose
+    # route then took its far sinks from 55 to 110 ps at SS (107 ps at TT, where sign-off allows 60), and no later
+    # step looked at clock slew. Sinks over the rounds' 60 ps move to a buffer among them, as the ECO's TT round does.
     if {$hold_round_electrical} {
         source flow/far_loads.tcl
+        split_slow_sinks 60.0 clkbuf_last_split_ clknet_last_split_
         repair_design_at_corners 1
         report_corners "slew and capacitance repaired"
         puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
