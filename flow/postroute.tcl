@@ -100,6 +100,12 @@ if {$hold_only} {
     if {$hold_round_electrical} {
         source flow/far_loads.tcl
         split_slow_sinks 60.0 clkbuf_last_split_ clknet_last_split_
+        # The split edits the netlist in the database, so the estimate and the wires are read again, as after the clock
+        # tuning (EST-0104 otherwise).
+        if {$parasitics_before_constraints} {
+            estimate_parasitics -placement
+            read_routed_parasitics
+        }
         repair_design_at_corners 1
         report_corners "slew and capacitance repaired"
         puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
