@@ -22,7 +22,7 @@ export PICTURE_DIR := $(if $(LEVEL_DIR),doc/$(notdir $(LEVEL_DIR)),doc)
 PIN_ORDER := $(if $(wildcard $(LEVEL_DIR)/pin_order.cfg),$(LEVEL_DIR)/pin_order.cfg,flow/pin_order.cfg)
 LOGS := $(FLOW)/logs
 YOSYS := yosys
-OPENROAD := flow/openroad_env.sh -no_init -threads $(THREADS) -exit
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
 SIGNOFF := signoff
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

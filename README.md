@@ -105,7 +105,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make model`, `model-faults` | the Murphi models, and their deliberately broken variants (outside CI) |
 | `make ci` | everything CI runs |
 
-A stage is redone when the content of one of its inputs changes. Build output goes to `build/`, which may be a link to a cache folder. Every OpenROAD session of `make` runs through `flow/openroad_env.sh`, which pads the environment to 62 variables, since the number of variables decides how OpenROAD numbers the pin-access patterns of new cells, and so the bytes of a database (run 035).
+A stage is redone when the content of one of its inputs changes. Build output goes to `build/`, which may be a link to a cache folder.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, tclsh with tcllib, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Debian's `rumur` for `make model`. `.ci/run` installs `make`, `xvfb` and `patch` from Debian when they are missing.
 
