@@ -152,6 +152,13 @@ if {[info commands balance_estimate] eq ""} {
     }
 }
 
+# legalization of every cell after each round, unless the caller gives another
+if {[info commands balance_legalize] eq ""} {
+    proc balance_legalize {} {
+        detailed_placement
+    }
+}
+
 foreach clock {clk hclk} {
     foreach phase {pull push} {
         set target ""
@@ -162,7 +169,7 @@ foreach clock {clk hclk} {
             if {!$changes} {
                 break
             }
-            detailed_placement
+            balance_legalize
         }
     }
 }

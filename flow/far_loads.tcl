@@ -1,8 +1,8 @@
-# Far loads of a strong buffer. repair_design finds a buffer's net over its margin but leaves it when the slow pins are
-# the far loads of a strong buffer (in a trial on the ECO's wires of run 028: a BUFx16f with 85 loads and 304.7 ps at
-# FF on its far pins). Those loads move to a new buffer of the same master among them, fed from the same input net, by
-# the procedure that splits a clock leaf, so every path keeps its depth. The new cells are ${prefix}N on nets
-# net_${prefix}N. The ECO's electrical step and the derivative's last post-route round use it.
+# Far loads of a strong buffer, BUFx12 and up. repair_design finds a buffer's net over its margin but leaves it when
+# the slow pins are the far loads of a strong buffer (in a trial on the ECO's wires of run 028: a BUFx16f with 85 loads
+# and 304.7 ps at FF on its far pins). Those loads move to a new buffer of the same master among them, fed from the same
+# input net, by the procedure that splits a clock leaf, so every path keeps its depth. The new cells are ${prefix}N on
+# nets net_${prefix}N. The ECO's electrical step and the derivative's last post-route round use it.
 source flow/clock_split.tcl
 
 # The pins over $target ps of slew at any of $scenes, each with its worst slew, read from report_check_types with the
@@ -40,8 +40,11 @@ proc split_far_loads {target scenes prefix} {
         }
         set iterm [sta::sta_to_db_pin $pin]
         set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            puts "load split: $name at [format %.1f $slew] ps has no buffer as its driver, left"
+        # Only a strong buffer's loads move: the new buffer hangs on the net that feeds the old one, and behind a weak
+        # buffer that net's driver is a weak gate, which the new wire overloads (in the derivative's first build, a
+        # BUFx3's loads moved, and its NOR2x1 driver then read 440.5 ps on 35.3 fF, on the worst setup path).
+        if {$driver eq "NULL" || ![regexp {^BUFx(12|16|24)} [[[$driver getInst] getMaster] getName]]} {
+            puts "load split: $name at [format %.1f $slew] ps has no strong buffer as its driver, left"
             continue
         }
         dict lappend far_loads [[$driver getInst] getName] $iterm

@@ -53,6 +53,33 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# After a repair, only new and resized cells are legalized, clock buffers among them. The rest are locked, so that their
+# wires stay valid.
+proc legalize_new_cells {} {
+    set locked {}
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set status [$inst getPlacementStatus]
+        if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
+            if {$status eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } elseif {$status eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend fixed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $fixed {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # The router's guides are kept for the nets that the repairs leave alone.
 global_route -start_incremental
 
@@ -128,29 +155,8 @@ if {$hold_only} {
 report_corners "repaired"
 puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 
-# Only new and resized cells are legalized, clock buffers among them. The rest are locked, so that their wires stay valid.
-set locked {}
-set fixed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        if {$status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } elseif {$status eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-        lappend fixed $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $fixed {
-    $inst setPlacementStatus FIRM
-}
+# Only new and resized cells are legalized, clock buffers among them (legalize_new_cells above).
+legalize_new_cells
 check_placement
 global_connect
 check_supplies

@@ -48,6 +48,15 @@ foreach inst [slow_clock_drivers] {
 # The tree is balanced on the extracted wires. A subtree is shifted by a buffer beside its driver, so the extracted
 # parasitics of the nets around it still hold.
 proc balance_estimate {} {}
+# With balance_keeps_placement set, each balancing round legalizes only new and resized cells, as the repairs after it
+# do. Otherwise it legalizes every cell: in the derivative's first build, rounds 1 and 2 moved 795 cells whose master
+# had not changed, among them 63 flops and 32 dummy clock loads, so the nets on them were routed again, and clock
+# leaves came back with twice their wire (18.2 against 34.2 fF on one) and up to 214.8 ps of slew at SS.
+if {$balance_keeps_placement} {
+    proc balance_legalize {} {
+        legalize_new_cells
+    }
+}
 source flow/clock_balance.tcl
 report_corners "clock tuned"
 

@@ -70,6 +70,8 @@ set postroute_margin 0
 set parasitics_before_constraints 0
 # whether the round that mends hold first mends slew and capacitance at every repair corner (flow/postroute.tcl)
 set hold_round_electrical 0
+# whether the post-route clock balancing legalizes only new and resized cells (flow/postroute_clock.tcl)
+set balance_keeps_placement 0
 
 # scan
 set scan_chain_count 24

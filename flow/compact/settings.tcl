@@ -18,6 +18,8 @@ set parasitics_before_constraints 1
 # second round left 10 pins over their slew limit in run 033. The 15% margin covers the largest rise measured from
 # rerouted neighbours, 14.7% in run 031.
 set hold_round_electrical 1
+# The clock balancing of the post-route rounds moves no cell but new and resized ones (run 036).
+set balance_keeps_placement 1
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70
