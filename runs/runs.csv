@@ -37,3 +37,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 032,12,compact derivative first arrangement with the context macro below (A) or above (B) the west pins; placement and global route (A +65.9 ps placed and +29.3 ps at global route; B -1.5 ps and +25.8 ps; no overflow),47440,,18.9,0.0,8.5,0,,30919,63.8,032_compact_floorplans.rst
 033,12,compact derivative routed (0 violations) and three post-route rounds as a trial (hold +10.0 ps at FF; 10 pins over their slew limit); the ECO's electrical step on a copy of round 2 leaves none,47440,,31.9,0.0,10.0,0,0,30919,,033_compact_first_route.rst
 034,12,release 1.1 chain rebuilt from 145dde4 at 10 threads after the level settings (frozen and ECO DEF netlist and wires equal run 030; frozen database differs in 1497 bytes outside the DEF),47423,58140,21.6,0.0,7.0,0,0,34992,58.9,034_release_rebuild.rst
+035,12,release 1.1's frozen database: pin-access records of 73 hold buffers differ with equal wires; nine route-stage trials give run 030's bytes in some environments and not in others; the derivative's trial at sign-off fails on slew (354.7 ps at SS) and one clock leaf (107.28 ps at TT); the new last round on its wires leaves no pin over its limit,,,32.5,0.0,2.6,,0,30919,,035_environment.rst
+036,12,derivative's first build through sign-off (SIGNOFF FAIL: setup -56.6 ps at SS; hold -16.5 ps at FF; clock slew 72.1 ps at TT; one pin at 460.9 ps; own skew 112.8 ps) beside release 1.1's frozen design rebuilt with equal DEF netlist and wires (SIGNOFF PASS 29 passed),47423,,-56.6,-102.0,-16.5,0,0,30919,,036_compact_first_build.rst

@@ -11,15 +11,16 @@ Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=1
 - **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
 - **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
 
-`signoff/pending` is empty. The commits after 47085c4 add the diagnostic scripts of run 031 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`), which no rule of the build runs, and then the level settings and the compact derivative below; run 034 rebuilt release 1.1's chain after the level settings.
+`signoff/pending` lists the derivative's misses of run 036, each with its figure, and the frozen database's rebuild (run 035); release 1.1's two levels have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`.
 
 ## Compact derivative (in progress, not signed off)
 
-The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels. It has not been made, and the derivative is not signed off.
+The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels. It has not been made, and the derivative is not signed off: its first build fails sign-off (run 036).
 
 - **Floorplan (run 032):** the plan's arrangement, with the twelve-macro array as released, `realm_context` in the west strip below the west pins, and the walk cache in one row against the north edge. Placed setup at SS +65.9 ps with the context macro below the pins, against -1.5 ps above them; global route without overflow (+29.3 ps at SS). The floorplan and scan check passes on the placed derivative and fails its own spoiled case on all five of its faults, and `signoff run --early` passes on the placed database (commit 8e32233).
-- **Route and post-route (run 033, a trial):** the detailed route left no violation, and the extracted wires read +57.1 ps of setup at SS and -10.9 ps of hold at FF before repair. The first post-route round stopped on EST-0104 until the wires were read again after the clock tuning, and showed that the scan-enable tree was never repaired after placement (474.7 ps of slew at SS) because case analysis holds it; both are fixed in commit 7fdd824. Round 2, with both fixes, repaired the scan-enable tree, and round 3 took hold at FF from -27.2 to +10.0 ps with setup at +31.9 ps at SS, but 10 pins stay over their slew limit on round 2's wires (worst 354.4 ps at SS in `walker.misses`), which the post-route stage, unlike the ECO's electrical step, has no means to mend. The ECO's electrical step, run on a copy of round 2's wires with the derivative's settings, left no pin over its slew limit at SS, TT or FF after its own route, so the next build adds it. (`runs/033_compact_first_route.rst`)
-- **Release 1.1's chain after the level settings (run 034):** rebuilt from a fresh clone of 145dde4 at 10 threads. The frozen design's DEF, netlist and wires equal run 030's, but its databases differ from the route stage on in about 1.5 kB of records that the DEF does not carry. Its ECO's DEF, netlist and wires equal run 030's as well, and every route of both levels took as many attempts as in run 030. Pin access run alone three times gave equal databases, so it is not the cause, which stays open (`runs/034_release_rebuild.rst`).
+- **Trial route (run 033) and its sign-off (run 035):** the trial's final database failed sign-off on signal slew (10 pins at SS, worst 354.7 ps) and on one clock leaf (107.28 ps at TT), and passed every other group. The derivative's last post-route round now mends clock slew, signal slew and capacitance at every corner and then hold, with the far loads of strong buffers split; on the trial's second-round wires it left no pin over its limit after its own route (run 035).
+- **First build (run 036, commit 1411038, 5 threads): `SIGNOFF FAIL delphinium_mmu_compact: 25 passed; failed: slack, clocks, electrical, record`.** Setup -56.6 ps at SS, hold -16.5 ps at FF, clock slew 72.1 ps at TT, one pin at 460.9 ps of slew at SS; own skew check 112.8 ps at SS and `realm_context`'s clock pin 11.4 ps early. The causes were read from the databases: the post-route clock balancing ran `detailed_placement` on every cell, so rounds 1 and 2 moved 148 and 795 cells whose master had not changed and routed their nets again, clock leaves among them, which came back with up to twice their wire; and the load split took a BUFx3 whose input a NOR2x1 drives. Commit a9a1f63 makes the derivative's balancing legalize only new and resized cells and the split take only BUFx12 and up; the derivative has not been built with them.
+- **Release 1.1's frozen database (run 035):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. The same scripts and inputs gave run 030's bytes in some runs and run 034's in others, with environments that differed in the number of variables or in one character of the clone's name; what decides it was not found, and the flow cannot choose it.
 
 ## Earlier releases
 
@@ -63,20 +64,21 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, and release 1.1 (commit 47085c4, run 030), built by one `make signoff` from a clean checkout, whose two levels both pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record).
 
-Open: the compact derivative and release 1.2. The derivative's floorplan, placement and global route are judged (run 032), and its first post-route rounds were tried (run 033), but no build of it has reached sign-off. Release 1.1's levels rebuild with equal DEF, netlist and wires after the level settings (run 034). The weaknesses below stand, each with its figure.
+Open: the compact derivative and release 1.2. The derivative's floorplan, placement and global route are judged (run 032), and its first build reached sign-off and failed it (run 036). Release 1.1's levels rebuild with equal DEF, netlist and wires (runs 034 and 036), but the frozen database not byte for byte (run 035). The weaknesses below stand, each with its figure.
 
 Weak, or not done:
 
-- The frozen final database rebuilt after the level settings (run 034) differs from run 030's in 1,497 bytes that the DEF does not carry, from the route stage on, while its DEF, netlist, wires and stage logs are equal. Release 1.1 was built from commit 47085c4 and is not changed by this; a release of the chain from a later commit is not byte for byte release 1.1's database until the cause is found.
-- Run 034 rebuilt the chain from 145dde4. The later commits change the post-route stage (two steps that only the derivative's settings switch on), the final stage and the views (loops over the repair corners, which for the release are the same two corners in the same order) and `flow/settings.tcl` (two lines that only the floorplan check reads). The release's commands are the same by reading; the chain has not been rebuilt from them.
-- `make signoff` now runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. The derivative at 4 threads took 70 minutes for its detailed route and about 40 minutes for each post-route round with its retries in run 033, so the derivative, not the chain, may set the time of `make signoff`.
-- The derivative's first post-route route stopped twice on DRT-1231 (run 033), at an SE pin and then at a D pin of the walker, and routed at the third attempt; the retry allows four.
+- Release 1.1's frozen final database does not rebuild byte for byte in every run: runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points, and trials of the route stage gave run 030's bytes in some environments and not in others (run 035). The release asks for the database to be unchanged; this is open, and its cause inside OpenROAD was not found.
+- The derivative fails sign-off (run 036) on setup, hold, clock slew and one slew, and its own skew check fails; the fixes of commit a9a1f63 have been tried only on the first post-route round (run 036's record), and no build has run with them.
+- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. In run 036 the derivative took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
+- The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033 and 036) and route at the second or third attempt; the retry allows four.
 
 - `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
 - The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
 - The ECO's hold rounds time each new hold buffer's net without a wire: with no parasitic estimate, the resizer falls back to wire-load models (EST-0027), which the kit's Liberty does not have. The electrical step estimates new nets from their placement; the rounds were left as they are, and the electrical step after them reads every net extracted.
 - The electrical step's 10% slew margin was derived from one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop). Run 031 measured every pin of run 029 at 200 ps or more whose own wire stayed: 99% moved by 1.1% or less at SS, but two nets rose by 12.7% and 14.7% from a new neighbour's coupling, so the margin does not cover the largest rise measured. No pin of run 029 ended over 288 ps, and sign-off judges the final wires; a 15% margin, or a second reading of the wires after the step's own route, is not in the flow.
-- The frozen post-route stage and `eco/eco_legalize.tcl` hold the same 19 lines that lock unchanged cells around legalization; the frozen stage keeps its own copy as released.
+- The post-route stage's legalization (`legalize_new_cells` in `flow/postroute.tcl`) and `eco/eco_legalize.tcl` hold the same 15 lines that lock unchanged cells around legalization; the ECO's copy also counts the cells it moves.
+- The release's post-route clock balancing legalizes every cell, as the derivative's did before commit a9a1f63 (run 036), and moves cells whose master did not change; the release's clocks and timing pass as they are, and its flow keeps its commands.
 - The flow's own port hold at FF reads several picoseconds better than sign-off's when the slow and fast corners share a session with the constraints read before the wires. Both modes cannot share an OpenSTA session here (a crash on port delays with reference pins), so the ECO repairs in mode `func` and sign-off judges mode `shift`.
 - Run 031 ran the electrical step again at 4 threads on run 029's input, and its log equals run 029's at 10 threads line for line (34 repeaters, one load split, 3 hold buffers). An earlier trial at 4 threads had given 28 repeaters while `make` rewrote the updated kit that it read; that the rewrite made the difference is likely but was not shown. Runs pin `THREADS`.
 - `repair_design` does not mend a net whose slew comes from its routed resistance: run 031 traced `net13228` (a `BUFx16f` with 85 loads in a 29.4 x 5.1 um box), whose far load reads 114 to 126 ps from the placement estimate and 285 to 305 ps from the extracted wires, with 3.39 kOhm between driver and load where a straight wire at the estimate's rate has 958 Ohm. The electrical step's load split mends it; that `repair_design` buffers from the estimate is inferred from these figures, as OpenROAD's source is not on this machine.
