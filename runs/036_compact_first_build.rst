@@ -65,10 +65,25 @@ Round 3 moved 64 clock sinks of 13 leaves to new buffers among them (the slowest
 
 Every other group passed. Of the own checks, the floorplan and scan check, the scan shift (24 chains of 447 to 448 flops) and the SLVT share (0.31%) passed, and the skew check failed: 112.8 ps at SS and 94.0 ps at FF, and ``realm_context``'s clock pin 11.4 ps (SS) and 12.4 ps (FF) ahead of the mean flop. The idle power and banned-cell checks are given below once they have run.
 
+The routed layout of this build, drawn by ``make compact-routed-picture`` on its final database, is ``runs/036_routed_compact.png``. Its densest wiring lies over the array's west column and the channel beside it, between the walker's logic in the west strip and the macros.
+
+.. image:: 036_routed_compact.png
+
 Causes, read from the databases
 -------------------------------
 
 1. **The clock balancing of rounds 1 and 2 legalizes every cell.** ``flow/clock_balance.tcl`` runs ``detailed_placement`` after each balancing round, which at the clock-tree stage is what it must do, but in a post-route round it runs before the lock that keeps unchanged cells in place. Comparing the cells of each round's database with the one before, round 1 moved 148 cells whose master had not changed (24 flops and 8 dummy clock loads among them) and round 2 moved 795 (63 flops, 32 dummy loads). Every net on a moved cell is routed again. One dummy load, ``clkload180``, moved by 0.5 x 1.1 um in round 2, and its leaf ``clknet_2_3__leaf_clonenet_1_walker.misses._9178_`` (17 pins, none other changed) came back from the route with 34.2 fF of wire and 4.96 kOhm in place of 18.2 fF and 3.20 kOhm, its far sinks at up to 214.8 ps at SS. Round 3's clock split mended the slew of such leaves, but their new nets were routed after the hold repair had timed them from estimates, and the skew, the late capture clocks behind the hold misses on the walker's scan hops (92 ps later than their launch) and the 72.1 ps at TT remain from them. The release's flow has the same legalization; its rounds moved fewer cells and its clocks pass, and it is frozen.
 2. **The load split took a weak buffer.** Round 3 split the far loads of six buffers, among them a BUFx3 whose input net a NOR2x1 drives. The new buffer hangs on that input net among the far loads, so the NOR2x1 then drove 35.3 fF at 440.5 ps at SS (460.9 ps at sign-off at the new buffer's input), which is the worst setup path and the worst slew. The ECO's step, for which the split was written, had split only a BUFx16f.
 
-Commit of this record makes the derivative's balancing legalize only new and resized cells (``balance_keeps_placement``, with the legalization of the post-route stage as a procedure that both use), and lets the load split take only buffers of BUFx12 and up. The release's flow keeps its commands. A trial of round 1 with both, on this run's routed database, is given below.
+Commit of this record makes the derivative's balancing legalize only new and resized cells (``balance_keeps_placement``, with the legalization of the post-route stage as a procedure that both use), and lets the load split take only buffers of BUFx12 and up. The release's flow keeps its commands. A trial of round 1 with both, on this run's routed database, follows.
+
+Round 1 with the fixes (trial)
+------------------------------
+
+On a copy of this run's routed database and its extracted wires, round 1 of the post-route stage ran with the working scripts of commit a9a1f63 at 5 threads. The balancing's legalizations and the repair's legalization placed 17, 30, 31 and 101 cells, only new and resized ones, where the first build's round 1 had legalized all 59,045. The route stopped on DRT-1231 at ``walker.tracker[9].walk.aux_permission[0]$_DFFE_PP_/SE``, as in the build, and routed at its second attempt with no violation. On the wires extracted after it, with SS, TT and FF loaded as sign-off loads them::
+
+      slow setup    61.9 ps  tns       0.0 ps  hold    13.1 ps
+      typical setup   214.2 ps  tns       0.0 ps  hold     5.6 ps
+      fast setup   282.7 ps  tns       0.0 ps  hold   -11.0 ps
+
+with 4, 4 and 5 pins over their slew or capacitance limit at SS, TT and FF, and no clock sink over 60 ps at any corner (the slowest 59.3 ps, ``walker.misses.page[431]$_DFFE_PP_/CLK``). The first build's wires after its round 1 read +59.7 ps of setup at SS and -67.0 ps of hold at FF, with 40 pins over their limits. Rounds 2 and 3, the final stage and sign-off have not run with the fixes.
