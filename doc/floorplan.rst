@@ -341,3 +341,12 @@ The power grid is the release's, with its pitches counted from the derivative's 
 .. figure:: compact/congestion.png
 
    Congestion of the derivative's global route in run 032, drawn by ``make compact-congestion-picture`` in the colours of the release's picture.
+
+Routed
+~~~~~~
+
+The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow, and failed sign-off on timing and clock slew for causes in its post-route rounds, not in the floorplan (``runs/036_compact_first_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
+
+.. figure:: ../runs/036_routed_compact.png
+
+   The derivative's first build routed, run 036. It is not a signed-off database.
