@@ -345,7 +345,7 @@ The power grid is the release's, with its pitches counted from the derivative's 
 Routed
 ~~~~~~
 
-The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow, and failed sign-off on timing and clock slew for causes in its post-route rounds, not in the floorplan (``runs/036_compact_first_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
+The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow, and failed sign-off on timing and clock slew, for the causes that the record traces to its post-route rounds (``runs/036_compact_first_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
 
 .. figure:: ../runs/036_routed_compact.png
 
