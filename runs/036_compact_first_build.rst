@@ -27,7 +27,10 @@ Release 1.1's frozen design
    * - ``7_global_route.odb``, ``8_final.odb``
      - differ in 1,049 and 1,497 bytes, and equal run 034's byte for byte (run 035)
 
-Round 1 stopped on DRT-1231 at ``lookup_pipeline.core[1].response.ring[76]$_DFFE_PP_/SE`` and routed at its second attempt, as in run 030. ``signoff run signoff/delphinium_mmu.toml`` ended ``SIGNOFF PASS delphinium_mmu: 29 passed``, with ``record`` passing all 25 of its items against the record, and every own check passed (skew 43.9 ps at SS and 48.6 ps at FF, SLVT share 0.46%, idle power 8.6%). The ECO's result is given below once it has run.
+Round 1 stopped on DRT-1231 at ``lookup_pipeline.core[1].response.ring[76]$_DFFE_PP_/SE`` and routed at its second attempt, as in run 030. ``signoff run signoff/delphinium_mmu.toml`` ended ``SIGNOFF PASS delphinium_mmu: 29 passed``, with ``record`` passing all 25 of its items against the record, and every own check passed (skew 43.9 ps at SS and 48.6 ps at FF, SLVT share 0.46%, idle power 8.6%). Release 1.1's ECO
+-----------------
+
+The chain then built the ECO from this frozen database with ``make eco`` inside ``make release-signoff``. Its ``8_final.def``, ``8_final.v`` and round record ``eco_hold.txt`` equal run 030's byte for byte, and its ``8_final_slow.spef`` and ``8_final_fast.spef`` equal run 030's but for the date in their header. Its sign-off and own checks had not ended when this record was written, and are not given here.
 
 The derivative
 --------------
@@ -63,7 +66,7 @@ Round 3 moved 64 clock sinks of 13 leaves to new buffers among them (the slowest
 - ``electrical``: 6 pins over 320 ps of slew at SS, worst ``postroute_load_split_6/A`` at 460.9 ps;
 - ``record``: the derivative has no row in the record yet.
 
-Every other group passed. Of the own checks, the floorplan and scan check, the scan shift (24 chains of 447 to 448 flops) and the SLVT share (0.31%) passed, and the skew check failed: 112.8 ps at SS and 94.0 ps at FF, and ``realm_context``'s clock pin 11.4 ps (SS) and 12.4 ps (FF) ahead of the mean flop. The idle power and banned-cell checks are given below once they have run.
+Every other group passed. Of the own checks, the floorplan and scan check, the scan shift (24 chains of 447 to 448 flops) and the SLVT share (0.31%) passed, and the skew check failed: 112.8 ps at SS and 94.0 ps at FF, and ``realm_context``'s clock pin 11.4 ps (SS) and 12.4 ps (FF) ahead of the mean flop. The idle-power check passed at 11.6% of full load, and the banned-cell check found no withdrawn master among 369,263 instances. ``make compact-signoff`` ended with exit status 2.
 
 The routed layout of this build, drawn by ``make compact-routed-picture`` on its final database, is ``runs/036_routed_compact.png``. Its densest wiring lies over the array's west column and the channel beside it, between the walker's logic in the west strip and the macros.
 
