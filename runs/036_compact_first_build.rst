@@ -30,7 +30,7 @@ Release 1.1's frozen design
 Round 1 stopped on DRT-1231 at ``lookup_pipeline.core[1].response.ring[76]$_DFFE_PP_/SE`` and routed at its second attempt, as in run 030. ``signoff run signoff/delphinium_mmu.toml`` ended ``SIGNOFF PASS delphinium_mmu: 29 passed``, with ``record`` passing all 25 of its items against the record, and every own check passed (skew 43.9 ps at SS and 48.6 ps at FF, SLVT share 0.46%, idle power 8.6%). Release 1.1's ECO
 -----------------
 
-The chain then built the ECO from this frozen database with ``make eco`` inside ``make release-signoff``. Its ``8_final.def``, ``8_final.v`` and round record ``eco_hold.txt`` equal run 030's byte for byte, and its ``8_final_slow.spef`` and ``8_final_fast.spef`` equal run 030's but for the date in their header. Its sign-off and own checks had not ended when this record was written, and are not given here.
+The chain then built the ECO from this frozen database with ``make eco`` inside ``make release-signoff``. Its ``8_final.def``, ``8_final.v`` and round record ``eco_hold.txt`` equal run 030's byte for byte, and its ``8_final_slow.spef`` and ``8_final_fast.spef`` equal run 030's but for the date in their header. ``signoff run signoff/delphinium_mmu_eco.toml`` ended ``SIGNOFF PASS delphinium_mmu_eco: 30 passed``, with ``record`` passing against the record. The ECO's own checks had not ended when this record was written, and are not given here.
 
 The derivative
 --------------

@@ -11,7 +11,7 @@ Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=1
 - **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
 - **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
 
-`signoff/pending` lists the derivative's misses of run 036, each with its figure, and the frozen database's rebuild (run 035); release 1.1's two levels have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; the ECO's sign-off in that run had not ended when this was written.
+`signoff/pending` lists the derivative's misses of run 036, each with its figure, and the frozen database's rebuild (run 035); release 1.1's two levels have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; `SIGNOFF PASS delphinium_mmu_eco: 30 passed` (its own checks of that run had not ended when this was written).
 
 ## Compact derivative (in progress, not signed off)
 
