@@ -30,27 +30,64 @@ if {!$parasitics_before_constraints} {
 report_corners "routed"
 puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 
-# pins and places of every net and cell before the repair
-proc net_signatures {} {
-    set signatures [dict create]
+# pins of every net, by name, with the master, place and orientation of each pin's cell where places is set
+proc net_pins {places} {
+    set nets [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {$places} {
+                append pin " [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            }
+            lappend pins $pin
         }
         foreach bterm [$net getBTerms] {
             lappend pins [$bterm getName]
         }
-        dict set signatures [$net getName] [lsort $pins]
+        dict set nets [$net getName] [lsort $pins]
     }
-    return $signatures
+    return $nets
+}
+
+# pins and places of every net and cell before the repair
+proc net_signatures {} {
+    return [net_pins 1]
 }
 set nets_before [net_signatures]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# pin names of every net, as extracted wires name them
+proc net_pin_names {} {
+    return [net_pins 0]
+}
+if {$estimate_changed_nets} {
+    set pins_extracted [net_pin_names]
+}
+
+# With estimate_changed_nets set, a net whose pins differ from those of its extracted wires is timed on the placement
+# estimate until its route. As read from the wires, such a net has no wire to a pin that it gained: in the derivative's
+# round 1 on run 036's route, clkbuf_split_1, which the slew split hung on the routed net clknet_1_1_0_clk_regs, was
+# timed with its input at its driver's output, 623.6 ps at its own output at SS against 667.1 ps after the round's
+# route, and the balancing padded its subtree as early: a sink below it, seen at 679.7 ps, came out at 727.6 ps.
+proc time_changed_nets_on_estimates {} {
+    if {!$::estimate_changed_nets} {
+        return
+    }
+    set count 0
+    dict for {name pins} [net_pin_names] {
+        if {[dict exists $::pins_extracted $name] && [dict get $::pins_extracted $name] eq $pins} continue
+        est::estimate_parasitic_net [sta::find_net $name]
+        incr count
+    }
+    # The estimate replaces the net's parasitics without telling the timer.
+    sta::delays_invalid
+    puts "nets timed on the placement estimate: $count"
 }
 
 # After a repair, only new and resized cells are legalized, clock buffers among them. The rest are locked, so that their
@@ -93,6 +130,7 @@ if {!$hold_only} {
         estimate_parasitics -placement
         read_routed_parasitics
     }
+    time_changed_nets_on_estimates
 }
 
 # repair_design judges the command scene alone, which is the last one defined unless corners are named, so with
@@ -133,6 +171,7 @@ if {$hold_only} {
             estimate_parasitics -placement
             read_routed_parasitics
         }
+        time_changed_nets_on_estimates
         repair_design_at_corners 1
         report_corners "slew and capacitance repaired"
         puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"

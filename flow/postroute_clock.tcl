@@ -46,8 +46,11 @@ foreach inst [slow_clock_drivers] {
 }
 
 # The tree is balanced on the extracted wires. A subtree is shifted by a buffer beside its driver, so the extracted
-# parasitics of the nets around it still hold.
-proc balance_estimate {} {}
+# parasitics of the nets around it still hold. With estimate_changed_nets set, the nets that the splits and the
+# balancing give new pins are timed on the placement estimate before each balancing round (flow/postroute.tcl).
+proc balance_estimate {} {
+    time_changed_nets_on_estimates
+}
 # With balance_keeps_placement set, each balancing round legalizes only new and resized cells, as the repairs after it
 # do. Otherwise it legalizes every cell: in the derivative's first build, rounds 1 and 2 moved 795 cells whose master
 # had not changed, among them 63 flops and 32 dummy clock loads, so the nets on them were routed again, and clock
@@ -68,6 +71,7 @@ set macro_sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_
 set macro_lead_limit 4.0
 set macro_slew_limit 45.0
 proc macro_leads {} {
+    time_changed_nets_on_estimates
     set flops {}
     set macros {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {

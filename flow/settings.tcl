@@ -72,6 +72,9 @@ set parasitics_before_constraints 0
 set hold_round_electrical 0
 # whether the post-route clock balancing legalizes only new and resized cells (flow/postroute_clock.tcl)
 set balance_keeps_placement 0
+# whether the post-route rounds time a net whose pins differ from its extracted wires on the placement estimate
+# (flow/postroute.tcl)
+set estimate_changed_nets 0
 
 # scan
 set scan_chain_count 24

@@ -20,6 +20,10 @@ set parasitics_before_constraints 1
 set hold_round_electrical 1
 # The clock balancing of the post-route rounds moves no cell but new and resized ones (run 036).
 set balance_keeps_placement 1
+# A net that the clock tuning gives a new pin is timed on the placement estimate, since its extracted wires reach no
+# new pin: in run 036's round 1, a split buffer on a routed net was timed at its driver's output, 43.5 ps before its
+# routed arrival, and the balancing padded its subtree as early.
+set estimate_changed_nets 1
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70
