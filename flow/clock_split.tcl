@@ -1,8 +1,7 @@
 # Moves the clock sinks $slow (database pins) of the leaf buffer $inst to a new buffer of the same master, named $name
-# on a new net $net_name, fed from the leaf's own input net. With place "among" the buffer goes to the sink nearest
-# their centre; with "driver", beside the leaf's buffer, so that the input net gains no wire. The new buffer is left
-# PLACED, for the caller's legalization. The post-route clock step and the ECO's TT round use it.
-proc split_clock_leaf {inst slow name net_name {place among}} {
+# on a new net $net_name, placed at the sink nearest their centre and fed from the leaf's own input net. The new
+# buffer is left PLACED, for the caller's legalization. The post-route clock step and the ECO's TT round use it.
+proc split_clock_leaf {inst slow name net_name} {
     set block [ord::get_db_block]
     set leaf [[$inst findITerm Y] getNet]
     set x 0
@@ -19,11 +18,7 @@ proc split_clock_leaf {inst slow name net_name {place among}} {
         list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y
     }]] 0]
     set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    if {$place eq "driver"} {
-        $buffer setLocation {*}[$inst getLocation]
-    } else {
-        $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
-    }
+    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     set net [odb::dbNet_create $block $net_name]

@@ -28,9 +28,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "clock buffers upsized: $upsized"
 
-# Where the largest buffer is still too slow, its slow sinks move to a buffer of their own, fed from the same parent
-# net, so that they stay at the latency of their old leaf: among them, or with clock_split_place "driver" beside the
-# leaf's buffer, where the parent net gains no wire (flow/clock_split.tcl).
+# Where the largest buffer is still too slow, its slow sinks move to a buffer of their own among them, fed from the
+# same parent net, so that they stay at the latency of their old leaf.
 source flow/clock_split.tcl
 set split [last_split_index clkbuf_split_]
 foreach inst [slow_clock_drivers] {
@@ -43,7 +42,7 @@ foreach inst [slow_clock_drivers] {
         }
     }
     incr split
-    split_clock_leaf $inst $slow clkbuf_split_$split clknet_split_$split $clock_split_place
+    split_clock_leaf $inst $slow clkbuf_split_$split clknet_split_$split
 }
 
 # The tree is balanced on the extracted wires. A subtree is shifted by a buffer beside its driver, so the extracted

@@ -75,9 +75,6 @@ set balance_keeps_placement 0
 # whether the post-route rounds time a net whose pins differ from its extracted wires on the placement estimate
 # (flow/postroute.tcl)
 set estimate_changed_nets 0
-# where the post-route clock tuning puts the buffer that takes a leaf's slow sinks: among them, or beside the leaf's
-# driver (flow/postroute_clock.tcl)
-set clock_split_place among
 
 # scan
 set scan_chain_count 24

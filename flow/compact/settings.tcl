@@ -24,10 +24,6 @@ set balance_keeps_placement 1
 # new pin: in run 036's round 1, a split buffer on a routed net was timed at its driver's output, 43.5 ps before its
 # routed arrival, and the balancing padded its subtree as early.
 set estimate_changed_nets 1
-# The buffer that takes a leaf's slow sinks sits beside the leaf's driver. Among the sinks, as before, it hung up to
-# 33 um of wire on the parent net and came after it: in run 037's round 1 its sinks were the latest of the tree, up to
-# 51 ps after the mean flop at SS.
-set clock_split_place driver
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70
