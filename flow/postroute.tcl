@@ -117,23 +117,6 @@ proc legalize_new_cells {} {
     }
 }
 
-# The clock balancing of the rounds (flow/clock_balance.tcl) runs on the extracted wires. A subtree is shifted by a
-# buffer beside its driver, so the extracted parasitics of the nets around it still hold. With estimate_changed_nets
-# set, the nets that the splits and the balancing give new pins are timed on the placement estimate before each
-# balancing round.
-proc balance_estimate {} {
-    time_changed_nets_on_estimates
-}
-# With balance_keeps_placement set, each balancing round legalizes only new and resized cells, as the repairs after it
-# do. Otherwise it legalizes every cell: in the derivative's first build, rounds 1 and 2 moved 795 cells whose master
-# had not changed, among them 63 flops and 32 dummy clock loads, so the nets on them were routed again, and clock
-# leaves came back with twice their wire (18.2 against 34.2 fF on one) and up to 214.8 ps of slew at SS.
-if {$balance_keeps_placement} {
-    proc balance_legalize {} {
-        legalize_new_cells
-    }
-}
-
 # The router's guides are kept for the nets that the repairs leave alone.
 global_route -start_incremental
 
@@ -182,19 +165,8 @@ if {$hold_only} {
     if {$hold_round_electrical} {
         source flow/far_loads.tcl
         split_slow_sinks 60.0 clkbuf_last_split_ clknet_last_split_
-        # With hold_round_balance set, the tree is balanced once more on the second round's routed wires, which moved
-        # it: in run 037's trial A, round 2's balancing saw the core clock's sinks between 627.6 and 707.0 ps at SS,
-        # and its route left them 86.5 ps apart (the own skew check), against the 80 ps that the specification
-        # allows. The early subtrees are pushed toward the late ones, and the repairs below work on the balanced tree.
-        # The push moves the mean flop later, so the macro clock pins are brought to it again (flow/macro_clock.tcl):
-        # in run 037's trial of this round without it, perm_data_way0 ended 10.5 ps ahead of the mean flop at SS.
-        if {$hold_round_balance} {
-            source flow/clock_balance.tcl
-            source flow/macro_clock.tcl
-            report_corners "clock balanced"
-        }
-        # The split and the balancing edit the netlist in the database, so the estimate and the wires are read again,
-        # as after the clock tuning (EST-0104 otherwise).
+        # The split edits the netlist in the database, so the estimate and the wires are read again, as after the clock
+        # tuning (EST-0104 otherwise).
         if {$parasitics_before_constraints} {
             estimate_parasitics -placement
             read_routed_parasitics
@@ -205,7 +177,7 @@ if {$hold_only} {
         puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
     }
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_round_margin
+    repair_timing -hold -hold_margin 10
     set_dont_use [get_lib_cells $hold_cells]
 } else {
     if {[llength $repair_design_corners]} {

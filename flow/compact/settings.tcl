@@ -24,10 +24,6 @@ set balance_keeps_placement 1
 # new pin: in run 036's round 1, a split buffer on a routed net was timed at its driver's output, 43.5 ps before its
 # routed arrival, and the balancing padded its subtree as early.
 set estimate_changed_nets 1
-# The last round balances the clock tree on the second round's routed wires before it mends hold (run 037).
-set hold_round_balance 1
-# The last round's route took 15.6 and 12.1 ps of hold at FF in run 037's trials, from a margin of 10 ps.
-set hold_round_margin 20
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70
