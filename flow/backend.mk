@@ -41,7 +41,7 @@ postroute: $(FLOW)/7_postroute3.odb
 
 define postroute_round
 $(FLOW)/$(3).sum: FORCE $(FLOW)/$(1).odb $(LAYOUT_KIT)
-	@$$(call fingerprint,$(FLOW)/$(1).odb $(BACKEND_SCRIPTS) flow/extract.tcl flow/postroute.tcl flow/postroute_clock.tcl flow/clock_split.tcl flow/far_loads.tcl flow/postroute_route.tcl $(LAYOUT_KIT))
+	@$$(call fingerprint,$(FLOW)/$(1).odb $(BACKEND_SCRIPTS) flow/extract.tcl flow/postroute.tcl flow/postroute_clock.tcl flow/macro_clock.tcl flow/clock_split.tcl flow/far_loads.tcl flow/postroute_route.tcl $(LAYOUT_KIT))
 
 $(FLOW)/$(2).odb: $(FLOW)/$(3).sum
 	EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }

@@ -117,6 +117,23 @@ proc legalize_new_cells {} {
     }
 }
 
+# The clock balancing of the rounds (flow/clock_balance.tcl) runs on the extracted wires. A subtree is shifted by a
+# buffer beside its driver, so the extracted parasitics of the nets around it still hold. With estimate_changed_nets
+# set, the nets that the splits and the balancing give new pins are timed on the placement estimate before each
+# balancing round.
+proc balance_estimate {} {
+    time_changed_nets_on_estimates
+}
+# With balance_keeps_placement set, each balancing round legalizes only new and resized cells, as the repairs after it
+# do. Otherwise it legalizes every cell: in the derivative's first build, rounds 1 and 2 moved 795 cells whose master
+# had not changed, among them 63 flops and 32 dummy clock loads, so the nets on them were routed again, and clock
+# leaves came back with twice their wire (18.2 against 34.2 fF on one) and up to 214.8 ps of slew at SS.
+if {$balance_keeps_placement} {
+    proc balance_legalize {} {
+        legalize_new_cells
+    }
+}
+
 # The router's guides are kept for the nets that the repairs leave alone.
 global_route -start_incremental
 
@@ -165,8 +182,41 @@ if {$hold_only} {
     if {$hold_round_electrical} {
         source flow/far_loads.tcl
         split_slow_sinks 60.0 clkbuf_last_split_ clknet_last_split_
-        # The split edits the netlist in the database, so the estimate and the wires are read again, as after the clock
-        # tuning (EST-0104 otherwise).
+        # With hold_round_balance set, the tree is balanced once more on the second round's routed wires, which moved
+        # it: in run 037's trial A, round 2's balancing saw the core clock's sinks between 627.6 and 707.0 ps at SS,
+        # and its route left them 86.5 ps apart (the own skew check), against the 80 ps that the specification
+        # allows. The early subtrees are pushed toward the late ones, and the repairs below work on the balanced tree.
+        # The push moves the mean flop later, so the macro clock pins are brought to it again (flow/macro_clock.tcl):
+        # in run 037's trial of this round without it, perm_data_way0 ended 10.5 ps ahead of the mean flop at SS.
+        if {$hold_round_balance} {
+            source flow/clock_balance.tcl
+            # The balancing pushes early subtrees toward a target below the latency that all but the last 0.5% of
+            # sinks meet, while the specification bounds the whole spread. On the second round's wires of run 038 those
+            # last sinks reached 16 ps past that latency, one subtree was pushed, and the skew stayed at 87.9 ps at SS
+            # after the route. So the core clock is pushed once more, toward the latest sink: 42 subtrees in the
+            # trial of run 037 on the same wires, and 63.3 ps at SS after the route. A subtree that a push takes past
+            # the target can lose its pad again in the next round, so the loop may end on its last round.
+            set latest [tcl::mathfunc::max {*}[lmap corners [dict values [dict get [::clock_arrival::latencies] clk]] {
+                expr {[dict get $corners slow] * 1e12}
+            }]]
+            set target [expr {$latest - $balance_window}]
+            for {set round 1} {$round <= $balance_rounds} {incr round} {
+                balance_estimate
+                lassign [balance_clock clk push $target] target changes
+                puts "clock balance: $changes subtrees shifted"
+                if {!$changes} break
+                balance_legalize
+            }
+            balance_estimate
+            set sorted [lsort -real [lmap corners [dict values [dict get [::clock_arrival::latencies] clk]] {
+                expr {[dict get $corners slow] * 1e12}
+            }]]
+            puts [format "clock balance: clk sinks from %.1f to %.1f ps" [lindex $sorted 0] [lindex $sorted end]]
+            source flow/macro_clock.tcl
+            report_corners "clock balanced"
+        }
+        # The split and the balancing edit the netlist in the database, so the estimate and the wires are read again,
+        # as after the clock tuning (EST-0104 otherwise).
         if {$parasitics_before_constraints} {
             estimate_parasitics -placement
             read_routed_parasitics
@@ -177,7 +227,7 @@ if {$hold_only} {
         puts "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
     }
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin $hold_round_margin
     set_dont_use [get_lib_cells $hold_cells]
 } else {
     if {[llength $repair_design_corners]} {

@@ -75,6 +75,10 @@ set balance_keeps_placement 0
 # whether the post-route rounds time a net whose pins differ from its extracted wires on the placement estimate
 # (flow/postroute.tcl)
 set estimate_changed_nets 0
+# whether the round that mends hold balances the clock tree first, after its slew split (flow/postroute.tcl)
+set hold_round_balance 0
+# hold margin of the round that mends hold, in ps (flow/postroute.tcl)
+set hold_round_margin 10
 
 # scan
 set scan_chain_count 24

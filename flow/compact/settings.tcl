@@ -24,6 +24,11 @@ set balance_keeps_placement 1
 # new pin: in run 036's round 1, a split buffer on a routed net was timed at its driver's output, 43.5 ps before its
 # routed arrival, and the balancing padded its subtree as early.
 set estimate_changed_nets 1
+# The last round balances the clock tree on the second round's routed wires before it mends hold: on run 038's
+# wires, 63.3 ps of skew at SS after its route, against 87.1 ps in run 038 (run 037).
+set hold_round_balance 1
+# The last round's route took 12.1 to 18.5 ps of hold at FF in run 037's trials: +1.5 ps from this margin.
+set hold_round_margin 20
 
 # targets held by the floorplan and scan check
 set placed_utilization_limit 0.70
