@@ -345,8 +345,10 @@ The power grid is the release's, with its pitches counted from the derivative's 
 Routed
 ~~~~~~
 
-The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow, and failed sign-off on timing and clock slew, for the causes that the record traces to its post-route rounds (``runs/036_compact_first_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
+The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow, and failed sign-off on timing and clock slew, for the causes that the record traces to its post-route rounds (``runs/036_compact_first_build.rst``). Run 038, with the post-route rounds of commit c5cb37e, routed the same arrangement with no violation (its routed database up to the route equals run 036's, and its congestion picture, drawn again, equals the one above byte for byte) and passed ``signoff run --record`` (``SIGNOFF PASS delphinium_mmu_compact: 28 passed``); its own skew check fails at 87.1 ps at SS (``runs/038_compact_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
 
-.. figure:: ../runs/036_routed_compact.png
+.. figure:: ../runs/038_routed_compact.png
 
-   The derivative's first build routed, run 036. It is not a signed-off database.
+   The derivative routed, run 038. Sign-off passes on it; the own skew check does not, so it is not signed off as a release.
+
+The densest wiring lies over the array's west column and the channel beside it, between the walker's logic in the west strip and the macros, as in run 036 (``runs/036_routed_compact.png``).

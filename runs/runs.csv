@@ -39,3 +39,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 034,12,release 1.1 chain rebuilt from 145dde4 at 10 threads after the level settings (frozen and ECO DEF netlist and wires equal run 030; frozen database differs in 1497 bytes outside the DEF),47423,58140,21.6,0.0,7.0,0,0,34992,58.9,034_release_rebuild.rst
 035,12,release 1.1's frozen database: pin-access records of 73 hold buffers differ with equal wires; nine route-stage trials give run 030's bytes in some environments and not in others; the derivative's trial at sign-off fails on slew (354.7 ps at SS) and one clock leaf (107.28 ps at TT); the new last round on its wires leaves no pin over its limit,,,32.5,0.0,2.6,,0,30919,,035_environment.rst
 036,12,derivative's first build through sign-off (SIGNOFF FAIL: setup -56.6 ps at SS; hold -16.5 ps at FF; clock slew 72.1 ps at TT; one pin at 460.9 ps; own skew 112.8 ps) beside release 1.1's frozen design rebuilt with equal DEF netlist and wires (SIGNOFF PASS 29 passed),47423,,-56.6,-102.0,-16.5,0,0,30919,,036_compact_first_build.rst
+037,12,derivative's post-route clock in trials on run 036's route and run 038's second-round wires: estimates of changed nets (skew 96.4 to 90.6 ps after round 1); split buffer beside the driver (112.5 ps; reverted); the last round's push toward the latest sink gives 63.3 ps at SS and 58.7 ps at FF with setup +7.8 ps and hold +1.5 ps,,,7.8,0.0,1.5,,0,30919,,037_compact_clock_trials.rst
+038,12,derivative built with the estimates of changed nets (c5cb37e): SIGNOFF PASS delphinium_mmu_compact 28 passed under --record; own skew check fails at 87.1 ps at SS,47423,61404,63.4,0.0,0.4,0,0,30919,67.6,038_compact_build.rst
