@@ -80,3 +80,10 @@ With the three stale rows removed from ``signoff/pending``, ``signoff run signof
 The routed layout is ``runs/038_routed_compact.png``. The congestion picture of this build's global route, drawn by ``make compact-congestion-picture``, equals ``doc/compact/congestion.png`` byte for byte.
 
 .. image:: 038_routed_compact.png
+
+Views and paths
+---------------
+
+``make compact-signoff`` wrote no hand-off view: ``compact-views`` was declared phony in ``flow/compact/compact.mk``, so make applied no pattern rule to it and did nothing, without a message, in this run and in run 036. After the rule was given its own recipe, ``make compact-views`` ran on this build folder (with the checkout at c5cb37e and only that makefile changed; every stage's fingerprint matched, and no stage ran again) and wrote the GDS, LEF, netlist, Liberty view and parasitics of SS, TT and FF and the constraints of both modes into ``build/compact/views``. Their clock latencies are in ``doc/integration.rst``. ``make compact-paths`` wrote the worst paths of each mode at SS, TT and FF, with the scan lockup hops: ``runs/038_paths_compact.rst``.
+
+Release 1.1's levels were recorded again in runs of their own on run 036's build folder (``signoff run --record``, 5 threads): the frozen design ended ``SIGNOFF PASS delphinium_mmu: 28 passed`` and left ``runs/signoff.csv`` unchanged.

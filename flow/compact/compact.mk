@@ -1,6 +1,6 @@
 # The compact derivative: the frozen RTL on the updated kit in a smaller outline, built by the shared stage rules
 # from its own folder, with the settings, macro arrangement and pin order of flow/compact.
-.PHONY: compact compact-views compact-early compact-signoff compact-checks compact-faults
+.PHONY: compact compact-views compact-early compact-signoff compact-checks
 
 COMPACT ?= build/compact
 COMPACT_CHECKS ?= build/checks/compact
@@ -10,9 +10,14 @@ COMPACT_CONFIG := signoff/delphinium_mmu_compact.toml -D compact=$(COMPACT) -D k
 
 compact: compact-8_final compact-views
 
-# any stage or rule of the shared flow on the derivative, as compact-place, compact-route or compact-views
+# any stage or rule of the shared flow on the derivative, as compact-place, compact-route or compact-paths
 compact-%: $(KIT_ECO)/update.stamp
 	$(MAKE) --no-print-directory $(patsubst 8_final,$(COMPACT)/8_final.gds,$*) $(COMPACT_LEVEL)
+
+# The hand-off views, after the final stage. A phony target takes no pattern rule, so this one has its own: until
+# it had, make compact and make compact-signoff wrote no view (runs 036 and 038).
+compact-views: compact-8_final
+	$(MAKE) --no-print-directory views $(COMPACT_LEVEL)
 
 compact-early: compact-place
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(COMPACT_THREADS) --early $(COMPACT)/5_place.odb --out build/signoff/compact-early

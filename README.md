@@ -21,7 +21,7 @@ The next product is the same frozen RTL on the updated kit in a die 11.4% smalle
 - **Trial route (run 033) and its sign-off (run 035):** the trial's final database failed sign-off on signal slew (10 pins at SS, worst 354.7 ps) and on one clock leaf (107.28 ps at TT), and passed every other group. The derivative's last post-route round now mends clock slew, signal slew and capacitance at every corner and then hold, with the far loads of strong buffers split; on the trial's second-round wires it left no pin over its limit after its own route (run 035).
 - **First build (run 036, commit 1411038, 5 threads): `SIGNOFF FAIL delphinium_mmu_compact: 25 passed; failed: slack, clocks, electrical, record`.** Setup -56.6 ps at SS, hold -16.5 ps at FF, clock slew 72.1 ps at TT, one pin at 460.9 ps of slew at SS; own skew check 112.8 ps at SS and `realm_context`'s clock pin 11.4 ps early. The causes were read from the databases: the post-route clock balancing ran `detailed_placement` on every cell, so rounds 1 and 2 moved 148 and 795 cells whose master had not changed and routed their nets again, clock leaves among them, which came back with up to twice their wire; and the load split took a BUFx3 whose input a NOR2x1 drives. Commit a9a1f63 makes the derivative's balancing legalize only new and resized cells and the split take only BUFx12 and up; the derivative has not been built with them.
 - **Post-route clock trials (run 037):** by hand, on run 036's route and on run 038's second-round wires. The latest sinks were those that the slew split had moved to new buffers at the far ends of the walker's miss-table leaves: read from the extracted wires, such a buffer was timed at its driver's output, 43.5 ps before its routed arrival, and the balancing padded its subtree as early. Commit c5cb37e times every net whose pins differ from its extracted wires on the placement estimate (round 1's skew from 96.4 to 90.6 ps at SS). A split buffer beside the leaf's driver made it worse (112.5 ps; reverted), and so did a second balancing of the last round with the balancer's own target (87.9 ps on run 038's wires, two pins 1.6 ps over their slew limit; reverted). The last round's push toward the latest sink, commit 02ef212, gave 63.3 ps at SS and 58.7 ps at FF on run 038's wires, with setup +7.8 ps at SS and hold +1.5 ps at FF after its route; no build has run with it.
-- **Second build (run 038, commit c5cb37e, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `signoff run --record`, whose figures are the derivative's rows of `runs/signoff.csv` (the sign-off run within `make compact-signoff` before it failed only on the stale pending rows of run 036 and the missing record). Setup +63.4 / +211.5 / +279.6 ps and hold +16.1 / +13.3 / +0.4 ps at SS / TT / FF, clock slew 54.8 ps at TT, no signal pin over its limit (worst 269.9 ps at SS), IR drop 1.31% / 1.56%, 95.7 mW, 67.6% utilization of the core. Own checks: the floorplan and scan check, scan shift, SLVT share (0.31%), idle power (11.2%) and banned masters (none among 371,343 instances) pass; **the skew check fails, 87.1 ps at SS** (68.9 ps at FF passes; macro clock pins at most 5.4 ps early). The derivative is therefore not signed off. Its routed picture is `runs/038_routed_compact.png`.
+- **Second build (run 038, commit c5cb37e, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `signoff run --record`, whose figures are the derivative's rows of `runs/signoff.csv` (the sign-off run within `make compact-signoff` before it failed only on the stale pending rows of run 036 and the missing record). Setup +63.4 / +211.5 / +279.6 ps and hold +16.1 / +13.3 / +0.4 ps at SS / TT / FF, clock slew 54.8 ps at TT, no signal pin over its limit (worst 269.9 ps at SS), IR drop 1.31% / 1.56%, 95.7 mW, 67.6% utilization of the core. Own checks: the floorplan and scan check, scan shift, SLVT share (0.31%), idle power (11.2%) and banned masters (none among 371,343 instances) pass; **the skew check fails, 87.1 ps at SS** (68.9 ps at FF passes; macro clock pins at most 5.4 ps early). The derivative is therefore not signed off. Its routed picture is `runs/038_routed_compact.png`, its worst paths `runs/038_paths_compact.rst`, and its views and clock latencies are in `doc/integration.rst` (mean `clk` latency 605.7 ps at SS, 148.4 ps longer than the release's).
 - **Release 1.1's frozen database (run 035):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. The same scripts and inputs gave run 030's bytes in some runs and run 034's in others, with environments that differed in the number of variables or in one character of the clone's name; what decides it was not found, and the flow cannot choose it.
 
 ## Earlier releases
@@ -72,6 +72,7 @@ Weak, or not done:
 
 - Release 1.1's frozen final database does not rebuild byte for byte in every run: runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points, and trials of the route stage gave run 030's bytes in some environments and not in others (run 035). The release asks for the database to be unchanged; this is open, and its cause inside OpenROAD was not found.
 - The derivative's own skew check fails in its last build (87.1 ps at SS, run 038). The fix in the flow (commit 02ef212) was tried on one database only, and its margins there were thin: setup +7.8 ps at SS and hold +1.5 ps at FF after the round's route, 2 clock sinks at 61.0 ps at the worst corner, and the push loop alternates one subtree between padded and unpadded until its last round (run 037). Run 038 passed sign-off with hold +0.4 ps at FF.
+- Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now; run 038's views were written afterwards on its build folder.
 - The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037); the cause was not traced, and the derivative's margin of 20 ps was set from those figures.
 - `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. In run 038 the derivative took 2 h 37 min from synthesis to GDS at 5 threads beside other runs, 43 minutes of it in its detailed route; in run 036 it took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
 - The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033, 036 and 038) and route at the second or third attempt; the retry allows four.
