@@ -86,4 +86,4 @@ Views and paths
 
 ``make compact-signoff`` wrote no hand-off view: ``compact-views`` was declared phony in ``flow/compact/compact.mk``, so make applied no pattern rule to it and did nothing, without a message, in this run and in run 036. After the rule was given its own recipe, ``make compact-views`` ran on this build folder (with the checkout at c5cb37e and only that makefile changed; every stage's fingerprint matched, and no stage ran again) and wrote the GDS, LEF, netlist, Liberty view and parasitics of SS, TT and FF and the constraints of both modes into ``build/compact/views``. Their clock latencies are in ``doc/integration.rst``. ``make compact-paths`` wrote the worst paths of each mode at SS, TT and FF, with the scan lockup hops: ``runs/038_paths_compact.rst``.
 
-Release 1.1's levels were recorded again in runs of their own on run 036's build folder (``signoff run --record``, 5 threads): the frozen design ended ``SIGNOFF PASS delphinium_mmu: 28 passed`` and left ``runs/signoff.csv`` unchanged.
+Release 1.1's levels were recorded again in runs of their own on run 036's build folder (``signoff run --record``, 5 threads): the frozen design ended ``SIGNOFF PASS delphinium_mmu: 28 passed`` and the ECO ``SIGNOFF PASS delphinium_mmu_eco: 29 passed`` (``record`` not applicable in a record run), and both left ``runs/signoff.csv`` unchanged.
