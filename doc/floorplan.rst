@@ -345,10 +345,14 @@ The power grid is the release's, with its pitches counted from the derivative's 
 Routed
 ~~~~~~
 
-The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow, and failed sign-off on timing and clock slew, for the causes that the record traces to its post-route rounds (``runs/036_compact_first_build.rst``). Run 038, with the post-route rounds of commit c5cb37e, routed the same arrangement with no violation (its routed database up to the route equals run 036's, and its congestion picture, drawn again, equals the one above byte for byte) and passed ``signoff run --record`` (``SIGNOFF PASS delphinium_mmu_compact: 28 passed``); its own skew check fails at 87.1 ps at SS (``runs/038_compact_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
+The derivative's first build (run 036) kept this arrangement through detailed routing with no violation and no overflow. It failed sign-off on timing and clock slew, for the causes that the record traces to its post-route rounds (``runs/036_compact_first_build.rst``).
 
-.. figure:: ../runs/038_routed_compact.png
+Run 038, with the post-route rounds of commit c5cb37e, routed the same arrangement with no violation. Its routed database up to the route equals run 036's, and its congestion picture, drawn again, equals the one above byte for byte. It passed ``signoff run --record`` (``SIGNOFF PASS delphinium_mmu_compact: 28 passed``), and its own skew check failed at 87.1 ps at SS (``runs/038_compact_build.rst``).
 
-   The derivative routed, run 038. Sign-off passes on it; the own skew check does not, so it is not signed off as a release.
+Run 039 adds the last round's push toward the latest sink (commit 02ef212). Its databases up to the second post-route round equal run 038's byte for byte. It passes ``signoff run --record`` (``SIGNOFF PASS delphinium_mmu_compact: 28 passed``) and every own check, with a skew of 63.3 ps at SS and 58.7 ps at FF, and 69.1% utilization of the core (``runs/039_compact_build.rst``). Its routed layout, drawn by ``make compact-routed-picture``:
 
-The densest wiring lies over the array's west column and the channel beside it, between the walker's logic in the west strip and the macros, as in run 036 (``runs/036_routed_compact.png``).
+.. figure:: ../runs/039_routed_compact.png
+
+   The derivative routed, run 039. It passes sign-off and every own check. It is not released.
+
+The densest wiring lies over the array's west column and the channel beside it, between the walker's logic in the west strip and the macros, as in runs 036 and 038 (``runs/036_routed_compact.png``, ``runs/038_routed_compact.png``).

@@ -360,9 +360,9 @@ The block is a rectangle of 207.36 x 155.52 um, exactly 4:3, with its origin at 
 
 The supply straps keep the grid's pitch of 10.8 um from the core's lower left corner. ``make compact-views`` writes the same set of views as ``make views`` into ``build/compact/views`` from the derivative's final files, with the updated kit's cells and extraction rules. Up to commit d876fd4, ``make compact`` wrote no view: ``compact-views`` was declared phony, and make takes no pattern rule for a phony target, so it did nothing without a word in runs 036 and 038. It now has a rule of its own, and ``make compact-views`` on run 038's final database wrote the GDS, LEF, netlist, the Liberty view and parasitics of each corner and the constraints of each mode.
 
-Run 038 is the derivative's build that passes sign-off, but not its own skew check, and it is not released. Its clock latencies, counted as for the release above:
+Run 039 is the derivative's build that passes sign-off and every own check (``runs/039_compact_build.rst``). It is not released. Its clock latencies, counted as for the release above, are from the Liberty sessions of its ``make compact-views``:
 
-.. list-table:: Clock latency of the derivative (run 038)
+.. list-table:: Clock latency of the derivative (run 039)
    :header-rows: 1
 
    * - Clock
@@ -372,33 +372,35 @@ Run 038 is the derivative's build that passes sign-off, but not its own skew che
      - Latest
    * - ``clk``
      - SS
-     - 605.7 ps
-     - 553.7 ps
-     - 658.7 ps
+     - 619.0 ps
+     - 575.0 ps
+     - 656.7 ps
    * - ``clk``
      - TT
-     - 464.0 ps
-     - 424.2 ps
-     - 512.7 ps
+     - 473.6 ps
+     - 440.7 ps
+     - 510.7 ps
    * - ``clk``
      - FF
-     - 383.2 ps
-     - 350.3 ps
-     - 429.0 ps
+     - 390.6 ps
+     - 359.2 ps
+     - 427.2 ps
    * - ``hclk``
      - SS
-     - 197.0 ps
+     - 197.5 ps
      - 171.2 ps
-     - 220.5 ps
+     - 221.7 ps
    * - ``hclk``
      - TT
-     - 151.1 ps
+     - 151.5 ps
      - 130.4 ps
-     - 171.8 ps
+     - 172.9 ps
    * - ``hclk``
      - FF
-     - 124.5 ps
+     - 124.9 ps
      - 107.7 ps
-     - 143.7 ps
+     - 144.8 ps
 
-The derivative's core clock tree is deeper than the release's: its mean ``clk`` latency is 148.4 ps longer at SS, 113.3 ps at TT and 94.0 ps at FF, and its ``hclk`` latency 21.3 ps longer at SS. A level above that takes either outline under the name ``delphinium_mmu`` balances its tree to the views of the one it places. The last post-route round of commit 02ef212 pushes early subtrees toward the latest sink, which moved the mean flop 12.7 ps later at SS in its trial on run 038's wires (run 037); a build of that commit will give its own figures.
+The derivative's core clock tree is deeper than the release's. Its mean ``clk`` latency is 161.7 ps longer at SS, 122.9 ps at TT and 101.4 ps at FF, and its ``hclk`` latency is 21.8 ps longer at SS. A level above that takes either outline under the name ``delphinium_mmu`` balances its tree to the views of the one it places.
+
+Run 038, the build before, had a mean ``clk`` latency of 605.7 ps at SS, 464.0 ps at TT and 383.2 ps at FF. The last post-route round of commit 02ef212 pushes early subtrees toward the latest sink. In run 039 it moved the mean flop 13.3 ps later at SS, 9.6 ps at TT and 7.4 ps at FF.

@@ -41,3 +41,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 036,12,derivative's first build through sign-off (SIGNOFF FAIL: setup -56.6 ps at SS; hold -16.5 ps at FF; clock slew 72.1 ps at TT; one pin at 460.9 ps; own skew 112.8 ps) beside release 1.1's frozen design rebuilt with equal DEF netlist and wires (SIGNOFF PASS 29 passed),47423,,-56.6,-102.0,-16.5,0,0,30919,,036_compact_first_build.rst
 037,12,derivative's post-route clock in trials on run 036's route and run 038's second-round wires: estimates of changed nets (skew 96.4 to 90.6 ps after round 1); split buffer beside the driver (112.5 ps; reverted); the last round's push toward the latest sink gives 63.3 ps at SS and 58.7 ps at FF with setup +7.8 ps and hold +1.5 ps,,,7.8,0.0,1.5,,0,30919,,037_compact_clock_trials.rst
 038,12,derivative built with the estimates of changed nets (c5cb37e): SIGNOFF PASS delphinium_mmu_compact 28 passed under --record; own skew check fails at 87.1 ps at SS,47423,61404,63.4,0.0,0.4,0,0,30919,67.6,038_compact_build.rst
+039,12,derivative built with the last round's push toward the latest sink (02ef212): SIGNOFF PASS delphinium_mmu_compact 28 passed under --record; every own check passes with skew 63.3 ps at SS and 58.7 ps at FF,47423,67824,7.8,0.0,1.5,0,0,30919,69.1,039_compact_build.rst
+040,12,release 1.1's route stage run eight times from run 030's 6_cts.odb with nothing changed: three different 7_global_route.odb files and run 030's in two,,,,,,,,,,040_route_stage_repeats.rst

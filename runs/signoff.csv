@@ -32,19 +32,19 @@ delphinium_mmu_compact,bench_invalidation_cycles,557
 delphinium_mmu_compact,bench_lookups_per_kcycle,1000
 delphinium_mmu_compact,bench_workload_begin_ns,3841
 delphinium_mmu_compact,bench_workload_end_ns,8285
-delphinium_mmu_compact,cell_area_um2,9322.38
+delphinium_mmu_compact,cell_area_um2,9797.82
 delphinium_mmu_compact,core_area_um2,30918.9
 delphinium_mmu_compact,die_area_um2,32248.6
 delphinium_mmu_compact,excepted_endpoints,1082
 delphinium_mmu_compact,exceptions,11
-delphinium_mmu_compact,hold_slack_ns,0.000398
+delphinium_mmu_compact,hold_slack_ns,0.001542
 delphinium_mmu_compact,max_delays_ns,1.111
 delphinium_mmu_compact,period_ns,1.111
-delphinium_mmu_compact,power_mw,95.7221
-delphinium_mmu_compact,setup_slack_ns,0.063352
+delphinium_mmu_compact,power_mw,95.8966
+delphinium_mmu_compact,setup_slack_ns,0.007824
 delphinium_mmu_compact,synth_cells,47423
 delphinium_mmu_compact,timed_endpoints,46442
-delphinium_mmu_compact,wire_length_um,622819
+delphinium_mmu_compact,wire_length_um,629192
 delphinium_mmu_eco,bench_clear_cycles,522
 delphinium_mmu_eco,bench_cycles,9053
 delphinium_mmu_eco,bench_hit_latency_cycles,6

@@ -11,18 +11,24 @@ Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=1
 - **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
 - **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
 
-`signoff/pending` lists the derivative's own skew check (87.1 ps at SS in run 038, against 80 ps) and the frozen database's rebuild (run 035); release 1.1's two levels have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; `SIGNOFF PASS delphinium_mmu_eco: 30 passed` (its own checks of that run had not ended when this was written).
+`signoff/pending` lists one row, the frozen database's rebuild (runs 035 and 040). Release 1.1's two levels and the derivative's build of run 039 have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; `SIGNOFF PASS delphinium_mmu_eco: 30 passed` (its own checks of that run had not ended when this was written).
 
-## Compact derivative (in progress, not signed off)
+## Compact derivative (passes sign-off in run 039; not released)
 
-The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels. It has not been made, and the derivative is not signed off: its first build fails sign-off (run 036).
+The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels in one `make signoff` with `--release`, and it has not been made. The derivative's third build (run 039) passes `signoff run --record` and every own check, and its figures are the derivative's rows of `runs/signoff.csv`. It has not been judged under `--release`.
 
 - **Floorplan (run 032):** the plan's arrangement, with the twelve-macro array as released, `realm_context` in the west strip below the west pins, and the walk cache in one row against the north edge. Placed setup at SS +65.9 ps with the context macro below the pins, against -1.5 ps above them; global route without overflow (+29.3 ps at SS). The floorplan and scan check passes on the placed derivative and fails its own spoiled case on all five of its faults, and `signoff run --early` passes on the placed database (commit 8e32233).
 - **Trial route (run 033) and its sign-off (run 035):** the trial's final database failed sign-off on signal slew (10 pins at SS, worst 354.7 ps) and on one clock leaf (107.28 ps at TT), and passed every other group. The derivative's last post-route round now mends clock slew, signal slew and capacitance at every corner and then hold, with the far loads of strong buffers split; on the trial's second-round wires it left no pin over its limit after its own route (run 035).
 - **First build (run 036, commit 1411038, 5 threads): `SIGNOFF FAIL delphinium_mmu_compact: 25 passed; failed: slack, clocks, electrical, record`.** Setup -56.6 ps at SS, hold -16.5 ps at FF, clock slew 72.1 ps at TT, one pin at 460.9 ps of slew at SS; own skew check 112.8 ps at SS and `realm_context`'s clock pin 11.4 ps early. The causes were read from the databases: the post-route clock balancing ran `detailed_placement` on every cell, so rounds 1 and 2 moved 148 and 795 cells whose master had not changed and routed their nets again, clock leaves among them, which came back with up to twice their wire; and the load split took a BUFx3 whose input a NOR2x1 drives. Commit a9a1f63 makes the derivative's balancing legalize only new and resized cells and the split take only BUFx12 and up; the derivative has not been built with them.
-- **Post-route clock trials (run 037):** by hand, on run 036's route and on run 038's second-round wires. The latest sinks were those that the slew split had moved to new buffers at the far ends of the walker's miss-table leaves: read from the extracted wires, such a buffer was timed at its driver's output, 43.5 ps before its routed arrival, and the balancing padded its subtree as early. Commit c5cb37e times every net whose pins differ from its extracted wires on the placement estimate (round 1's skew from 96.4 to 90.6 ps at SS). A split buffer beside the leaf's driver made it worse (112.5 ps; reverted), and so did a second balancing of the last round with the balancer's own target (87.9 ps on run 038's wires, two pins 1.6 ps over their slew limit; reverted). The last round's push toward the latest sink, commit 02ef212, gave 63.3 ps at SS and 58.7 ps at FF on run 038's wires, with setup +7.8 ps at SS and hold +1.5 ps at FF after its route; no build has run with it.
-- **Second build (run 038, commit c5cb37e, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `signoff run --record`, whose figures are the derivative's rows of `runs/signoff.csv` (the sign-off run within `make compact-signoff` before it failed only on the stale pending rows of run 036 and the missing record). Setup +63.4 / +211.5 / +279.6 ps and hold +16.1 / +13.3 / +0.4 ps at SS / TT / FF, clock slew 54.8 ps at TT, no signal pin over its limit (worst 269.9 ps at SS), IR drop 1.31% / 1.56%, 95.7 mW, 67.6% utilization of the core. Own checks: the floorplan and scan check, scan shift, SLVT share (0.31%), idle power (11.2%) and banned masters (none among 371,343 instances) pass; **the skew check fails, 87.1 ps at SS** (68.9 ps at FF passes; macro clock pins at most 5.4 ps early). The derivative is therefore not signed off. Its routed picture is `runs/038_routed_compact.png`, its worst paths `runs/038_paths_compact.rst`, and its views and clock latencies are in `doc/integration.rst` (mean `clk` latency 605.7 ps at SS, 148.4 ps longer than the release's).
-- **Release 1.1's frozen database (run 035):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. The same scripts and inputs gave run 030's bytes in some runs and run 034's in others, with environments that differed in the number of variables or in one character of the clone's name; what decides it was not found, and the flow cannot choose it.
+- **Post-route clock trials (run 037):** by hand, on run 036's route and on run 038's second-round wires. The latest sinks were those that the slew split had moved to new buffers at the far ends of the walker's miss-table leaves: read from the extracted wires, such a buffer was timed at its driver's output, 43.5 ps before its routed arrival, and the balancing padded its subtree as early. Commit c5cb37e times every net whose pins differ from its extracted wires on the placement estimate (round 1's skew from 96.4 to 90.6 ps at SS). A split buffer beside the leaf's driver made it worse (112.5 ps; reverted), and so did a second balancing of the last round with the balancer's own target (87.9 ps on run 038's wires, two pins 1.6 ps over their slew limit; reverted). The last round's push toward the latest sink, commit 02ef212, gave 63.3 ps at SS and 58.7 ps at FF on run 038's wires, with setup +7.8 ps at SS and hold +1.5 ps at FF after its route. Run 039 built it.
+- **Second build (run 038, commit c5cb37e, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `signoff run --record`, whose figures are the derivative's rows of `runs/signoff.csv` (the sign-off run within `make compact-signoff` before it failed only on the stale pending rows of run 036 and the missing record). Setup +63.4 / +211.5 / +279.6 ps and hold +16.1 / +13.3 / +0.4 ps at SS / TT / FF, clock slew 54.8 ps at TT, no signal pin over its limit (worst 269.9 ps at SS), IR drop 1.31% / 1.56%, 95.7 mW, 67.6% utilization of the core. Own checks: the floorplan and scan check, scan shift, SLVT share (0.31%), idle power (11.2%) and banned masters (none among 371,343 instances) pass; **the skew check fails, 87.1 ps at SS** (68.9 ps at FF passes; macro clock pins at most 5.4 ps early). That build is therefore not signed off. Its routed picture is `runs/038_routed_compact.png` and its worst paths are in `runs/038_paths_compact.rst`. Its mean `clk` latency was 605.7 ps at SS.
+- **Third build (run 039, commit 02ef212, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `--record`, within `make compact-signoff`, and every own check passes. Its databases up to the second post-route round equal run 038's byte for byte. The last round pushes the core clock toward its latest sink, upsizes the clock buffers of the two walk-cache data macros, and mends hold with a 20 ps margin.
+  - Setup +7.8 / +213.4 / +282.8 ps and hold +25.3 / +21.0 / +1.5 ps at SS / TT / FF. Clock slew 56.1 ps at TT. No signal pin is over its limit (worst 310.7 ps at SS, limit 320 ps).
+  - IR drop 1.32% / 1.57%, 95.9 mW, 67,824 placed cells, 69.1% utilization of the core.
+  - Own checks: **skew 63.3 ps at SS and 58.7 ps at FF**, with the earliest macro clock pin 4.5 ps early. SLVT share 0.28%, idle power 11.4%, no banned master among 361,994 instances. The floorplan and scan check passes, and its spoiled case fails on all five faults. Scan shift passes.
+  - The margins are thin: 7.8 ps of setup at SS and 1.5 ps of hold at FF. The final database has 6,378 more instances named `hold*` than run 038's, and 5.1% more cell area. The tool's summary counts 275 hold buffers in the round, and the difference was not traced.
+  - Its routed picture is `runs/039_routed_compact.png`, and its worst paths are in `runs/039_paths_compact.rst`. Its views and clock latencies are in `doc/integration.rst`: mean `clk` latency 619.0 ps at SS, 161.7 ps longer than the release's.
+- **Release 1.1's frozen database (run 035):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. Run 040 ran the route stage eight times from run 030's `6_cts.odb`, with the same scripts, folder, environment and threads. It gave three different databases, run 030's in two of them, with address-space randomization on and off alike. The bytes therefore do not follow from the stage's inputs, and the flow cannot choose them.
 
 ## Earlier releases
 
@@ -60,22 +66,22 @@ Every figure is from run 030, the release run of release 1.1 (commit 47085c4, `r
 
 ![Congestion of global routing, run 030](runs/030_congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 030's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The routed ECO of run 030 is `runs/030_routed_eco.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/030_paths.rst` for the frozen design and `runs/030_paths_eco.rst` for the ECO. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels on run 029's build, against which run 030's `record` items compared.
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 030's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The routed ECO of run 030 is `runs/030_routed_eco.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/030_paths.rst` for the frozen design and `runs/030_paths_eco.rst` for the ECO. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for release 1.1's two levels on run 029's build, against which run 030's `record` items compared, and those of the derivative from run 039.
 
 ## Status
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, and release 1.1 (commit 47085c4, run 030), built by one `make signoff` from a clean checkout, whose two levels both pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record).
 
-Open: the compact derivative and release 1.2. The derivative's floorplan, placement and global route are judged (run 032); its first build failed sign-off (run 036), and its second passes `signoff run --record` but fails the own skew check at 87.1 ps at SS (run 038). The flow's last post-route round now pushes the core clock toward its latest sink (commit 02ef212), which gave 63.3 ps in a trial on run 038's wires (run 037); it has to be built, signed off and recorded before release 1.2 is made. Release 1.1's levels rebuild with equal DEF, netlist and wires (runs 034 and 036), but the frozen database not byte for byte (run 035). The weaknesses below stand, each with its figure.
+Open: release 1.2. The compact derivative's third build (run 039, commit 02ef212's flow) passes `signoff run --record` and every own check, and its figures are recorded. It has not passed `--release` within one clean `make signoff` of all three levels, which release 1.2 needs. Release 1.1's levels rebuild with equal DEF, netlist and wires (runs 034 and 036), but the frozen database not byte for byte. Run 040 gave run 030's bytes in two of eight runs of the route stage from the same inputs. The weaknesses below stand, each with its figure.
 
 Weak, or not done:
 
-- Release 1.1's frozen final database does not rebuild byte for byte in every run: runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points, and trials of the route stage gave run 030's bytes in some environments and not in others (run 035). The release asks for the database to be unchanged; this is open, and its cause inside OpenROAD was not found.
-- The derivative's own skew check fails in its last build (87.1 ps at SS, run 038). The fix in the flow (commit 02ef212) was tried on one database only, and its margins there were thin: setup +7.8 ps at SS and hold +1.5 ps at FF after the round's route, 2 clock sinks at 61.0 ps at the worst corner, and the push loop alternates one subtree between padded and unpadded until its last round (run 037). Run 038 passed sign-off with hold +0.4 ps at FF.
-- Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now; run 038's views were written afterwards on its build folder.
-- The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037); the cause was not traced, and the derivative's margin of 20 ps was set from those figures.
-- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. In run 038 the derivative took 2 h 37 min from synthesis to GDS at 5 threads beside other runs, 43 minutes of it in its detailed route; in run 036 it took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
-- The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033, 036 and 038) and route at the second or third attempt; the retry allows four.
+- Release 1.1's frozen final database does not rebuild byte for byte in every run. Runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points (run 035). Eight runs of the route stage from the same inputs, scripts, folder and environment gave three different databases, run 030's in two of them (run 040). The release asks for the database to be unchanged. This is open: a release run reproduces run 030's bytes only by chance, and the cause inside OpenROAD was not found.
+- The derivative passes with thin margins (run 039): setup +7.8 ps at SS on the walker's clock-gate enable, and hold +1.5 ps at FF into a TLB tag macro. The push loop alternates one subtree between padded and unpadded until its last pass, as in its trial (run 037). A release run reproduces these figures only if its derivative's databases equal run 039's; runs 038 and 039 were equal up to the second round.
+- Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now: run 038's views were written afterwards on its build folder, and run 039's within `make compact-signoff`.
+- The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037), and 18.5 ps in run 039. The cause was not traced, and the derivative's margin of 20 ps was set from the trials' figures.
+- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. In run 038 the derivative took 2 h 37 min from synthesis to GDS at 5 threads beside other runs, 43 minutes of it in its detailed route. In run 039 it took 2 h 28 min from round 1's extraction through its last own check; in run 036 it took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
+- The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033, 036, 038 and 039) and route at the second or third attempt; the retry allows four.
 
 - `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
 - The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
