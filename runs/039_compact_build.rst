@@ -20,10 +20,32 @@ Stages
   2. The macro step upsized the clock buffers of the two walk-cache data macros (4.9 and 4.8 ps early) to BUFx8. After it, on the estimates, 16 of the 17 macro clock pins were 0.2 to 13.3 ps later than the mean flop, and ``walker.walk_cache.walk_tag_way0.ram/clk`` was 2.3 ps early, under the step's 4 ps threshold.
   3. With the estimates and the wires read again: setup +34.9 ps at SS, hold -10.2 ps at FF.
   4. ``repair_design`` at each corner: 2 buffers. The load split moved 17 far loads of ``net3466`` (a BUFx16f) to ``postroute_load_split_1``.
-  5. Hold repair with the 20 ps margin: 6,541 endpoints under the margin and 275 hold buffers, as the tool reports them. The repair left setup +6.3 ps at SS and hold +20.0 ps at FF.
+  5. Hold repair with the 20 ps margin: 6,541 endpoints under the margin. The tool's summary reports 275 hold buffers. The database has 6,494 more instances named ``hold*`` after the round than before it (11,993 against 5,499). The repair left setup +6.3 ps at SS and hold +20.0 ps at FF.
   6. The route: first attempt, no violation, 18 min 40 s for the detailed route.
 - The final stage read +7.8 / +212.1 / +280.7 ps of setup and +25.3 / +23.3 / +1.5 ps of hold at SS / TT / FF. Its figures equal those of the trial of run 037 (trial E2) on the same second-round wires.
-- Cells: the final database holds 11,993 instances named ``hold*`` against 5,615 in run 038. It also holds 117 ``clkbuf_balance*`` buffers, which run 038 lacks. Sign-off counts 67,824 placed cells against 61,404, and 9,797.8 um2 of cell area against 9,322.4 um2 (+5.1%). The tool's summary lines (275 hold buffers in round 3) do not account for the 6,378 extra hold instances. This was not traced further: the count is read from the database.
+- Cells: the final database holds 11,993 instances named ``hold*`` against 5,615 in run 038. It also holds 117 ``clkbuf_balance*`` buffers, which run 038 lacks. Sign-off counts 67,824 placed cells against 61,404, and 9,797.8 um2 of cell area against 9,322.4 um2 (+5.1%).
+- The tool's hold summary (RSZ-0032) gives fewer buffers than the database gains, in every round that was counted. The counts come from each stage's database in runs 038 and 039:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Step
+       - RSZ-0032 reports
+       - ``hold*`` instances added in the database
+     * - Route stage (both runs)
+       - 298
+       - 298
+     * - Rounds 1 and 2 (both runs)
+       - 4 and 11
+       - 96
+     * - Round 3, run 038 (10 ps margin)
+       - 72
+       - 116
+     * - Round 3, run 039 (20 ps margin)
+       - 275
+       - 6,494
+
+  The database counts are the figures that stand. Why the summary is lower was not found, as OpenROAD's source is not on this machine.
 
 Sign-off
 --------
@@ -84,4 +106,4 @@ What this run did not do
 ------------------------
 
 - It is not a release run. It judged the derivative alone, not beside the release's chain within one ``make signoff``, and it ran ``--record``, not ``--release``.
-- The cause of the extra hold instances, against the tool's count, was not traced.
+- Why the tool's hold summary gives fewer buffers than the database gains was not found.

@@ -26,7 +26,7 @@ The next product is the same frozen RTL on the updated kit in a die 11.4% smalle
   - Setup +7.8 / +213.4 / +282.8 ps and hold +25.3 / +21.0 / +1.5 ps at SS / TT / FF. Clock slew 56.1 ps at TT. No signal pin is over its limit (worst 310.7 ps at SS, limit 320 ps).
   - IR drop 1.32% / 1.57%, 95.9 mW, 67,824 placed cells, 69.1% utilization of the core.
   - Own checks: **skew 63.3 ps at SS and 58.7 ps at FF**, with the earliest macro clock pin 4.5 ps early. SLVT share 0.28%, idle power 11.4%, no banned master among 361,994 instances. The floorplan and scan check passes, and its spoiled case fails on all five faults. Scan shift passes.
-  - The margins are thin: 7.8 ps of setup at SS and 1.5 ps of hold at FF. The final database has 6,378 more instances named `hold*` than run 038's, and 5.1% more cell area. The tool's summary counts 275 hold buffers in the round, and the difference was not traced.
+  - The margins are thin: 7.8 ps of setup at SS and 1.5 ps of hold at FF. The last round's hold repair with the 20 ps margin added 6,494 instances named `hold*`, against 116 in run 038, for 5.1% more cell area. The tool's summary line counts only 275; it gives fewer than the database in every round counted (`runs/039_compact_build.rst`).
   - Its routed picture is `runs/039_routed_compact.png`, and its worst paths are in `runs/039_paths_compact.rst`. Its views and clock latencies are in `doc/integration.rst`: mean `clk` latency 619.0 ps at SS, 161.7 ps longer than the release's.
 - **Release 1.1's frozen database (run 035):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. Run 040 ran the route stage eight times from run 030's `6_cts.odb`, with the same scripts, folder, environment and threads. It gave three different databases, run 030's in two of them, with address-space randomization on and off alike. The bytes therefore do not follow from the stage's inputs, and the flow cannot choose them.
 
