@@ -25,7 +25,8 @@ $(CHECKS)/database.sum: FORCE $(CHECK_DB)
 # The kit's models come in its RVT flavour only, so the LVT and SLVT ones are renamed copies.
 # Its files repeat one set of primitives, which Icarus needs once and ahead of their use.
 # Flops and latches get 10 ps from clock to output, so that a clock that passes a few more
-# zero-delay gates than its neighbour's cannot shift twice.
+# zero-delay gates than its neighbour's cannot shift twice. Like the logic models below, the file is shared by the
+# levels and written under a name of its own before it is moved into place.
 $(CELL_MODELS): $(KIT)/kit.stamp
 	mkdir -p $(@D)
 	{ \
@@ -35,11 +36,12 @@ $(CELL_MODELS): $(KIT)/kit.stamp
 	      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g; s/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /" $(PLATFORM)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v | $(DROP_PRIMITIVES); \
 	    done; \
 	  done; \
-	} > $@
+	} > $@.$$$$ && mv $@.$$$$ $@
 
 # For Verilator, which can't run the kit's flop primitives without delays and is slow with them,
 # each sequential cell of the kit takes the behaviour of its family from idle_power_cells.v.
-# A cell of a family that the file lacks has no model, and Verilator stops on it.
+# A cell of a family that the file lacks has no model, and Verilator stops on it. The file is shared by the levels,
+# whose checks may run side by side in make signoff, so it is written under a name of its own and then moved.
 $(LOGIC_MODELS): $(KIT)/kit.stamp tests/checks/idle_power_cells.v
 	mkdir -p $(@D)
 	for flavour in R L SL; do \
@@ -50,7 +52,7 @@ $(LOGIC_MODELS): $(KIT)/kit.stamp tests/checks/idle_power_cells.v
 	    awk -v family=$${cell%%x[0-9]*} -v name=$${cell%_R}_$$flavour '$$1 == "module" && $$2 == family {copy = 1; $$2 = name} copy {print} /^endmodule/ {copy = 0}' \
 	      tests/checks/idle_power_cells.v; \
 	  done; \
-	done > $@
+	done > $@.$$$$ && mv $@.$$$$ $@
 
 # netlist and chain trace of the database in folder $(1)
 define scan_trace
