@@ -149,7 +149,10 @@ signoff_level = $(if $(and $(filter --release,$(2)),$(filter --record,$(2))),\
 	$(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(filter-out --release,$(2)) $(3) && $(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(filter-out --record,$(2)) $(3),\
 	$(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(2) $(3))
 
-release-signoff: $(FLOW)/8_final.gds views
+# The views are made from the recipe, after the final stage: make signoff runs with two jobs, and as a second
+# prerequisite they would be started beside the final stage and stop on its netlist and wires, which do not exist yet.
+release-signoff: $(FLOW)/8_final.gds
+	$(MAKE) --no-print-directory views
 	status=0; \
 	$(call signoff_level,signoff/delphinium_mmu.toml,$(SIGNOFF_ARGS),--out build/signoff/full) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
