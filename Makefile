@@ -31,8 +31,9 @@ SIM_CELL_MODEL := $(KIT)/verilog/asap7sc7p5t_SEQ_LVT_TT.v
 
 .PHONY: kit synth floorplan pins pdn place flow early picture check-floorplan check-floorplan-bad clean-flow FORCE
 
-# A stage reruns only when the content of one of its inputs changes.
-fingerprint = mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A stage reruns only when the content of one of its inputs changes. The sum is first written under the shell's
+# process number, since make signoff's two jobs can reach the same stage's sum from two makes at once.
+fingerprint = mkdir -p $(@D); sha256sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # run-time copy of the kit
 kit: $(KIT)/kit.stamp
