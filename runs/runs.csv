@@ -43,3 +43,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 038,12,derivative built with the estimates of changed nets (c5cb37e): SIGNOFF PASS delphinium_mmu_compact 28 passed under --record; own skew check fails at 87.1 ps at SS,47423,61404,63.4,0.0,0.4,0,0,30919,67.6,038_compact_build.rst
 039,12,derivative built with the last round's push toward the latest sink (02ef212): SIGNOFF PASS delphinium_mmu_compact 28 passed under --record; every own check passes with skew 63.3 ps at SS and 58.7 ps at FF,47423,67824,7.8,0.0,1.5,0,0,30919,69.1,039_compact_build.rst
 040,12,release 1.1's route stage run eight times from run 030's 6_cts.odb with nothing changed: three different 7_global_route.odb files and run 030's in two,,,,,,,,,,040_route_stage_repeats.rst
+041,12,release 1.1's chain rebuilt from run 036's route with the present scripts (frozen DEF and netlist and the ECO's DEF netlist round record and wires equal run 030's); signoff run --release on copies of three finished builds: SIGNOFF PASS delphinium_mmu 29 / delphinium_mmu_eco 30 / delphinium_mmu_compact 29,,,,,,,,,,041_signoff_rehearsal.rst

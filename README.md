@@ -11,7 +11,7 @@ Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=1
 - **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
 - **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
 
-`signoff/pending` lists one row, the frozen database's rebuild (runs 035 and 040). Release 1.1's two levels and the derivative's build of run 039 have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; `SIGNOFF PASS delphinium_mmu_eco: 30 passed` (its own checks of that run had not ended when this was written).
+`signoff/pending` lists one row, the frozen database's rebuild (runs 035 and 040). Release 1.1's two levels and the derivative's build of run 039 have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; `SIGNOFF PASS delphinium_mmu_eco: 30 passed` (its own checks of that run had not ended when this was written). Run 041 rebuilt both levels from run 036's routed database with the present scripts, which the derivative's work changed since. The frozen design's DEF and netlist, and the ECO's DEF, netlist, round record and wires, equal run 030's. On copies of finished builds, `signoff run --release` passed all three levels: `SIGNOFF PASS delphinium_mmu: 29 passed`, `delphinium_mmu_eco: 30 passed` and `delphinium_mmu_compact: 29 passed` (run 039's derivative). That was not a release run.
 
 ## Compact derivative (passes sign-off in run 039; not released)
 
@@ -72,7 +72,7 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, and release 1.1 (commit 47085c4, run 030), built by one `make signoff` from a clean checkout, whose two levels both pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record).
 
-Open: release 1.2. The compact derivative's third build (run 039, commit 02ef212's flow) passes `signoff run --record` and every own check, and its figures are recorded. It has not passed `--release` within one clean `make signoff` of all three levels, which release 1.2 needs. Release 1.1's levels rebuild with equal DEF, netlist and wires (runs 034 and 036), but the frozen database not byte for byte. Run 040 gave run 030's bytes in two of eight runs of the route stage from the same inputs. The weaknesses below stand, each with its figure.
+Open: release 1.2. The compact derivative's third build (run 039, commit 02ef212's flow) passes `signoff run --record` and every own check, and its figures are recorded. On a copy of that build it passes `signoff run --release` (run 041). It has not passed `--release` within one clean `make signoff` of all three levels, which release 1.2 needs. Release 1.1's levels rebuild with equal DEF, netlist and wires (runs 034 and 036), but the frozen database not byte for byte. Run 040 gave run 030's bytes in two of eight runs of the route stage from the same inputs. The weaknesses below stand, each with its figure.
 
 Weak, or not done:
 
@@ -80,7 +80,11 @@ Weak, or not done:
 - The derivative passes with thin margins (run 039): setup +7.8 ps at SS on the walker's clock-gate enable, and hold +1.5 ps at FF into a TLB tag macro. The push loop alternates one subtree between padded and unpadded until its last pass, as in its trial (run 037). A release run reproduces these figures only if its derivative's databases equal run 039's; runs 038 and 039 were equal up to the second round.
 - Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now: run 038's views were written afterwards on its build folder, and run 039's within `make compact-signoff`.
 - The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037), and 18.5 ps in run 039. The cause was not traced, and the derivative's margin of 20 ps was set from the trials' figures.
-- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make; it has not run whole. In run 038 the derivative took 2 h 37 min from synthesis to GDS at 5 threads beside other runs, 43 minutes of it in its detailed route. In run 039 it took 2 h 28 min from round 1's extraction through its last own check; in run 036 it took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
+- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make. It has not run whole. Reading its rules for two jobs found two faults and one hazard, fixed in commits 6d59a80, d6bd225 and ad36878:
+  - The frozen level's views were a second prerequisite of its sign-off. Two jobs would have started them beside the final stage, before its netlist and wires existed. A small makefile of the same shape stopped on 'No rule to make target'.
+  - The derivative's two floorplan checks ran side by side and wrote the same stage sums under one temporary name. On run 039's build, 2 of 3 runs stopped on `mv: cannot stat build/compact/pins.sum.new`. With the fix, 4 of 4 passed.
+  - The hazard: the levels' checks wrote the shared cell models in place, where a check beside them could read a half-written file. This was not seen to happen.
+- In run 038 the derivative took 2 h 37 min from synthesis to GDS at 5 threads beside other runs, 43 minutes of it in its detailed route. In run 039 it took 2 h 28 min from round 1's extraction through its last own check. In run 036 it took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
 - The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033, 036, 038 and 039) and route at the second or third attempt; the retry allows four.
 
 - `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
