@@ -353,6 +353,6 @@ Run 039 adds the last round's push toward the latest sink (commit 02ef212). Its 
 
 .. figure:: ../runs/039_routed_compact.png
 
-   The derivative routed, run 039. It passes sign-off and every own check. It is not released.
+   The derivative routed, run 039. It passes sign-off and every own check. Release 1.2's run 042 rebuilt the same final database and drew the same picture, byte for byte.
 
 The densest wiring lies over the array's west column and the channel beside it, between the walker's logic in the west strip and the macros, as in runs 036 and 038 (``runs/036_routed_compact.png``, ``runs/038_routed_compact.png``).

@@ -3,7 +3,7 @@ Delphinium-MMU integration notes
 
 Delphinium-MMU is delivered to the cluster as one hard block, ``delphinium_mmu``, built flat on ASAP7 with its 17 SRAM macros inside. The level above places it as a macro, connects its four port groups, two clocks, two resets and two supplies, and times it through the Liberty views described below. The behaviour at the ports is specified in interface.rst, and the internal structure in plan.rst and floorplan.rst.
 
-Figures of both levels come from run 030 (``runs/030_release.rst``), the release run of release 1.1 (commit 47085c4), which rebuilt both from a clean checkout with one ``make signoff`` and judged each under ``--release``: the frozen design, whose final database is release 1.0's byte for byte (run 024), and its ECO for the updated kit, whose DEF, netlist and extracted wires equal run 029's. Every timing and power figure rests on the typical-only macro models and is therefore an estimate (see `Macro models`_).
+Figures of both levels come from run 030 (``runs/030_release.rst``), the release run of release 1.1 (commit 47085c4), which rebuilt both from a clean checkout with one ``make signoff`` and judged each under ``--release``: the frozen design, whose final database is release 1.0's byte for byte (run 024), and its ECO for the updated kit, whose DEF, netlist and extracted wires equal run 029's. Run 042, the release run of release 1.2 (commit 301526b), rebuilt both levels with the same DEF, netlist, extracted wires and sign-off figures, and built the compact derivative beside them (section `Compact derivative`_). Every timing and power figure rests on the typical-only macro models and is therefore an estimate (see `Macro models`_).
 
 Outline and pins
 ----------------
@@ -360,7 +360,7 @@ The block is a rectangle of 207.36 x 155.52 um, exactly 4:3, with its origin at 
 
 The supply straps keep the grid's pitch of 10.8 um from the core's lower left corner. ``make compact-views`` writes the same set of views as ``make views`` into ``build/compact/views`` from the derivative's final files, with the updated kit's cells and extraction rules. Up to commit d876fd4, ``make compact`` wrote no view: ``compact-views`` was declared phony, and make takes no pattern rule for a phony target, so it did nothing without a word in runs 036 and 038. It now has a rule of its own, and ``make compact-views`` on run 038's final database wrote the GDS, LEF, netlist, the Liberty view and parasitics of each corner and the constraints of each mode.
 
-Run 039 is the derivative's build that passes sign-off and every own check (``runs/039_compact_build.rst``). It is not released. Its clock latencies, counted as for the release above, are from the Liberty sessions of its ``make compact-views``:
+Run 039 is the derivative's build that passes sign-off and every own check (``runs/039_compact_build.rst``). Release 1.2's run 042 (``runs/042_release.rst``) rebuilt its final database byte for byte and signed it off under ``--release``, and its views equal run 039's but for dates. Its clock latencies, counted as for the release above, are from the Liberty sessions of its ``make compact-views``:
 
 .. list-table:: Clock latency of the derivative (run 039)
    :header-rows: 1

@@ -44,3 +44,4 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 039,12,derivative built with the last round's push toward the latest sink (02ef212): SIGNOFF PASS delphinium_mmu_compact 28 passed under --record; every own check passes with skew 63.3 ps at SS and 58.7 ps at FF,47423,67824,7.8,0.0,1.5,0,0,30919,69.1,039_compact_build.rst
 040,12,release 1.1's route stage run eight times from run 030's 6_cts.odb with nothing changed: three different 7_global_route.odb files and run 030's in two,,,,,,,,,,040_route_stage_repeats.rst
 041,12,release 1.1's chain rebuilt from run 036's route with the present scripts (frozen DEF and netlist and the ECO's DEF netlist round record and wires equal run 030's); signoff run --release on copies of three finished builds: SIGNOFF PASS delphinium_mmu 29 / delphinium_mmu_eco 30 / delphinium_mmu_compact 29,,,,,,,,,,041_signoff_rehearsal.rst
+042,12,release 1.2: one make signoff of 301526b from a clean clone at 10 and 5 threads (frozen PASS 29 / ECO PASS 30 / derivative PASS 29 under --release; every own check passes; the derivative's figures are those of run 039 with setup +7.8 ps and hold +1.5 ps; frozen 8_final.odb equals run 036's and not run 030's),47423,67824,7.8,0.0,1.5,0,0,30919,69.1,042_release.rst

@@ -2,24 +2,29 @@
 
 Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core cluster of a confidential-computing server processor. Each core sends lookups that name an IPA page, a VMID, a plane and an access type, and the unit returns PA bits 43:12, memory attributes and the merged permissions of the primary tree and the plane's auxiliary tree, or a translation, permission or tree-synchronization fault. It holds a 4-way TLB of 1,024 entries, a permission cache, a walk cache and a table of 64 realm contexts in 17 SRAM macros, coalesces misses into 12 walk trackers, reads descriptors over its own channel, and is managed over AHB-Lite. It is built flat as `delphinium_mmu` on ASAP7, with a core clock of 900 MHz and a fabric clock of 450 MHz, by the project's own Yosys and OpenROAD flow.
 
-![Routed design of release 1.1, run 030](runs/030_routed.png)
+A compact derivative, `delphinium_mmu_compact`, builds the same frozen RTL on the updated kit in a die 11.4% smaller.
 
-## Release 1.1
+![Routed design of release 1.1 and 1.2, runs 030 and 042](runs/030_routed.png)
 
-Release 1.1 is commit 47085c4. Run 030 built it with one `make signoff THREADS=10 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`, started first in its session, from a fresh clone of that commit and a build folder of its own that was empty at the start, in 4 h 22 min with exit status 0 and no step by hand (`runs/030_release.rst`). The RTL is frozen (commit ba8010b, `WALK_TRACKERS` 12), and the core is fixed at 216.00 x 162.00 um in a die of exactly 4:3 (220.32 x 165.24 um).
+## Release 1.2
 
-- **Frozen design: signed off.** `signoff run signoff/delphinium_mmu.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check of the project passed. Its final database and netlist are release 1.0's, byte for byte.
-- **ECO for the late kit update: signed off.** `make eco` rebuilt the ECO from the frozen database with no step by hand, every detailed route at its first attempt, and `signoff run signoff/delphinium_mmu_eco.toml --release`, within `make signoff`, ended **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing; every own ECO check passed (no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros of the frozen design under their names, skew 58.7 ps at SS, idle power 8.8%). Its DEF, netlist and extracted wires equal run 029's: no withdrawn master, no pin over 288 ps of slew at any corner (worst 288.0 ps at SS), setup +45.7 ps at SS and hold +8.1 ps at FF.
+Release 1.2 is commit 301526b. Run 042 built and judged its three levels with one `make signoff THREADS=10 COMPACT_THREADS=5 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release`, started first in its session, from a fresh clone of that commit and a build folder of its own that was empty at the start (`runs/042_release.rst`). The release's chain of the frozen design and its ECO ran at 10 threads, and the derivative beside it at 5. It took 3 h 53 min with no step by hand. Its exit status was not kept: the log holds no error line of make, and it holds the three verdicts below and every own check's pass line.
 
-`signoff/pending` lists one row, the frozen database's rebuild (runs 035 and 040). Release 1.1's two levels and the derivative's build of run 039 have no sign-off miss. The commits after 47085c4 add the diagnostic scripts of runs 031 and 035 (`eco/trace_net.tcl`, `eco/slew_dump.tcl`, `eco/slew_shift.py`, `flow/pin_access_dump.py`), which no rule of the build runs, and then the level settings and the compact derivative below. Run 036 rebuilt release 1.1's frozen design from them with the same DEF, netlist and wires as run 030 and `SIGNOFF PASS delphinium_mmu: 29 passed`, and its ECO with the same DEF, netlist, round record and wires as run 030; `SIGNOFF PASS delphinium_mmu_eco: 30 passed` (its own checks of that run had not ended when this was written). Run 041 rebuilt both levels from run 036's routed database with the present scripts, which the derivative's work changed since. The frozen design's DEF and netlist, and the ECO's DEF, netlist, round record and wires, equal run 030's. On copies of finished builds, `signoff run --release` passed all three levels: `SIGNOFF PASS delphinium_mmu: 29 passed`, `delphinium_mmu_eco: 30 passed` and `delphinium_mmu_compact: 29 passed` (run 039's derivative). That was not a release run.
+- **Frozen design: signed off.** **`SIGNOFF PASS delphinium_mmu: 29 passed`**, with `record` passing, and every own check passes. Its figures, DEF, netlist and wires equal release 1.1's (run 030). Its final database does not: it differs from run 030's in 1,497 bytes of pin-access records, and equals run 036's (Status below).
+- **ECO for the late kit update: signed off.** **`SIGNOFF PASS delphinium_mmu_eco: 30 passed`**, with `record` passing, and every own check passes, among them no withdrawn master among 514,783 instances and all 10,962 registers and 17 macros of the frozen design under their names. Its DEF, netlist, round record and wires equal run 030's, and so do its figures.
+- **Compact derivative: signed off.** **`SIGNOFF PASS delphinium_mmu_compact: 29 passed`**, with `record` passing against run 039's figures, and every own check passes. Every database from the floorplan to the final one equals run 039's byte for byte. Setup +7.8 / +213.4 / +282.8 ps and hold +25.3 / +21.0 / +1.5 ps at SS / TT / FF, skew 63.3 ps at SS and 58.7 ps at FF, in a die of 207.36 x 155.52 um (32,248.6 um2, against 36,405.7 um2 for release 1.1).
 
-## Compact derivative (passes sign-off in run 039; not released)
+`signoff/pending` lists one row, `own_rebuild_frozen`: the frozen database's bytes, which the route stage does not repeat from the same inputs (runs 035, 040 and 042). No level has a sign-off miss.
 
-The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. Release 1.2 is to sign off all three levels in one `make signoff` with `--release`, and it has not been made. The derivative's third build (run 039) passes `signoff run --record` and every own check, and its figures are the derivative's rows of `runs/signoff.csv`. It has not been judged under `--release`.
+![Routed compact derivative of release 1.2, run 042 (byte for byte the picture of run 039)](runs/039_routed_compact.png)
+
+## Compact derivative (signed off in release 1.2)
+
+The next product is the same frozen RTL on the updated kit in a die 11.4% smaller, `delphinium_mmu_compact` (207.36 x 155.52 um, exactly 4:3, core 203.04 x 152.28 um), configured in `signoff/delphinium_mmu_compact.toml` with the locked limits of its level, and built by `make compact-<stage>` into `build/compact` from `flow/compact/`. The derivative's third build (run 039) passed `signoff run --record` and every own check, and its figures are the derivative's rows of `runs/signoff.csv`. Release 1.2's run 042 rebuilt run 039's databases byte for byte beside the release's chain and signed them off under `--release`. The runs that led there:
 
 - **Floorplan (run 032):** the plan's arrangement, with the twelve-macro array as released, `realm_context` in the west strip below the west pins, and the walk cache in one row against the north edge. Placed setup at SS +65.9 ps with the context macro below the pins, against -1.5 ps above them; global route without overflow (+29.3 ps at SS). The floorplan and scan check passes on the placed derivative and fails its own spoiled case on all five of its faults, and `signoff run --early` passes on the placed database (commit 8e32233).
 - **Trial route (run 033) and its sign-off (run 035):** the trial's final database failed sign-off on signal slew (10 pins at SS, worst 354.7 ps) and on one clock leaf (107.28 ps at TT), and passed every other group. The derivative's last post-route round now mends clock slew, signal slew and capacitance at every corner and then hold, with the far loads of strong buffers split; on the trial's second-round wires it left no pin over its limit after its own route (run 035).
-- **First build (run 036, commit 1411038, 5 threads): `SIGNOFF FAIL delphinium_mmu_compact: 25 passed; failed: slack, clocks, electrical, record`.** Setup -56.6 ps at SS, hold -16.5 ps at FF, clock slew 72.1 ps at TT, one pin at 460.9 ps of slew at SS; own skew check 112.8 ps at SS and `realm_context`'s clock pin 11.4 ps early. The causes were read from the databases: the post-route clock balancing ran `detailed_placement` on every cell, so rounds 1 and 2 moved 148 and 795 cells whose master had not changed and routed their nets again, clock leaves among them, which came back with up to twice their wire; and the load split took a BUFx3 whose input a NOR2x1 drives. Commit a9a1f63 makes the derivative's balancing legalize only new and resized cells and the split take only BUFx12 and up; the derivative has not been built with them.
+- **First build (run 036, commit 1411038, 5 threads): `SIGNOFF FAIL delphinium_mmu_compact: 25 passed; failed: slack, clocks, electrical, record`.** Setup -56.6 ps at SS, hold -16.5 ps at FF, clock slew 72.1 ps at TT, one pin at 460.9 ps of slew at SS; own skew check 112.8 ps at SS and `realm_context`'s clock pin 11.4 ps early. The causes were read from the databases: the post-route clock balancing ran `detailed_placement` on every cell, so rounds 1 and 2 moved 148 and 795 cells whose master had not changed and routed their nets again, clock leaves among them, which came back with up to twice their wire; and the load split took a BUFx3 whose input a NOR2x1 drives. Commit a9a1f63 makes the derivative's balancing legalize only new and resized cells and the split take only BUFx12 and up; runs 038, 039 and 042 were built with them.
 - **Post-route clock trials (run 037):** by hand, on run 036's route and on run 038's second-round wires. The latest sinks were those that the slew split had moved to new buffers at the far ends of the walker's miss-table leaves: read from the extracted wires, such a buffer was timed at its driver's output, 43.5 ps before its routed arrival, and the balancing padded its subtree as early. Commit c5cb37e times every net whose pins differ from its extracted wires on the placement estimate (round 1's skew from 96.4 to 90.6 ps at SS). A split buffer beside the leaf's driver made it worse (112.5 ps; reverted), and so did a second balancing of the last round with the balancer's own target (87.9 ps on run 038's wires, two pins 1.6 ps over their slew limit; reverted). The last round's push toward the latest sink, commit 02ef212, gave 63.3 ps at SS and 58.7 ps at FF on run 038's wires, with setup +7.8 ps at SS and hold +1.5 ps at FF after its route. Run 039 built it.
 - **Second build (run 038, commit c5cb37e, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `signoff run --record`, whose figures are the derivative's rows of `runs/signoff.csv` (the sign-off run within `make compact-signoff` before it failed only on the stale pending rows of run 036 and the missing record). Setup +63.4 / +211.5 / +279.6 ps and hold +16.1 / +13.3 / +0.4 ps at SS / TT / FF, clock slew 54.8 ps at TT, no signal pin over its limit (worst 269.9 ps at SS), IR drop 1.31% / 1.56%, 95.7 mW, 67.6% utilization of the core. Own checks: the floorplan and scan check, scan shift, SLVT share (0.31%), idle power (11.2%) and banned masters (none among 371,343 instances) pass; **the skew check fails, 87.1 ps at SS** (68.9 ps at FF passes; macro clock pins at most 5.4 ps early). That build is therefore not signed off. Its routed picture is `runs/038_routed_compact.png` and its worst paths are in `runs/038_paths_compact.rst`. Its mean `clk` latency was 605.7 ps at SS.
 - **Third build (run 039, commit 02ef212, 5 threads): `SIGNOFF PASS delphinium_mmu_compact: 28 passed`** under `--record`, within `make compact-signoff`, and every own check passes. Its databases up to the second post-route round equal run 038's byte for byte. The last round pushes the core clock toward its latest sink, upsizes the clock buffers of the two walk-cache data macros, and mends hold with a 20 ps margin.
@@ -27,67 +32,69 @@ The next product is the same frozen RTL on the updated kit in a die 11.4% smalle
   - IR drop 1.32% / 1.57%, 95.9 mW, 67,824 placed cells, 69.1% utilization of the core.
   - Own checks: **skew 63.3 ps at SS and 58.7 ps at FF**, with the earliest macro clock pin 4.5 ps early. SLVT share 0.28%, idle power 11.4%, no banned master among 361,994 instances. The floorplan and scan check passes, and its spoiled case fails on all five faults. Scan shift passes.
   - The margins are thin: 7.8 ps of setup at SS and 1.5 ps of hold at FF. The last round's hold repair with the 20 ps margin added 6,494 instances named `hold*`, against 116 in run 038, for 5.1% more cell area. The tool's summary line counts only 275; it gives fewer than the database in every round counted (`runs/039_compact_build.rst`).
-  - Its routed picture is `runs/039_routed_compact.png`, and its worst paths are in `runs/039_paths_compact.rst`. Its views and clock latencies are in `doc/integration.rst`: mean `clk` latency 619.0 ps at SS, 161.7 ps longer than the release's.
-- **Release 1.1's frozen database (run 035):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. Run 040 ran the route stage eight times from run 030's `6_cts.odb`, with the same scripts, folder, environment and threads. It gave three different databases, run 030's in two of them, with address-space randomization on and off alike. The bytes therefore do not follow from the stage's inputs, and the flow cannot choose them.
+  - Its routed picture is `runs/039_routed_compact.png`, and its worst paths are in `runs/039_paths_compact.rst`; `make compact-paths` and `make compact-routed-picture` on run 042's build gave the same paths line for line and the same picture byte for byte. The congestion picture of its global route is `runs/042_congestion_compact.png`. Its views and clock latencies are in `doc/integration.rst`: mean `clk` latency 619.0 ps at SS, 161.7 ps longer than the release's.
+- **Release 1.1's frozen database (runs 035, 040 and 042):** rebuilt, its bytes differ from run 030's from the route stage on in pin-access records that carry no wire (the pattern numbers of 73 hold buffers), while routing guides, access points, DEF, netlist and wires are equal. Run 040 ran the route stage eight times from run 030's `6_cts.odb`, with the same scripts, folder, environment and threads. It gave three different databases, run 030's in two of them, with address-space randomization on and off alike. The bytes therefore do not follow from the stage's inputs, and the flow cannot choose them. Release 1.2's run 042 gave run 036's database again.
 
 ## Earlier releases
+
+Release 1.1 (commit 47085c4, run 030, `runs/030_release.rst`) signed off the frozen design and its ECO for the late kit update in one `make signoff THREADS=10 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from a fresh clone, in 4 h 22 min with exit status 0: `SIGNOFF PASS delphinium_mmu: 29 passed` and `SIGNOFF PASS delphinium_mmu_eco: 30 passed`, with every own check passing. Its frozen database and netlist were release 1.0's byte for byte, and its ECO's DEF, netlist and wires equalled run 029's. Release 1.2 rebuilds both levels with the same DEF, netlist, wires and figures, and the frozen database with other pin-access bytes.
 
 Release 1.0 (commit da6bb0a, run 024, `runs/024_release.rst`) signed off the frozen design, with the same database as release 1.1. Its ECO replaced all 2,801 withdrawn hold buffers and routed clean, but ended `SIGNOFF OPEN` on clock slew at TT (62.6 ps against 60 ps at 8 of 10,754 clock pins). After it, commit a138df6 made the ECO's TT round move every clock sink over 57 ps to a new buffer among the slow sinks and ran the rounds at TT and then at FF, twice (runs 025 to 028; run 028 then failed on one scan input at 328.7 ps of slew at SS), and commit b5110e7 added the electrical step after the last round (`eco/eco_electrical.tcl`, derived in `doc/eco.rst`): on the extracted wires, with SS, TT and FF loaded, it repairs slew and capacitance at every corner to 90% of their limits, moves the far loads of a buffer that the repair leaves to a new buffer, and then repairs hold at every corner. Run 029 built that ECO with `make eco` and it passed `signoff run --record`, which wrote the record that release 1.1 was judged against. Release 1.0's run passed `--release --record` together to the frozen level, which `signoff` refuses, and the level was judged by hand; `make signoff` now splits the two into a record run and a release run of the level, and release 1.1 passed `--release` alone.
 
 ## Targets and results
 
-Every figure is from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`); the scan lockup figures come from `make paths` on its databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+The frozen design's and the ECO's figures are from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`), and run 042, the release run of release 1.2 (commit 301526b, `runs/042_release.rst`), which gave the same figures. The derivative's are from run 042, and equal run 039's. The scan lockup figures come from `make paths` and `make compact-paths` on those databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Frozen design, release 1.1 (run 030, 47085c4) | ECO, release 1.1 (run 030, 47085c4) | Source |
-|---|---|---|---|---|
-| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
-| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | same |
-| Hit latency, one busy port | at most 6 cycles | 6 | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | sign-off `size`, `placement`, `frozen` |
-| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | sign-off `goals`, `placement`, own checks |
-| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +45.7 / +205.1 / +265.6 ps | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.7 / +14.0 / +8.1 ps | sign-off `slack` |
-| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | sign-off `slack`, `make paths` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | own skew check |
-| Clock slew at TT | at most 60 ps | 56.3 ps | 55.3 ps | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | sign-off `electrical`, the ECO's finish |
-| Idle power against full load | at most 15% | 8.6% | 8.8% | own idle power check |
-| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | sign-off `power` |
-| SLVT share | at most 32% of cells | 0.46% | 0.47% | own SLVT check |
-| Static IR drop | 2.5% per rail | 1.14% on `VDD`, 1.28% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | sign-off `ir` |
-| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
-| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | own scan shift check |
-| Banned cells, names kept | none, every register and macro |  | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | own ECO checks |
-| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | sign-off `coverage` |
-| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | sign-off `mutants`, `make unit-mutants` |
-| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **PASS** under `--release`, 30 passed | `signoff run` |
+| Target | Limit | Frozen design, releases 1.1 and 1.2 (runs 030 and 042) | ECO, releases 1.1 and 1.2 (runs 030 and 042) | Compact derivative, release 1.2 (run 042, 301526b) | Source |
+|---|---|---|---|---|---|
+| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
+| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | same |
+| Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | same |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | 47,423 synthesized on the updated kit, 67,824 placed | sign-off `size`, `placement`, `frozen` |
+| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | 207.36 x 155.52 um, 32,248.6 um2 (its limit: at most 32,765 um2), 69.1% utilization | sign-off `goals`, `placement`, own checks |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +45.7 / +205.1 / +265.6 ps | +7.8 / +213.4 / +282.8 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.7 / +14.0 / +8.1 ps | +25.3 / +21.0 / +1.5 ps | sign-off `slack` |
+| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | +4,784.0 ps setup, +128.0 ps hold into the latch at SS | sign-off `slack`, `make paths` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | 63.3 ps at SS, 58.7 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | 4.5 ps at SS, 1.6 ps at FF | own skew check |
+| Clock slew at TT | at most 60 ps | 56.3 ps | 55.3 ps | 56.1 ps | sign-off `clocks` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | no pin over; worst slew 310.7 ps at SS against 320 ps | sign-off `electrical`, the ECO's finish |
+| Idle power against full load | at most 15% | 8.6% | 8.8% | 11.4% | own idle power check |
+| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.9 mW, 83.4 of it in macros | sign-off `power` |
+| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.28% | own SLVT check |
+| Static IR drop | 2.5% per rail | 1.14% on `VDD`, 1.28% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | 1.32% on `VDD`, 1.57% on `VSS` | sign-off `ir` |
+| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
+| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | 24 chains of 447 to 448, shift simulation passes | own scan shift check |
+| Banned cells, names kept | none, every register and macro |  | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | no withdrawn master among 361,994 instances; built afresh, so no name to keep | own ECO checks |
+| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | not applicable; its final netlist against its own synthesis: 10,757 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
+| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | 99.3% and 99.0%, same RTL | sign-off `coverage` |
+| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | 26 of 30, 18 of 20, same RTL | sign-off `mutants`, `make unit-mutants` |
+| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **PASS** under `--release`, 30 passed | **PASS** under `--release`, 29 passed | `signoff run` |
 
 ![Congestion of global routing, run 030](runs/030_congestion.png)
 
-The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 030's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The routed ECO of run 030 is `runs/030_routed_eco.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/030_paths.rst` for the frozen design and `runs/030_paths_eco.rst` for the ECO. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for release 1.1's two levels on run 029's build, against which run 030's `record` items compared, and those of the derivative from run 039.
+The congestion picture shows, for each bin of the global router, the share of its tracks in use, from blue (none) through green (40%), yellow (70%) and orange (90%) to red (full), drawn by `flow/congestion_png.py` from the viewer's heat map of run 030's global route. `make routed-picture` and `make congestion-picture` write the same pictures as `doc/routed.png` and `doc/congestion.png`. The routed ECO of run 030 is `runs/030_routed_eco.png`. The worst setup and hold paths of each mode at SS, TT and FF, with both hops of the scan lockup latch, are in `runs/030_paths.rst` for the frozen design and `runs/030_paths_eco.rst` for the ECO; run 042 rebuilt both with the same DEF, netlist and wires. The derivative's are in `runs/039_paths_compact.rst`, which run 042's build reproduces line for line, its routed picture is `runs/039_routed_compact.png` and its congestion picture `runs/042_congestion_compact.png`. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for release 1.1's two levels on run 029's build, against which run 030's `record` items compared, and those of the derivative from run 039.
 
 ## Status
 
-Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, and release 1.1 (commit 47085c4, run 030), built by one `make signoff` from a clean checkout, whose two levels both pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record).
+Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, release 1.1 (commit 47085c4, run 030), the compact derivative on the updated kit, and release 1.2 (commit 301526b, run 042), built by one `make signoff` from a clean checkout, whose three levels pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record); the derivative's round 1 does the same at a walker flop's SE pin.
 
-Open: release 1.2. The compact derivative's third build (run 039, commit 02ef212's flow) passes `signoff run --record` and every own check, and its figures are recorded. On a copy of that build it passes `signoff run --release` (run 041). It has not passed `--release` within one clean `make signoff` of all three levels, which release 1.2 needs. Release 1.1's levels rebuild with equal DEF, netlist and wires (runs 034 and 036), but the frozen database not byte for byte. Run 040 gave run 030's bytes in two of eight runs of the route stage from the same inputs. The weaknesses below stand, each with its figure.
+Open: release 1.1's frozen database in its bytes. Every release run since release 1.1 rebuilds it with run 030's DEF, netlist, wires and sign-off figures, but its database bytes only by chance: run 040 gave run 030's bytes in two of eight runs of the route stage from the same inputs, and release 1.2's run 042 gave run 036's. This stays in `signoff/pending` as `own_rebuild_frozen`. The weaknesses below stand, each with its figure.
 
 Weak, or not done:
 
-- Release 1.1's frozen final database does not rebuild byte for byte in every run. Runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points (run 035). Eight runs of the route stage from the same inputs, scripts, folder and environment gave three different databases, run 030's in two of them (run 040). The release asks for the database to be unchanged. This is open: a release run reproduces run 030's bytes only by chance, and the cause inside OpenROAD was not found.
-- The derivative passes with thin margins (run 039): setup +7.8 ps at SS on the walker's clock-gate enable, and hold +1.5 ps at FF into a TLB tag macro. The push loop alternates one subtree between padded and unpadded until its last pass, as in its trial (run 037). A release run reproduces these figures only if its derivative's databases equal run 039's; runs 038 and 039 were equal up to the second round.
+- Release 1.1's frozen final database does not rebuild byte for byte in every run. Runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points (run 035). Eight runs of the route stage from the same inputs, scripts, folder and environment gave three different databases, run 030's in two of them (run 040). The release asks for the database to be unchanged. This is open: a release run reproduces run 030's bytes only by chance, and the cause inside OpenROAD was not found. Release 1.2's run 042 gave run 036's database, with run 030's DEF, netlist and wires.
+- The derivative passes with thin margins (runs 039 and 042): setup +7.8 ps at SS on the walker's clock-gate enable, and hold +1.5 ps at FF into a TLB tag macro. The push loop alternates one subtree between padded and unpadded until its last pass, as in its trial (run 037). Run 042's databases equalled run 039's byte for byte, so its figures are the same; a later rebuild keeps them only as long as the derivative's stages repeat their bytes, which its route stage did in runs 038, 039 and 042.
 - Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now: run 038's views were written afterwards on its build folder, and run 039's within `make compact-signoff`.
 - The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037), and 18.5 ps in run 039. The cause was not traced, and the derivative's margin of 20 ps was set from the trials' figures.
-- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make. It has not run whole. Reading its rules for two jobs found two faults and one hazard, fixed in commits 6d59a80, d6bd225 and ad36878:
+- `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make. Before release 1.2 it had not run whole; run 042 ran it whole in 3 h 53 min without a fault, but its exit status was not kept. Before that run, reading its rules for two jobs found two faults and one hazard, fixed in commits 6d59a80, d6bd225 and ad36878:
   - The frozen level's views were a second prerequisite of its sign-off. Two jobs would have started them beside the final stage, before its netlist and wires existed. A small makefile of the same shape stopped on 'No rule to make target'.
   - The derivative's two floorplan checks ran side by side and wrote the same stage sums under one temporary name. On run 039's build, 2 of 3 runs stopped on `mv: cannot stat build/compact/pins.sum.new`. With the fix, 4 of 4 passed.
   - The hazard: the levels' checks wrote the shared cell models in place, where a check beside them could read a half-written file. This was not seen to happen.
 - In run 038 the derivative took 2 h 37 min from synthesis to GDS at 5 threads beside other runs, 43 minutes of it in its detailed route. In run 039 it took 2 h 28 min from round 1's extraction through its last own check. In run 036 it took 68 minutes for its detailed route and 35 to 45 minutes for each post-route round at 5 threads, under more load than 15 threads.
-- The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033, 036, 038 and 039) and route at the second or third attempt; the retry allows four.
+- The derivative's post-route routes stop on DRT-1231 at an SE pin and a D pin of the walker (runs 033, 036, 038, 039 and 042) and route at the second or third attempt; the retry allows four.
 
-- `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; release 1.1 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
+- `make signoff` splits `--release --record` in `SIGNOFF_ARGS` or `ECO_SIGNOFF_ARGS` into a `--record` run followed by a `--release` run of the same level; releases 1.1 and 1.2 passed `--release` alone to each level, so the split was only printed by evaluating the rule in make (`make --eval`), never run.
 - The frozen flow's rounds read the constraints before the extracted wires, so their port budgets may count from another reference register than sign-off's (the ECO's rounds and finish no longer do). The frozen design passes sign-off as it is, and its flow was not changed after the release.
 - The ECO's hold rounds time each new hold buffer's net without a wire: with no parasitic estimate, the resizer falls back to wire-load models (EST-0027), which the kit's Liberty does not have. The electrical step estimates new nets from their placement; the rounds were left as they are, and the electrical step after them reads every net extracted.
 - The electrical step's 10% slew margin was derived from one measured rise of 7.6% from a rerouted neighbour (run 028's scan hop). Run 031 measured every pin of run 029 at 200 ps or more whose own wire stayed: 99% moved by 1.1% or less at SS, but two nets rose by 12.7% and 14.7% from a new neighbour's coupling, so the margin does not cover the largest rise measured. No pin of run 029 ended over 288 ps, and sign-off judges the final wires; a 15% margin, or a second reading of the wires after the step's own route, is not in the flow.
