@@ -137,6 +137,7 @@ clean-flow:
 # stages after placement
 -include flow/backend.mk
 -include eco/eco.mk
+-include eco/r1.mk
 -include flow/compact/compact.mk
 -include flow/paths.mk
 
@@ -162,7 +163,7 @@ unit-mutants: $(KIT)/kit.stamp
 # continuous integration: function checks, the flow through placement and the checks of the placed design
 CI_THREADS ?= 6
 CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-compact-early ci-compact-floorplan ci-compact-floorplan-bad \
-  ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants
+  ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants ci-r1-function ci-r1-patch
 
 .PHONY: ci $(CI_STEPS) model model-faults
 
@@ -211,6 +212,15 @@ ci-unit-mutants:
 
 ci-xcheck-bad:
 	bash tests/xcheck/run.sh --expect-fail tests/cases/xcheck_floating_reset.args
+
+# revision r1: its testbench on its RTL, both patched, and the patch generator's spoiled cases on r0's synthesis on the
+# updated kit, which stands in for the ECO's netlist
+ci-r1-function:
+	$(MAKE) --no-print-directory r1-src
+	$(SIGNOFF) run signoff/delphinium_mmu_r1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci-r1-function
+
+ci-r1-patch: ci-place
+	$(MAKE) --no-print-directory r1-patch-cases R1_CASE_ECO=$(COMPACT)/1_synth.v R1_CASE_OUT=build/r1patch/ci
 
 # protocol models, outside continuous integration
 model:

@@ -144,3 +144,43 @@ The plan's section on the compact derivative and its limits were read against th
      - none needed
 
 One finding was not taken. The reader asked for the derivative's planned size to be 48,000 cells, which would halve the size bar to 72,000 cells. The limit stays at twice the estimate, as for the released level, because synthesis settings alone move the count by half, and the derivative synthesizes on a kit without its weakest cells. Its measured count is given in the README beside the release's.
+
+Revision r1
+-----------
+
+The plan's section on revision r1 was read against the requirements, the specification and the RTL by a reader who had no part in it. The reader numbered the findings 19 to 22 of that reading, and they are rows 24 to 27 here. Row 28 was found by r1's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 28 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 24
+     - high
+     - Opcode 6 for the one page Q in plane 1. A walk of page P, in Q's 64 KB group but outside the range, had read the group's auxiliary leaf before the change. With trackers scoped by page it was not marked, and after the scan it filled the permission cache with the whole group's old permissions. A later lookup of Q hit that entry and returned the old permission after busy fell.
+     - A tracker is in scope when its VMID and plane match and its 2 MB span overlaps the range, by the span compare of opcode 4.
+     - r1 bench ``test=cases``: opcode 6 for Q while the walk of P holds its auxiliary read, then Q faults on the revoked permission after busy falls; message model variant ``plane-range-by-page`` (``make model-faults``)
+   * - 25
+     - medium
+     - A page-exact tracker scope needs the nine low page bits in the walker's sweep, nine new flops. Put into the shortest chain, they made it 456 flops against 447 to 448, and as new sinks they broke a ``clock_tree`` keep item.
+     - The span scope of row 24 needs no register. A register that r1 needs after all puts one flop into each of the shortest chains and is listed under ``except``.
+     - r1's scan shift check (``make r1-checks``) and the ``frozen`` check's ``clock_tree`` item
+   * - 26
+     - medium
+     - The plan removed r0 gates that drive nothing but kept ``placement`` without exceptions, which counts a removed cell, and kept ``logic``, which allows no functional change. The level could not pass ``frozen``.
+     - Keep ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``, list the removed gates under ``except`` with their reason, and leave out ``logic``, whose function ``equiv`` against r1's synthesis proves.
+     - r1's sign-off run, ``frozen`` and ``equiv``
+   * - 27
+     - medium
+     - The plan routed the patch once and went to sign-off. A detailed route can stop on DRT-1231 at untouched nets, and it moves neighbouring wires. The ECO database keeps +8.1 ps of hold at FF and 288.0 ps of slew at SS against 320 ps, and a rerouted neighbour has raised a pin's slew by up to 14.7%.
+     - The patch's route keeps the retry, and the ECO's electrical step and hold repair run on its extracted wires before sign-off.
+     - r1's run record with each route's attempts, and sign-off ``electrical`` and ``slack``
+   * - 28
+     - medium
+     - Opcode 6 with its first page above its last, both in one 64 KB group. The permission cache compares group numbers, so the group that holds both ends was removed, though the range covers no page. r0's opcode 4 does the same, and its walk-cache and tracker compares take the 2 MB span of both ends.
+     - A range command whose first page lies above its last is scanned with no scope, in r1, for opcodes 4 and 6.
+     - r1 bench ``test=cases``: first above last in one group

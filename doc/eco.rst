@@ -182,6 +182,54 @@ Own checks
 
 ``make fault-frozen-names`` runs the names check on its bad case, which it must fail. The checks judge ``$(ECO)/8_final.odb``, which make brings up to date first, so they can start the whole ECO. The banned-cell check reads the installed kit on purpose, because the rule applied to the updated kit would find a new weakest cell. The idle-power check extracts with the platform's own rules whatever the kit, so its figure for the ECO rests on the capacitance before the update.
 
+Functional ECO of revision r1
+-----------------------------
+
+Revision r1 (opcode 6 and the ``REVISION`` register, see ``doc/interface.rst``) is made as a functional ECO of the ECO level's final database, with every placed cell of that start kept where it is. ``make r1-src`` copies ``rtl/`` and ``tb/`` to ``build/r1/src`` and applies ``eco/r1_rtl.patch`` and ``eco/r1_tb.patch`` there, and ``eco/r1_design.py`` writes the level's design file, ``build/r1/design.json``. ``make r1-synth`` synthesizes r1 with the release's script and settings on the updated kit into ``build/r1/1_synth.v``, the level's ``files.synth``. The registers keep the released names, since the script names every flop after its RTL register before mapping.
+
+Patch
+~~~~~
+
+``eco/r1_patch.py`` compares the ECO's final netlist with r1's synthesis and writes the patch as JSON for the OpenROAD script that applies it. The method is the cut at internal equivalent points of "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), sections III and IV.
+
+The netlists are first matched by name. Their shared sources are the primary inputs with ``scan_en`` held low, the register outputs, the macro output pins and the lockup latch output. A register source is the value that its D pin sampled, so Q and QN masters agree. The compare points are the data and asynchronous pins of the registers, the ENA pins of the clock gates, the macro input pins and the primary outputs except ``scan_out``, which is stitched after synthesis. A register, clock gate, macro or port found in one netlist only stops the script. Cells are evaluated from their Liberty ``function``.
+
+Both netlists are simulated with the same 4,096 random source vectors, in eight rounds of different one-density so that wide equality compares also switch. A compare point whose signatures differ is a changed point. The other compare points are proved in one ABC run (``&fraig -x``, with ``dsat`` on the outputs that it leaves open), and a disproved one is a changed point too.
+
+Every r1 net whose signature equals that of an ECO net, or its complement, is a candidate match. From each changed point the script walks back through r1's cone and stops at the nearest nets with a candidate, equal polarity first. The matches at this cut are proved in ABC. A failed match is dropped and the cone grows past it in the next round. The r1 cells above the cut are copied as ``r1_patch_N`` driving ``r1_patch_net_N``, and an inverted match costs one inverter. The changed pins are reconnected to the copies, and ECO logic and buffers that then drive nothing are removed. Registers, clock gates, latches, macros and clock-tree cells are never removed.
+
+Each proof covers the whole cone from the shared sources, not the cut circuit alone. The nets of the cut are never free inputs of a proof, so the false negatives of section VI of the same paper cannot occur. Last, the patched netlist is built in memory and every compare point of it is proved equal to r1's. ``--check PATCH.json`` runs only this proof. The script refuses two spoiled inputs of its own (``make r1-patch-cases``): r1's netlist with the register ``ahb_slave.write_phase`` renamed (``tests/cases/r1_renamed_register.sh``), and the generated patch with one cell's master swapped for its complement (``tests/cases/r1_spoiled_patch.sh``), which fails the in-memory proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists compared
+     - Compare points
+     - Changed points
+     - Patch
+   * - ECO and r0's synthesis on the updated kit
+     - 12,695
+     - 0
+     - none
+   * - ECO and r1's synthesis
+     - 12,695
+     - 17
+     - 99 new cells (16 of them inverters), 17 reconnections, 76 removed cells
+
+The changed points are the D pins of ``error_phase``, ``ahb_hreadyout``, ``ahb_hresp``, ``error``, the three ``request_opcode`` bits and ``ahb_hrdata[0]`` in the AHB slave, ``request`` and ``command_busy`` in the command crossing, the six ``way_clear`` registers of the TLB and the permission cache, and the walker's ``sweep_mark``. They are the AHB slave's accept state, the ``REVISION`` read, the way clears and the sweep mark that the change was expected to reach, and one more: ``command_busy`` is the crossing's waiting flag, which the same accepted command sets together with ``request``. No clock gate, output or macro input changes. The run takes about 15 seconds on one core.
+
+Layout
+~~~~~~
+
+``eco/r1_apply.tcl`` reads the ECO's final database on the updated kit, removes the fill, creates the patch's nets and cells, reconnects the changed points and removes the listed cells, stopping if a removed cell still drives a cell that stays. Each new cell starts at the mean position of the placed pins on its nets, and ``detailed_placement`` legalizes it with every start cell locked (``eco/eco_legalize.tcl``). Only nets whose pins changed lose their wires, and incremental global routing routes them. The detailed route runs in sessions of its own with the retry of the post-route stage (``flow/postroute_route.tcl``), and ``build/r1/r1_routes.txt`` records the attempts of each route.
+
+The route moves neighbouring wires, and the ECO database keeps only +8.1 ps of hold at FF and 288.0 ps of worst slew at SS. The ECO's electrical step therefore follows on the extracted wires of the patch's route (``eco/r1_electrical.tcl``): with SS, TT and FF loaded it repairs slew and capacitance to 90% of their limits, moves the far loads of strong buffers, and repairs hold with a 10 ps margin, as ``eco/eco_electrical.tcl`` does for the ECO. Every start cell is set ``dont_touch`` there, so the repairs buffer the start's nets and never resize or move a start cell. Its own route follows with the same retry, and ``eco/r1_finish.tcl`` places fill and writes the final database, DEF, netlist, SPEF and timing reports.
+
+Configuration
+~~~~~~~~~~~~~
+
+``signoff/delphinium_mmu_r1.toml`` includes the locked limits of the release. Its ``[frozen]`` table takes the ECO's final database as the start and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``. The removed r0 gates are listed under ``except`` with their reason. ``logic`` is not kept, since the change is functional, and ``equiv`` proves the final netlist against r1's synthesis instead.
+
 Runs
 ----
 

@@ -309,6 +309,11 @@ Offsets are byte offsets of ``ahb_haddr``. Reads of unlisted offsets return zero
      - R
      - see below
      - Bit 0 busy, bit 1 error, bit 2 core domain in reset or clearing
+   * - 0x03C
+     - ``REVISION``
+     - R, revision r1 only
+     - 1
+     - Reads 1 in revision r1. In revision r0 the offset is unlisted and reads 0. Writes are ignored with OKAY in both.
 
 Unused bits read as zero. ``STATUS.busy`` is set by an accepted ``COMMAND`` write and cleared when the command completes. ``STATUS.error`` is set when a command ends without completing (see `Reset behaviour`_) and cleared by the next accepted ``COMMAND`` write. ``STATUS`` bit 2 follows the core domain's reset and clear state through a synchronizer, so it lags the core domain by up to three ``hclk`` cycles.
 
@@ -338,10 +343,26 @@ Commands
    * - 5
      - invalidate all
      - Removes every entry of the three arrays
+   * - 6
+     - invalidate plane range, revision r1 only
+     - Removes, for ``TARGET.vmid`` and ``TARGET.plane``, each TLB entry whose page lies in the range and each permission-cache entry whose 64 KB group overlaps it. The walk cache holds primary-tree descriptors only and is not touched.
 
-A ``COMMAND`` write receives an ERROR response and has no effect when the opcode is 0, 6 or 7, when a command is still busy, or when the core domain is in reset or clearing (``STATUS`` bit 2). A commit does not invalidate. Entries cached from a slot's old contents stay usable until software invalidates them.
+A ``COMMAND`` write receives an ERROR response and has no effect when the opcode is 0 or 7, or 6 in revision r0, when a command is still busy, or when the core domain is in reset or clearing (``STATUS`` bit 2). A commit does not invalidate. Entries cached from a slot's old contents stay usable until software invalidates them.
 
 An invalidation is complete when ``STATUS.busy`` reads 0. From then on the unit returns no translation, fault or permission that was obtained, cached or queued before the command was written, for any page, VMID or plane in its scope. In particular, every response that was waiting in a response queue, and every answer of a walk that was in flight, has been taken by its core before busy falls. A core that holds ``rsp_ready`` low therefore delays the completion of an invalidation.
+
+Revisions r0 and r1
+-------------------
+
+Releases 1.0 to 1.2 and the compact derivative carry revision r0. Revision r1 (level ``delphinium_mmu_r1``) differs from it in the points below, and everything else, ports, timing, latency, throughput, the other commands, reset behaviour and the other registers, is as in r0:
+
+* Opcode 6, invalidate plane range, is accepted. Its scope is that of opcode 4 narrowed to one plane: a TLB entry is removed when its VMID and plane equal ``TARGET.vmid`` and ``TARGET.plane`` and its page lies between ``RANGE_FIRST`` and ``RANGE_LAST`` inclusive; a permission-cache entry is removed when its VMID and plane match and its 64 KB group overlaps the range. Entries of other planes and other VMIDs stay. A range whose first page lies above its last removes nothing, and the command still completes.
+* A walk tracker is in the command's scope when its VMID and plane equal the target's and its 2 MB span (IPA[47:21]) overlaps the range's spans, by the span compare that opcode 4 uses. The scope is by span and not by page, because a walk of a page outside the range fills the permission cache with the whole 64 KB group of its page, and that group may overlap the range. A tracker in scope answers its cores without filling the TLB or the permission cache, as for the other invalidations.
+* Completion is as for the other invalidations: ``STATUS.busy`` falls when the scan of the TLB and permission cache is done, the marked trackers have retired and every response queued before the command has been taken. From then on no lookup in the scope returns a translation or permission obtained before the command was written.
+* A range whose first page lies above its last covers no page, for opcode 4 as for opcode 6, and the command removes nothing and marks no tracker. r0 compares 64 KB groups and 2 MB spans for such a range too, so its opcode 4 removes the permission-cache entries of the group, and the walk-cache entries and trackers of the span, that hold both ends. Those removals cost refetches only, and r1 scans such a command with no scope.
+* ``REVISION`` at 0x03C reads 1. Software tells the revisions apart by reading it: r0 reads 0 at that offset on every part, since it is unlisted there.
+
+A core reset (``rst_n``) or a fabric reset (``ahb_hresetn``) during opcode 6 behaves as during the other invalidations (see `Reset behaviour`_).
 
 Realm context word
 ------------------

@@ -8,7 +8,7 @@ A message that the receiving state does not expect is an error. In the message m
 Checks
 ------
 
-Order is checked by provenance rather than by descriptor values. Every cached entry, walk, queued response and lookup in flight carries a bit that is set when an invalidation is written (the AHB ``COMMAND`` write, or the arrival of the command in the pipeline model) and the item falls in its scope. Items obtained later start clear, and an item made from a marked one is marked. After busy falls, a core must never take a marked response for a page in the scope of the completed command. This is the guarantee of the interface document (Commands), which forbids any translation, fault or permission obtained, cached or queued before the command was written. It holds even where the page tables did not change. For a range command the permission-cache entry of the range's 64 KB group, the walk-cache entry of its 2 MB span and every tracker in that span are in scope. Translations of other pages of the group are not.
+Order is checked by provenance rather than by descriptor values. Every cached entry, walk, queued response and lookup in flight carries a bit that is set when an invalidation is written (the AHB ``COMMAND`` write, or the arrival of the command in the pipeline model) and the item falls in its scope. Items obtained later start clear, and an item made from a marked one is marked. After busy falls, a core must never take a marked response for a page in the scope of the completed command. This is the guarantee of the interface document (Commands), which forbids any translation, fault or permission obtained, cached or queued before the command was written. It holds even where the page tables did not change. For invalidate range (opcode 4) the permission-cache entry of the range's 64 KB group, the walk-cache entry of its 2 MB span and every tracker in that span are in scope. Invalidate plane range (opcode 6) has the same scope without the walk-cache entry. Translations of other pages of the group are in the scope of neither.
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +51,15 @@ Message model
    * - descriptor channel
      - one read in flight per tracker, answered in any order, each with or without an error
    * - arrays
-     - one TLB entry per page, one walk-cache entry for the span of both pages, and the realm context as valid or absent
+     - one TLB entry per page, one permission-cache entry for the 64 KB group that holds both pages, one walk-cache entry for the span of both pages, and the realm context as valid or absent
    * - maintenance
-     - commit, invalidation by VMID and by a range holding page 0. The walk-cache scan is one step in the first half of the scan, and the array scan, marking, wait for marked trackers, drain snapshot and drain follow.
+     - commit, invalidation by VMID, by a range holding page 0 and, in revision r1, by a plane range holding page 0. The walk-cache scan is one step in the first half of the scan, and the array scan, marking, wait for marked trackers, drain snapshot and drain follow.
    * - command crossing
      - AHB side, clk side, two-flop synchronizers for request, acknowledge and the core reset state, fabric reset and core reset with its clear
 
-A lookup is one step. A TLB hit queues its response, and a miss is handed to the walker at once. No lookup enters while a scan runs, and no fill is written during a scan.
+A lookup is one step. It hits when the TLB entry of its page and the permission-cache entry are both valid, and then queues its response. A miss is handed to the walker at once. A miss that starts a walk carries the permission-cache entry when it is valid, and that walk reads no auxiliary descriptor and fills no permission. A walk taken from the miss table always reads the auxiliary tree. The leaf read stands for the primary leaf and the auxiliary reads together. A walk that made those reads fills the permission-cache entry of the whole group along with the TLB entry of its page. No lookup enters while a scan runs, and no fill is written during a scan.
+
+The constant ``REVISION`` selects the revision. Revision r0 answers a ``COMMAND`` write of opcode 6 with ERROR and no effect, so its runs never take one. Revision r1 takes it like the other invalidations. Its scan removes the TLB entry of page 0 and the permission-cache entry, passes over the walk cache, and marks every allocated tracker, since both pages lie in one span. With one plane, opcode 6 differs from opcode 4 only in the walk cache. The two pages in one group, with only page 0 in the range, are the smallest layout in which a walk outside the range fills a permission inside it. A walk of page 1 writes the group's entry, and a later miss of page 0 carries that entry to its own walk.
 
 The crossing is checked on its own in a clocked run. There every synchronizer flop samples at its own clock edge, hclk never has two edges without a clk edge between them, and no lookups are made. The other runs hold the walker behind a crossing without latency that follows the corrected handshake.
 
@@ -70,12 +72,18 @@ The crossing is checked on its own in a clocked run. There every synchronizer fl
      - walker, crossing without latency, both resets
    * - ``messages-progress``
      - as ``messages`` without resets, with the liveness checks
+   * - ``messages-r1``
+     - as ``messages`` in revision r1, with commits and opcode 6 as the only commands
+   * - ``messages-r1-progress``
+     - as ``messages-progress`` in revision r1, with every command
    * - ``messages-crossing``
      - clocked crossing, both resets
    * - ``messages-crossing-progress``
      - clocked crossing without resets, with the liveness checks
 
-The message model leaves out access types and permission faults, planes, the permission cache and the auxiliary tree, generations and the tree-synchronization check (a missing realm stands for every fault found at the context), descriptor levels 0 and 1, descriptor contents, the commands invalidate plane and invalidate all (with one VMID and one plane, VMID and range cover their scopes), the rule that one tracker at a time reads the context macro, and the reservation of free trackers one cycle ahead (a miss takes any free tracker).
+The run ``messages-r1`` writes no invalidation by VMID or by range. Revision r1 does not change them, the run ``messages`` covers them, and leaving them out keeps the run short.
+
+The message model leaves out access types and permission faults, planes, the levels of the auxiliary tree, other groups and their permission-cache entries, generations and the tree-synchronization check (a missing realm stands for every fault found at the context), descriptor levels 0 and 1, descriptor contents, the commands invalidate plane and invalidate all (with one VMID and one plane, VMID and range cover their scopes), the rule that one tracker at a time reads the context macro, and the reservation of free trackers one cycle ahead (a miss takes any free tracker).
 
 Pipeline model
 --------------
@@ -150,6 +158,10 @@ Writing the models required these decisions. Those marked as a proposed rule bel
      - Proposed rule: each response queue is first in, first out, so the countdown of the entries present at the drain snapshot ends exactly when those entries have been taken.
    * - scan start
      - Lookups are not held while a command waits for a fill to finish, and a fill read is not started then.
+   * - opcode 6 and the walk cache
+     - The model counts the TLB entry, the permission-cache entry and the walk as obtained before opcode 6, and not the walk-cache entry, which opcode 6 leaves in place. Proposed rule (Commands): "Opcode 6 removes no walk-cache entry, so a walk after it may still use a primary-tree table descriptor read before the command. Software that changed the primary tree uses opcode 2, 4 or 5."
+   * - provenance of a walk
+     - A walk counts as obtained before the command when any part of it was, a permission carried from the cache included, even when it ends in a fault. This can add failures but never hide one.
    * - hold window
      - No check fails in the run ``pipeline`` with a hold window of at least 1 cycle (763,979 states, 85 s), because the fill compares tags. The 6-cycle window saves walks and is not needed for correctness.
 
@@ -195,11 +207,16 @@ Testbench scenarios
    * - 4
      - Hold every tracker but one in walks with slow descriptor responses. Send two misses to page P in consecutive cycles, from one core and from two. Repeat with a miss to P queued in the miss table and a second miss to P in S4 in the cycle in which a tracker is freed and given to it.
      - The leaf descriptor of P is read once, and every request receives that walk's result.
+   * - opcode 6 scope
+     - In revision r1, let a walk of page P issue its read of the permission descriptor of P's 64 KB group and hold the response. Change that descriptor, then write opcode 6 for the VMID and plane of P, with a range that holds another page Q of the group but not P. Return the held read with the old descriptor in a cycle swept from the ``COMMAND`` write to the end of the scan, and look up Q after busy falls.
+     - The walk of P answers its request and fills neither the TLB nor the permission cache. The lookup of Q returns the new permission.
 
 Runs
 ----
 
 The figures below come from one run of ``make -C model model`` and one of ``make -C model model-faults`` on this machine, with Rumur 2025.02.02 and four threads. State counts are after symmetry reduction over trackers, miss-table entries and, in the message model, cores.
+
+That run preceded the permission cache, opcode 6 and the constants ``REVISION`` and ``ALL_SCOPES`` in the message model. Its runs have not been repeated since, because Rumur was not installed on the machine where the change was made. The figures of the message runs therefore belong to the earlier model, and the new runs have none yet. The pipeline model has not changed.
 
 .. list-table::
    :header-rows: 1
@@ -211,19 +228,27 @@ The figures below come from one run of ``make -C model model`` and one of ``make
    * - ``messages``
      - 6,547,074
      - 74
-     - pass
+     - pass, earlier model
    * - ``messages-progress``
      - 279,736
      - 5
-     - pass
+     - pass, earlier model
+   * - ``messages-r1``
+     -
+     -
+     - not run
+   * - ``messages-r1-progress``
+     -
+     -
+     - not run
    * - ``messages-crossing``
      - 23,356
      - 1
-     - pass
+     - pass, earlier model
    * - ``messages-crossing-progress``
      - 486
      - 0
-     - pass
+     - pass, earlier model
    * - ``pipeline``
      - 787,434
      - 93
@@ -237,7 +262,7 @@ The figures below come from one run of ``make -C model model`` and one of ``make
      - 17
      - pass
 
-The whole of ``make -C model model`` took 5 min 38 s, and ``make -C model model-faults`` 3 min 7 s. Every variant below fails with the named check. The steady bounds are the least that pass, since a completion bound of 3 cycles and a response bound of 20 both fail.
+The whole of ``make -C model model`` took 5 min 38 s, and ``make -C model model-faults`` 3 min 7 s, before the change. Neither has been timed since. Every variant below failed with the named check in that run. The message-model variants have not been repeated on the changed model, and ``BUG_PLANE_RANGE_BY_PAGE`` is new and has not been run. The steady bounds are the least that pass, since a completion bound of 3 cycles and a response bound of 20 both fail.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +297,9 @@ The whole of ``make -C model model`` took 5 min 38 s, and ``make -C model model-
    * - ``BUG_READ_FAULT_ANSWERS_NOTHING``
      - ``messages-progress``
      - every request is answered
+   * - ``BUG_PLANE_RANGE_BY_PAGE``
+     - ``messages-r1``
+     - response obtained before a completed invalidation of its page
    * - ``OLD_WAITING_JOIN``, ``BUG_NO_S5_MATCH``
      - ``pipeline``
      - one open walk per page
@@ -299,5 +327,7 @@ The whole of ``make -C model model`` took 5 min 38 s, and ``make -C model model-
    * - ``RESPONSE_LIMIT`` 20
      - ``pipeline-steady``
      - lookup not answered under steady traffic
+
+``BUG_PLANE_RANGE_BY_PAGE`` marks a tracker for opcode 6 only when its page lies in the range. A walk of page 1 that read its permission before the command was written is then left unmarked and fills the permission-cache entry of the group after the scan. Once busy has fallen, a miss of page 0 carries that entry to a new walk, whose answer gives page 0 the permission that the command should have removed.
 
 No design fault that breaks only the response bound was found at this size. Three were tried in the steady run of an earlier version, before the tracker reservation was modelled, with both bounds at 40 cycles, and passed: marking trackers allocated after the scan end too, putting lookups ahead of fill reads, and letting a miss in S5 keep every freed tracker from the miss table. At most three lookups are in flight at this size, which is the likely reason. The response check is therefore seen to fail only with its bound set one cycle too tight. The assertions on queue overflow and on a response without a reserved slot were not seen to fail.

@@ -308,6 +308,95 @@ Each survivor was judged by reading the lines of the RTL given below. No formal 
 
 ``signoff run signoff/delphinium_mmu.toml --only bench,coverage,mutants`` reaches 99.3% of the RTL's lines (1,094 of 1,102) and 99.0% of its branches (482 of 487) over all runs.
 
+Revision r1
+-----------
+
+Revision r1 is verified by the same testbench with ``eco/r1_tb.patch`` applied. ``make r1-src R1=build/r1tb`` copies ``rtl/`` and ``tb/`` to ``build/r1tb/src``, applies ``eco/r1_rtl.patch`` and then ``eco/r1_tb.patch`` there with ``patch -p0``, and writes the level's design file with ``eco/r1_design.py``. ``tb/`` is not changed and keeps judging r0. The bench already has the twelve runs that sign-off allows, so the patch adds no run and ``R1_TESTS`` stays empty. The new checks are placed in the ``reset``, ``review``, ``cases`` and ``random`` runs.
+
+In the patched reference model, opcode 6 covers a TLB entry whose VMID and plane equal the target's and whose page lies in the range, and a permission-cache entry whose VMID and plane match and whose 64 KB group overlaps the range. A range whose first page lies above its last covers nothing, for opcode 4 as well. The register image holds ``REVISION`` at 1, and opcode 6 is no longer among the refused opcodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+   * - ``test=reset``, ``test=reset seed=2``
+     - ``REVISION`` reads 1 after power-on, after a write of 0 and one of all ones, both answered OKAY, and after each fabric reset. Opcode 6 is refused with ERROR while a command is busy and while ``rst_n`` is low. A core reset and a fabric reset in the middle of opcode 6, as for the other command kinds, and after the fabric reset an opcode 6 that must have its effect.
+   * - ``test=review``
+     - Opcode 6 over pages 20 to 41 of realm 1 on its own plane, then over every page of realm 2 on plane 0, where it holds no entry, each followed by the lookups of finding 13. Walks held in flight across opcode 6, as in finding 4.
+   * - ``test=cases``
+     - The plane-range cases below, after the five directed cases
+   * - ``test=random seed=1`` to ``seed=4``
+     - Opcode 6 after leaf changes, once in the fixed part of each run and at random later. The run fails if it issued no opcode 6.
+
+Plane-range cases
+~~~~~~~~~~~~~~~~~
+
+Two realms (VMIDs 6100h and 6240h) map one layout of 64 pages, two 64 KB groups on each side of a 2 MB boundary, with random permissions. All four planes of both realms are looked up, 512 keys, and the VMIDs put two of them in each TLB set and two groups in each permission-cache set that they use, so nothing is evicted. Before each scope case the arrays are emptied by an invalidate-all and every key is looked up again. The leaves of the pages from first to last and the permission descriptors of the groups around them are then changed on every plane of both realms, and opcode 6 is written. Afterwards a key in the TLB scope must return the new tables and read its leaf again, and a key whose group alone is in scope must return the new permission, the first such key of a group reading the group again. Every other key must hit within 6 cycles, with no descriptor read and with the result it had before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Target
+     - Range (pages counted from IPA page 6001E0h)
+   * - One page
+     - 6100h, plane 1
+     - 37 to 37
+   * - Range ending inside a group
+     - 6100h, plane 2
+     - 33 to 52
+   * - Range across a 2 MB boundary
+     - 6240h, plane 3
+     - 27 to 36
+   * - First above last by its high word
+     - 6100h, plane 0
+     - 40 with ``RANGE_FIRST_HIGH`` raised by 1, to 50
+   * - First above last in one group
+     - 6100h, plane 0
+     - 45 to 43
+
+Two cases then hold walks in flight across opcode 6, after an invalidate-all. In the first, the read of the auxiliary leaf by the walk of page P is held for 1,500 cycles. Write permission is then revoked for page Q of the same group and plane, and opcode 6 is written for Q alone. Busy must not fall before P is answered. Q must then give a permission fault for a write, a read-modify-write and an execute, and P must read its leaf again, because its tracker was in scope and did not fill. In the second, five walks are held at their leaves. Two are in scope, a page in the range and a page of the range's 2 MB span outside it, and are held for 1,000 cycles. Three are out of scope, by plane, by VMID and by span, and are held for 3,000 cycles. The two pages in scope are remapped before the command. Busy must fall after both answers in scope and before any answer out of scope. The pages in scope must then read their leaves again and return their new translations, and the pages out of scope must hit.
+
+Results of revision r1
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb --only design,bench --out build/signoff/r1tb -j 4`` passes the design check and 15 of the 16 bench items, and ends in ``SIGNOFF FAIL``. The failing item is ``test=cases`` at its last case, first above last in one group:
+
+.. code-block:: text
+
+   first above last in one group: vmid 6100 plane 0 page 000600200 out of scope got fault 2 pa 00000000 attr 00 perm 000 in 51 cycles with 5 descriptor reads, expected a hit with fault 0 pa 04001769 attr c8 perm 110
+
+The command removed the permission-cache entry of the group that holds both ends of the empty range. ``tag_match`` compares the group number of a permission-cache entry with ``RANGE_FIRST`` and ``RANGE_LAST`` shifted down to groups, and that compare is true for the group of both ends whenever they lie in one group. The same compare serves opcode 4. The case stays in the run until the RTL is corrected.
+
+Coverage and mutants are not judged while a run fails. They were measured on a copy of the patched sources in ``build/r1tb/measure`` in which only the line of that case is removed, with ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb/measure --only design,bench,coverage,mutants --out build/signoff/r1tb_measure -j 4``. It ends in ``SIGNOFF PARTIAL`` with these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Measured
+   * - bench
+     - every run passes
+     - 16 of 16 items, the twelve runs together 5.7 s, the longest (``test=reset``) 1.0 s
+   * - coverage, lines
+     - 90%
+     - 99.3% (1,096 of 1,104)
+   * - coverage, branches
+     - 90%
+     - 99.0% (484 of 489)
+   * - mutants, main draw
+     - 26 of 30
+     - 26 of 30
+   * - mutants, control draw
+     - 14 of 20
+     - 18 of 20
+
+No line or branch that r1 changes is among those missed. The survivors are mutants 4, 9, 15, 28, 92 and 105, those of r0 described above, and no mutant of either draw lies in a line that r1 changes. Five mutations of those lines were therefore applied by hand to a copy of the r1 RTL, outside any check, and ``test=cases`` fails on each: the walker never marking for opcode 6, the walker's opcode-6 scope without its plane compare or without its span compare, and the array scope of opcode 6 without its plane compare or without its range compare.
+
+The patched bench was also run on the r0 RTL, in ``build/r1tb_r0`` with ``rtl/`` as released, ``eco/r1_tb.patch`` alone and a design file from ``eco/r1_design.py``, by ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb_r0 --only design,bench --out build/signoff/r1tb_r0 -j 4``. It ends in ``SIGNOFF FAIL`` with 8 of 16 bench items passed. ``test=review``, ``test=cases`` and the four ``random`` runs fail on ``COMMAND 6 answered ERROR``, and both ``reset`` runs on ``register 03c read 00000000, expected 00000001``. ``workload``, ``idle``, ``contexts`` and ``walks`` pass, since they use neither opcode 6 nor ``REVISION``.
+
 Four-state check
 ----------------
 

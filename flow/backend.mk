@@ -136,11 +136,12 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_%.spef flow/views
 $(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/views.sum $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef flow/views.tcl $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/%.sdc flow/constraints/common.sdc
 	$(call view_session,$*)
 
-# Every level is judged with its own checks: the frozen design and then its ECO, and beside them the derivative.
-# SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and COMPACT_SIGNOFF_ARGS pass options to each level's run, such as --release and
-# --record at a release.
+# Every level is judged with its own checks: the frozen design, its ECO and revision r1, and beside them the derivative.
+# SIGNOFF_ARGS, ECO_SIGNOFF_ARGS, R1_SIGNOFF_ARGS and COMPACT_SIGNOFF_ARGS pass options to each level's run, such as
+# --release and --record at a release.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
+R1_SIGNOFF_ARGS ?=
 
 # One level's sign-off: configuration $(1), options $(2), further options $(3), threads $(4) if not THREADS. signoff
 # refuses --release together with --record, so given both, the level is recorded in one run and then judged for
@@ -157,6 +158,7 @@ release-signoff: $(FLOW)/8_final.gds
 	$(call signoff_level,signoff/delphinium_mmu.toml,$(SIGNOFF_ARGS),--out build/signoff/full) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory r1-signoff || status=1; \
 	exit $$status
 
 # The chain runs at THREADS and the derivative at COMPACT_THREADS, each log kept whole.

@@ -2,7 +2,9 @@ yosys -import
 package require json
 source flow/settings.tcl
 
-set handle [open design.json]
+# A level whose RTL is a patched copy (revision r1) names its own design file.
+set design_file [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
+set handle [open $design_file]
 set design [json::json2dict [read $handle]]
 close $handle
 set top [dict get $design top]

@@ -5,10 +5,14 @@ CLOCKED = CLOCKED_CROSSING=true
 NO_RESETS = CORE_RESET=false FABRIC_RESET=false
 ENTRIES3 = MISS_ENTRIES=3 ALL_SCOPES=false
 STEADY = STEADY=true
+REVISION1 = REVISION=1
+REVISION1_OPCODE6 = REVISION=1 ALL_SCOPES=false
 
 model:
 	$(VERIFY) messages messages.m pass
 	$(VERIFY) messages-progress messages.m pass $(NO_RESETS)
+	$(VERIFY) messages-r1 messages.m pass $(REVISION1_OPCODE6)
+	$(VERIFY) messages-r1-progress messages.m pass $(REVISION1) $(NO_RESETS)
 	$(VERIFY) messages-crossing messages.m pass $(CLOCKED)
 	$(VERIFY) messages-crossing-progress messages.m pass $(CLOCKED) $(NO_RESETS)
 	$(VERIFY) pipeline pipeline.m pass
@@ -30,6 +34,7 @@ model-faults:
 	$(VERIFY) channel-survives-reset messages.m "does not expect" BUG_CHANNEL_SURVIVES_RESET=true
 	$(VERIFY) marked-never-retires messages.m "every command ends" $(NO_RESETS) BUG_MARKED_NEVER_RETIRES=true
 	$(VERIFY) read-fault-answers-nothing messages.m "every request is answered" $(NO_RESETS) BUG_READ_FAULT_ANSWERS_NOTHING=true
+	$(VERIFY) plane-range-by-page messages.m "obtained before a completed invalidation" $(REVISION1_OPCODE6) BUG_PLANE_RANGE_BY_PAGE=true
 	$(VERIFY) old-waiting-join pipeline.m "one open walk per page" OLD_WAITING_JOIN=true
 	$(VERIFY) no-s5-match pipeline.m "one open walk per page" BUG_NO_S5_MATCH=true
 	$(VERIFY) tlb-fill-no-compare pipeline.m "no two ways of the TLB set match" BUG_TLB_FILL_NO_COMPARE=true

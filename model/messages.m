@@ -3,6 +3,13 @@ const
   TRACKERS : 2;
   MISS_ENTRIES : 2;
 
+  -- revision 0 answers opcode 6 with ERROR and no effect
+  REVISION : 0;
+
+  -- the revision 1 run with resets writes only commits and opcode 6, to stay
+  -- short
+  ALL_SCOPES : true;
+
   -- the clocked run holds the crossing edge by edge and makes no lookups,
   -- and the other runs hold the walker behind a crossing without latency
   CLOCKED_CROSSING : false;
@@ -27,6 +34,7 @@ const
   BUG_MARKED_NEVER_RETIRES : false;
   BUG_RESET_KEEPS_MISSES : false;
   BUG_READ_FAULT_ANSWERS_NOTHING : false;
+  BUG_PLANE_RANGE_BY_PAGE : false;
 
 type
   core_t : scalarset(CORES);
@@ -56,6 +64,7 @@ type
     page : page_t;
     open : boolean;
     marked : boolean;
+    cached_permission : boolean;
     old : boolean;
     result : answer_t;
   end;
@@ -80,7 +89,8 @@ type
     old : boolean;
   end;
 
-  op_t : enum { OP_NONE, OP_COMMIT, OP_INVALIDATE_VMID, OP_INVALIDATE_RANGE };
+  op_t : enum { OP_NONE, OP_COMMIT, OP_INVALIDATE_VMID, OP_INVALIDATE_RANGE,
+                OP_INVALIDATE_PLANE_RANGE };
   serial_t : 0..1;
   payload_rec : record
     op : op_t;
@@ -107,6 +117,7 @@ var
 
   -- arrays and the realm context
   tlb : array [page_t] of cache_rec;
+  permission_cache : cache_rec;
   walk_cache : cache_rec;
   realm : realm_t;
 
@@ -149,14 +160,36 @@ var
 
 function page_in_scope(op : op_t; p : page_t) : boolean;
 begin
-  return op = OP_INVALIDATE_VMID | (op = OP_INVALIDATE_RANGE & p = 0);
+  return op = OP_INVALIDATE_VMID
+       | ((op = OP_INVALIDATE_RANGE | op = OP_INVALIDATE_PLANE_RANGE) & p = 0);
 end;
 
--- both pages share one 2 MB span, so a range command covers the walk
--- cache entry and every tracker
+-- both pages share one 64 KB group and one 2 MB span, so a range command
+-- covers the permission-cache entry and every tracker
 function span_in_scope(op : op_t) : boolean;
 begin
+  return op = OP_INVALIDATE_VMID | op = OP_INVALIDATE_RANGE | op = OP_INVALIDATE_PLANE_RANGE;
+end;
+
+function group_in_scope(op : op_t) : boolean;
+begin
+  return span_in_scope(op);
+end;
+
+function walk_cache_in_scope(op : op_t) : boolean;
+begin
   return op = OP_INVALIDATE_VMID | op = OP_INVALIDATE_RANGE;
+end;
+
+-- a walk of page 1 fills the permission cache with the group of page 0, so
+-- a tracker is scoped by its span and not by its page
+function tracker_in_scope(op : op_t; p : page_t) : boolean;
+begin
+  if BUG_PLANE_RANGE_BY_PAGE & op = OP_INVALIDATE_PLANE_RANGE then
+    return page_in_scope(op, p);
+  else
+    return span_in_scope(op);
+  end;
 end;
 
 function scan_running() : boolean;
@@ -187,6 +220,18 @@ begin
        | (guard_active & page_in_scope(guard_op, p));
 end;
 
+function group_matters() : boolean;
+begin
+  return (pending_invalidation() & group_in_scope(payload.op))
+       | (guard_active & group_in_scope(guard_op));
+end;
+
+function walk_cache_matters() : boolean;
+begin
+  return (pending_invalidation() & walk_cache_in_scope(payload.op))
+       | (guard_active & walk_cache_in_scope(guard_op));
+end;
+
 procedure mark_everything_old();
 begin
   for p : page_t do
@@ -194,11 +239,14 @@ begin
       tlb[p].old := page_matters(p);
     end;
   end;
+  if permission_cache.valid then
+    permission_cache.old := group_matters();
+  end;
   if walk_cache.valid then
-    walk_cache.old := span_matters();
+    walk_cache.old := walk_cache_matters();
   end;
   for t : tracker_t do
-    if allocated(t) & tracker[t].phase != WALK_CONTEXT then
+    if allocated(t) & (tracker[t].phase != WALK_CONTEXT | tracker[t].cached_permission) then
       tracker[t].old := span_matters();
     end;
   end;
@@ -216,8 +264,11 @@ begin
       tlb[p].old := tlb[p].old & page_matters(p);
     end;
   end;
+  if permission_cache.valid then
+    permission_cache.old := permission_cache.old & group_matters();
+  end;
   if walk_cache.valid then
-    walk_cache.old := walk_cache.old & span_matters();
+    walk_cache.old := walk_cache.old & walk_cache_matters();
   end;
   for t : tracker_t do
     if allocated(t) then
@@ -239,6 +290,7 @@ begin
   undefine tracker[t].page;
   tracker[t].open := false;
   tracker[t].marked := false;
+  undefine tracker[t].cached_permission;
   undefine tracker[t].old;
   undefine tracker[t].result;
 end;
@@ -272,13 +324,20 @@ begin
   tracker[t].result := result;
 end;
 
-procedure start_walk(t : tracker_t; p : page_t);
+-- a walk given a permission-cache hit by its miss reads no auxiliary
+-- descriptor and fills no permission
+procedure start_walk(t : tracker_t; p : page_t; cached : boolean);
 begin
   tracker[t].phase := WALK_CONTEXT;
   tracker[t].page := p;
   tracker[t].open := true;
   tracker[t].marked := false;
-  tracker[t].old := false;
+  tracker[t].cached_permission := cached;
+  if cached then
+    tracker[t].old := permission_cache.old;
+  else
+    tracker[t].old := false;
+  end;
 end;
 
 procedure take_entry(c : core_t; p : page_t; var e : entry_t);
@@ -330,6 +389,8 @@ begin
     tlb[p].valid := false;
     undefine tlb[p].old;
   end;
+  permission_cache.valid := false;
+  undefine permission_cache.old;
   walk_cache.valid := false;
   undefine walk_cache.old;
 end;
@@ -342,7 +403,7 @@ begin
   switch command.op
   case OP_COMMIT:
     maintenance := MAINT_COMMIT;
-  case OP_INVALIDATE_VMID, OP_INVALIDATE_RANGE:
+  case OP_INVALIDATE_VMID, OP_INVALIDATE_RANGE, OP_INVALIDATE_PLANE_RANGE:
     maintenance := MAINT_SCAN_WALK;
   else
     maintenance := MAINT_DONE;
@@ -569,11 +630,11 @@ ruleset c : core_t; p : page_t do
     core[c].waiting := true;
     core[c].page := p;
 
-    if tlb[p].valid then
+    if tlb[p].valid & permission_cache.valid then
       response[c].valid := true;
       response[c].page := p;
       response[c].answer := ANSWER_TRANSLATION;
-      response[c].old := tlb[p].old & page_matters(p);
+      response[c].old := (tlb[p].old | permission_cache.old) & page_matters(p);
     else
       found := false;
       if !BUG_NO_COALESCE then
@@ -596,7 +657,7 @@ ruleset c : core_t; p : page_t do
           end;
         end;
         if found then
-          start_walk(owner, p);
+          start_walk(owner, p, permission_cache.valid);
           join_walk(c, p, owner);
         else
           queue_miss(c, p);
@@ -630,7 +691,7 @@ ruleset t : tracker_t do
     if realm = REALM_ABSENT then
       settle(t, ANSWER_CONTEXT_FAULT);
     elsif walk_cache.valid then
-      tracker[t].old := walk_cache.old;
+      tracker[t].old := tracker[t].old | walk_cache.old;
       tracker[t].phase := WALK_LEAF;
       issue_read(t, LEVEL_3);
     else
@@ -660,7 +721,7 @@ ruleset t : tracker_t; failed : boolean do
     elsif level = LEVEL_2 then
       if OLD_WALK_FILL_AT_READ & !tracker[t].marked then
         walk_cache.valid := true;
-        walk_cache.old := tracker[t].old;
+        walk_cache.old := tracker[t].old & walk_cache_matters();
       end;
       tracker[t].phase := WALK_LEAF;
       issue_read(t, LEVEL_3);
@@ -679,9 +740,13 @@ ruleset t : tracker_t do
     if !tracker[t].marked | BUG_NO_MARK then
       tlb[tracker[t].page].valid := true;
       tlb[tracker[t].page].old := tracker[t].old & page_matters(tracker[t].page);
+      if !tracker[t].cached_permission then
+        permission_cache.valid := true;
+        permission_cache.old := tracker[t].old & group_matters();
+      end;
       if !OLD_WALK_FILL_AT_READ then
         walk_cache.valid := true;
-        walk_cache.old := tracker[t].old;
+        walk_cache.old := tracker[t].old & walk_cache_matters();
       end;
     end;
     tracker[t].phase := WALK_SETTLED;
@@ -738,7 +803,7 @@ ruleset e : entry_t; t : tracker_t do
     p : page_t;
   begin
     p := miss[e].page;
-    start_walk(t, p);
+    start_walk(t, p, false);
     for other : entry_t do
       if miss[other].used & !miss[other].assigned & miss[other].page = p then
         miss[other].assigned := true;
@@ -763,7 +828,7 @@ rule "walk-cache scan"
   maintenance = MAINT_SCAN_WALK
 ==>
 begin
-  if span_in_scope(command.op) then
+  if walk_cache_in_scope(command.op) then
     walk_cache.valid := false;
     undefine walk_cache.old;
   end;
@@ -780,8 +845,12 @@ begin
       undefine tlb[p].old;
     end;
   end;
+  if group_in_scope(command.op) then
+    permission_cache.valid := false;
+    undefine permission_cache.old;
+  end;
   for t : tracker_t do
-    if allocated(t) & span_in_scope(command.op) then
+    if allocated(t) & tracker_in_scope(command.op, tracker[t].page) then
       tracker[t].marked := true;
       tracker[t].open := false;
     end;
@@ -863,6 +932,8 @@ ruleset op : op_t; value : realm_t do
   rule "hclk edge takes a COMMAND write"
     CLOCKED_CROSSING & clk_ticked & (ahb_state = AHB_IDLE | ahb_state = AHB_RESET)
     & !reset_sync2 & op != OP_NONE & (op = OP_COMMIT | value = REALM_ABSENT)
+    & (op != OP_INVALIDATE_PLANE_RANGE | REVISION = 1)
+    & (ALL_SCOPES | op = OP_COMMIT | op = OP_INVALIDATE_PLANE_RANGE)
   ==>
   begin
     take_command(op, value);
@@ -905,6 +976,8 @@ ruleset op : op_t; value : realm_t do
   rule "AHB side takes a COMMAND write"
     !CLOCKED_CROSSING & (ahb_state = AHB_IDLE | ahb_state = AHB_RESET)
     & domain = DOMAIN_RUN & op != OP_NONE & (op = OP_COMMIT | value = REALM_ABSENT)
+    & (op != OP_INVALIDATE_PLANE_RANGE | REVISION = 1)
+    & (ALL_SCOPES | op = OP_COMMIT | op = OP_INVALIDATE_PLANE_RANGE)
   ==>
   begin
     take_command(op, value);

@@ -1,0 +1,200 @@
+include = "signoff/delphinium_mmu.limits.toml"
+design = "$r1/design.json"
+
+[vars]
+r1 = "build/r1"
+eco = "build/eco"
+kit = "build/kit_eco"
+
+# r1's synthesis on the updated kit is the reference for equivalence.
+[files]
+synth = "$r1/1_synth.v"
+odb = "$r1/8_final.odb"
+gds = "$r1/8_final.gds"
+
+# The functional ECO starts from the ECO level's final database and keeps every placed cell where it is.
+[frozen]
+start = "$eco/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The r0 gates that drive nothing once the patch drives the changed points, as eco/r1_patch.py lists them under
+# removed_cells in build/r1/patch/r1_patch.json (78 logic cells and 2 repair buffers), named as the frozen check
+# prints them.
+except = [
+    "place5440",
+    "walker._18858_",
+    "place7819",
+    "walker._18857_",
+    "walker._18833_",
+    "walker._18832_",
+    "walker._18110_",
+    "walker._18831_",
+    "walker._18830_",
+    "walker._18829_",
+    "walker._18828_",
+    "walker._18827_",
+    "walker._18826_",
+    "walker._18825_",
+    "walker._18824_",
+    "walker._18791_",
+    "walker._18772_",
+    "walker._18694_",
+    "maintenance._408_",
+    "maintenance._407_",
+    "maintenance._406_",
+    "maintenance._363_",
+    "lookup_pipeline.tlb_array.pair1.way1._1414_",
+    "lookup_pipeline.tlb_array.pair1.way1._1413_",
+    "lookup_pipeline.tlb_array.pair1.way1._1076_",
+    "lookup_pipeline.tlb_array.pair1.way1._1411_",
+    "lookup_pipeline.tlb_array.pair1.way1._1075_",
+    "lookup_pipeline.tlb_array.pair1.way0._1414_",
+    "lookup_pipeline.tlb_array.pair1.way0._1413_",
+    "lookup_pipeline.tlb_array.pair1.way0._1076_",
+    "lookup_pipeline.tlb_array.pair1.way0._1411_",
+    "lookup_pipeline.tlb_array.pair1.way0._1075_",
+    "lookup_pipeline.tlb_array.pair0.way1._1426_",
+    "lookup_pipeline.tlb_array.pair0.way1._1425_",
+    "lookup_pipeline.tlb_array.pair0.way1._1082_",
+    "lookup_pipeline.tlb_array.pair0.way1._1234_",
+    "lookup_pipeline.tlb_array.pair0.way1._1424_",
+    "lookup_pipeline.tlb_array.pair0.way1._1080_",
+    "lookup_pipeline.tlb_array.pair0.way1._1195_",
+    "lookup_pipeline.tlb_array.pair0.way0._1426_",
+    "lookup_pipeline.tlb_array.pair0.way0._1425_",
+    "lookup_pipeline.tlb_array.pair0.way0._1082_",
+    "lookup_pipeline.tlb_array.pair0.way0._1234_",
+    "lookup_pipeline.tlb_array.pair0.way0._1424_",
+    "lookup_pipeline.tlb_array.pair0.way0._1080_",
+    "lookup_pipeline.tlb_array.pair0.way0._1195_",
+    "lookup_pipeline.permission_cache.channel.way1._1250_",
+    "lookup_pipeline.permission_cache.channel.way1._1249_",
+    "lookup_pipeline.permission_cache.channel.way1._951_",
+    "lookup_pipeline.permission_cache.channel.way1._1247_",
+    "lookup_pipeline.permission_cache.channel.way1._950_",
+    "lookup_pipeline.permission_cache.channel.way0._1246_",
+    "lookup_pipeline.permission_cache.channel.way0._1245_",
+    "lookup_pipeline.permission_cache.channel.way0._1243_",
+    "command_crossing._1568_",
+    "command_crossing._1567_",
+    "command_crossing._1565_",
+    "command_crossing._1564_",
+    "command_crossing._1563_",
+    "ahb_slave._4843_",
+    "ahb_slave._4842_",
+    "ahb_slave._4841_",
+    "ahb_slave._4840_",
+    "ahb_slave._4839_",
+    "ahb_slave._5564_",
+    "ahb_slave._5569_",
+    "ahb_slave._5566_",
+    "ahb_slave._5571_",
+    "ahb_slave._5565_",
+    "ahb_slave._4837_",
+    "ahb_slave._4511_",
+    "ahb_slave._4510_",
+    "ahb_slave._4507_",
+    "ahb_slave._4504_",
+    "ahb_slave._4496_",
+    "ahb_slave._4495_",
+    "ahb_slave._4494_",
+    "ahb_slave._4493_",
+    "ahb_slave._4492_",
+    "ahb_slave._4457_",
+]
+reason = "r0 gates that drive nothing once the functional ECO's patch drives the changed points, removed by the ECO"
+
+# The updated kit: Liberty without the withdrawn cells, and extraction rules with the raised wire capacitance.
+# ASAP7 has one set of rules, so every corner reads the same file. The withdrawn cells' own Liberty is read
+# as well, only so that the frozen start can be compared, and the updated LEF below keeps them out of the layout.
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["$kit/lib/asap7sc7p5t_*_SS_*.lib"]
+extra_lib = ["$kit/withdrawn/asap7sc7p5t_*_SS_*.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["$kit/lib/asap7sc7p5t_*_TT_*.lib"]
+extra_lib = ["$kit/withdrawn/asap7sc7p5t_*_TT_*.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["$kit/lib/asap7sc7p5t_*_FF_*.lib"]
+extra_lib = ["$kit/withdrawn/asap7sc7p5t_*_FF_*.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[platform]
+lef = ["$kit/lef/asap7_tech_1x_201209.lef", "$kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Scan ports are idle in mode func, and the tester's strobes in mode shift leave 6 ns of the 10 ns period inside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v", "sim/macros/single_port_ram.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v", "sim/macros/single_port_ram.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v", "sim/macros/single_port_ram.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and scan_en is low in functional operation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from hclk to clk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "every AHB access is taken as a 32-bit access to a whole word, so the byte offset and size are not decoded, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_rsp_data[48]", "desc_rsp_data[49]", "desc_rsp_data[50]", "desc_rsp_data[51]", "desc_rsp_data[52]", "desc_rsp_data[53]", "desc_rsp_data[54]", "desc_rsp_data[55]"]
+reason = "descriptor bits 55:48 are ignored in the table, page and permission formats alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_crossing.request$*", "command_crossing.acknowledge$*", "maintenance.core_clearing$*"]
+reason = "the command crossing's request and acknowledge, and the core domain's reset and clear state, each reach the other clock through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.request_*"]
+reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
