@@ -213,20 +213,40 @@ Each proof covers the whole cone from the shared sources, not the cut circuit al
      - none
    * - ECO and r1's synthesis
      - 12,695
-     - 17
-     - 99 new cells (16 of them inverters), 17 reconnections, 76 removed cells
+     - 19
+     - 198 new cells (16 of them inverters), 19 reconnections, 80 removed cells
 
-The changed points are the D pins of ``error_phase``, ``ahb_hreadyout``, ``ahb_hresp``, ``error``, the three ``request_opcode`` bits and ``ahb_hrdata[0]`` in the AHB slave, ``request`` and ``command_busy`` in the command crossing, the six ``way_clear`` registers of the TLB and the permission cache, and the walker's ``sweep_mark``. They are the AHB slave's accept state, the ``REVISION`` read, the way clears and the sweep mark that the change was expected to reach, and one more: ``command_busy`` is the crossing's waiting flag, which the same accepted command sets together with ``request``. No clock gate, output or macro input changes. The run takes about 15 seconds on one core.
+The changed points are the D pins of ``error_phase``, ``ahb_hreadyout``, ``ahb_hresp``, ``error``, the three ``request_opcode`` bits and ``ahb_hrdata[0]`` in the AHB slave, ``request`` and ``command_busy`` in the command crossing, the six ``way_clear`` registers of the TLB and the permission cache, the walker's ``sweep_mark``, and bits 1 and 2 of ``maintenance.scope_kind``. They are the AHB slave's accept state, the ``REVISION`` read, the way clears and the sweep mark that the change was expected to reach, and two more. ``command_busy`` is the crossing's waiting flag, which the same accepted command sets together with ``request``. ``scope_kind`` takes kind 0 for a range whose first page lies above its last, which r1 scans with no scope (``doc/interface.rst``). Its compare of the two 36-bit range registers is most of the patch. No clock gate, output or macro input changes. The match found 512 of 529 tried candidates equal at the cut, and the self-proof over all 12,695 compare points ended with 0 sat and 0 undecided. The run takes about 15 seconds on one core.
 
 Layout
 ~~~~~~
 
 ``eco/r1_apply.tcl`` reads the ECO's final database on the updated kit, removes the fill, creates the patch's nets and cells, reconnects the changed points and removes the listed cells, stopping if a removed cell still drives a cell that stays. Each new cell starts at the mean position of the placed pins on its nets, and ``detailed_placement`` legalizes it with every start cell locked (``eco/eco_legalize.tcl``). Only nets whose pins changed lose their wires, and incremental global routing routes them. The detailed route runs in sessions of its own with the retry of the post-route stage (``flow/postroute_route.tcl``), and ``build/r1/r1_routes.txt`` records the attempts of each route.
 
-The route moves neighbouring wires, and the ECO database keeps only +8.1 ps of hold at FF and 288.0 ps of worst slew at SS. The ECO's electrical step therefore follows on the extracted wires of the patch's route (``eco/r1_electrical.tcl``): with SS, TT and FF loaded it repairs slew and capacitance to 90% of their limits, moves the far loads of strong buffers, and repairs hold with a 10 ps margin, as ``eco/eco_electrical.tcl`` does for the ECO. Every start cell is set ``dont_touch`` there, so the repairs buffer the start's nets and never resize or move a start cell. Its own route follows with the same retry, and ``eco/r1_finish.tcl`` places fill and writes the final database, DEF, netlist, SPEF and timing reports.
+The route moves neighbouring wires, and the ECO database keeps only +8.1 ps of hold at FF and 288.0 ps of worst slew at SS. The ECO's electrical step therefore follows on the extracted wires of the patch's route (``eco/r1_electrical.tcl``): with SS, TT and FF loaded it repairs slew and capacitance to 90% of their limits, moves the far loads of strong buffers, and repairs hold with a 10 ps margin, as ``eco/eco_electrical.tcl`` does for the ECO. The patch's cells keep the sizes of r1's synthesis and sit where their nets meet, so their long wires also cost setup: after the patch's route, the way clears missed setup at SS by 9.0 ps behind a patch inverter that drove 19 fF. The step therefore also repairs setup, with a margin of 20 ps, ahead of hold.
+
+The step may resize a start cell but never moves one. Every start cell is locked in place through the legalization, and a resized one that would overlap a start neighbour gets its old master back. ``dont_touch`` on the start cells would keep them from resizing, but it also stops the resizer from buffering in front of their pins (RSZ-3006 on the patch net into ``walker.sweep_mark``). The step's own route follows with the same retry, and ``eco/r1_finish.tcl`` places fill and writes the final database, DEF, netlist, SPEF and timing reports.
 
 Configuration
 ~~~~~~~~~~~~~
+
+Run 043 (``runs/043_r1_build.rst``) built r1 this way. The patch's route stopped twice on DRT-1231 at untouched pins and routed at its third attempt, and the electrical step's route at its first. The step found 16 pins over 320 ps of slew, the worst 479.4 ps at SS on the patch net into ``walker.sweep_mark``, and left none over 288 ps. Its slew repair inserted 15 buffers on 7 nets and resized 2 cells, its setup repair inserted 1 buffer and resized 36 cells (34 of them to another threshold flavour), and its hold repair inserted 4 buffers, 21 new cells in all. 29 start cells were resized, one of which got its old master back for want of room, and no start cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the ``frozen`` check
+     - r1, run 043
+   * - cells added
+     - 219 (198 of the patch, 21 of the electrical step)
+   * - cells removed
+     - 80, each listed under ``except``
+   * - cells resized
+     - 28
+   * - cells moved
+     - 0
+   * - nets rerouted
+     - 1,036
 
 ``signoff/delphinium_mmu_r1.toml`` includes the locked limits of the release. Its ``[frozen]`` table takes the ECO's final database as the start and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``. The removed r0 gates are listed under ``except`` with their reason. ``logic`` is not kept, since the change is functional, and ``equiv`` proves the final netlist against r1's synthesis instead.
 
@@ -255,3 +275,13 @@ Make targets
      - the names check on its bad case
    * - ``make eco-faults``
      - the banned-cell and names checks on their bad cases, planted in the ECO database
+   * - ``make r1-src``, ``r1-synth``, ``r1-patch``
+     - r1's patched sources and design file, its synthesis, and the patch, in ``build/r1``
+   * - ``make r1``
+     - r1's final database, netlist, SPEF and GDS
+   * - ``make r1-signoff``
+     - r1's hand-off views, ``signoff run signoff/delphinium_mmu_r1.toml`` and its own checks (``make r1-checks``), with ``R1_SIGNOFF_ARGS``
+   * - ``make r1-patch-cases``
+     - the patch generator on its two spoiled inputs
+   * - ``make r1-picture``
+     - the plan of r1's block with the patch's cells and nets

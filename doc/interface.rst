@@ -356,7 +356,7 @@ Revisions r0 and r1
 
 Releases 1.0 to 1.2 and the compact derivative carry revision r0. Revision r1 (level ``delphinium_mmu_r1``) differs from it in the points below, and everything else, ports, timing, latency, throughput, the other commands, reset behaviour and the other registers, is as in r0:
 
-* Opcode 6, invalidate plane range, is accepted. Its scope is that of opcode 4 narrowed to one plane: a TLB entry is removed when its VMID and plane equal ``TARGET.vmid`` and ``TARGET.plane`` and its page lies between ``RANGE_FIRST`` and ``RANGE_LAST`` inclusive; a permission-cache entry is removed when its VMID and plane match and its 64 KB group overlaps the range. Entries of other planes and other VMIDs stay. A range whose first page lies above its last removes nothing, and the command still completes.
+* Opcode 6, invalidate plane range, is accepted. Its scope is that of opcode 4 narrowed to one plane: a TLB entry is removed when its VMID and plane equal ``TARGET.vmid`` and ``TARGET.plane`` and its page lies between ``RANGE_FIRST`` and ``RANGE_LAST`` inclusive; a permission-cache entry is removed when its VMID and plane match and its 64 KB group overlaps the range. Entries of other planes and other VMIDs stay. A range whose first page lies above its last removes nothing, and the command still completes. Opcode 6 removes no walk-cache entry, so a walk after it may still use a primary-tree table descriptor read before the command. Software that changed the primary tree uses opcode 2, 4 or 5.
 * A walk tracker is in the command's scope when its VMID and plane equal the target's and its 2 MB span (IPA[47:21]) overlaps the range's spans, by the span compare that opcode 4 uses. The scope is by span and not by page, because a walk of a page outside the range fills the permission cache with the whole 64 KB group of its page, and that group may overlap the range. A tracker in scope answers its cores without filling the TLB or the permission cache, as for the other invalidations.
 * Completion is as for the other invalidations: ``STATUS.busy`` falls when the scan of the TLB and permission cache is done, the marked trackers have retired and every response queued before the command has been taken. From then on no lookup in the scope returns a translation or permission obtained before the command was written.
 * A range whose first page lies above its last covers no page, for opcode 4 as for opcode 6, and the command removes nothing and marks no tracker. r0 compares 64 KB groups and 2 MB spans for such a range too, so its opcode 4 removes the permission-cache entries of the group, and the walk-cache entries and trackers of the span, that hold both ends. Those removals cost refetches only, and r1 scans such a command with no scope.

@@ -159,7 +159,7 @@ Writing the models required these decisions. Those marked as a proposed rule bel
    * - scan start
      - Lookups are not held while a command waits for a fill to finish, and a fill read is not started then.
    * - opcode 6 and the walk cache
-     - The model counts the TLB entry, the permission-cache entry and the walk as obtained before opcode 6, and not the walk-cache entry, which opcode 6 leaves in place. Proposed rule (Commands): "Opcode 6 removes no walk-cache entry, so a walk after it may still use a primary-tree table descriptor read before the command. Software that changed the primary tree uses opcode 2, 4 or 5."
+     - The model counts the TLB entry, the permission-cache entry and the walk as obtained before opcode 6, and not the walk-cache entry, which opcode 6 leaves in place. The interface says so (section on revisions r0 and r1): a walk after opcode 6 may still use a primary-tree table descriptor read before it, and software that changed the primary tree uses opcode 2, 4 or 5.
    * - provenance of a walk
      - A walk counts as obtained before the command when any part of it was, a permission carried from the cache included, even when it ends in a fault. This can add failures but never hide one.
    * - hold window
@@ -214,9 +214,7 @@ Testbench scenarios
 Runs
 ----
 
-The figures below come from one run of ``make -C model model`` and one of ``make -C model model-faults`` on this machine, with Rumur 2025.02.02 and four threads. State counts are after symmetry reduction over trackers, miss-table entries and, in the message model, cores.
-
-That run preceded the permission cache, opcode 6 and the constants ``REVISION`` and ``ALL_SCOPES`` in the message model. Its runs have not been repeated since, because Rumur was not installed on the machine where the change was made. The figures of the message runs therefore belong to the earlier model, and the new runs have none yet. The pipeline model has not changed.
+The figures below come from one run of ``make -C model model`` and one of ``make -C model model-faults`` on this machine, with Rumur 2025.02.02 and four threads, on the model with the permission cache, opcode 6 and the constants ``REVISION`` and ``ALL_SCOPES``. State counts are after symmetry reduction over trackers, miss-table entries and, in the message model, cores.
 
 .. list-table::
    :header-rows: 1
@@ -226,43 +224,43 @@ That run preceded the permission cache, opcode 6 and the constants ``REVISION`` 
      - Time (s)
      - Result
    * - ``messages``
-     - 6,547,074
-     - 74
-     - pass, earlier model
+     - 17,980,931
+     - 208
+     - pass
    * - ``messages-progress``
-     - 279,736
-     - 5
-     - pass, earlier model
+     - 578,011
+     - 11
+     - pass
    * - ``messages-r1``
-     -
-     -
-     - not run
+     - 8,056,810
+     - 89
+     - pass
    * - ``messages-r1-progress``
-     -
-     -
-     - not run
+     - 898,165
+     - 17
+     - pass
    * - ``messages-crossing``
-     - 23,356
-     - 1
-     - pass, earlier model
+     - 24,828
+     - 0
+     - pass
    * - ``messages-crossing-progress``
      - 486
      - 0
-     - pass, earlier model
+     - pass
    * - ``pipeline``
      - 787,434
-     - 93
+     - 90
      - pass
    * - ``pipeline-entries3``
      - 440,984
-     - 114
+     - 120
      - pass
    * - ``pipeline-steady``
      - 299,329
-     - 17
+     - 19
      - pass
 
-The whole of ``make -C model model`` took 5 min 38 s, and ``make -C model model-faults`` 3 min 7 s, before the change. Neither has been timed since. Every variant below failed with the named check in that run. The message-model variants have not been repeated on the changed model, and ``BUG_PLANE_RANGE_BY_PAGE`` is new and has not been run. The steady bounds are the least that pass, since a completion bound of 3 cycles and a response bound of 20 both fail.
+The whole of ``make -C model model`` took 9 min 58 s, and ``make -C model model-faults`` 4 min 5 s, in that run. Every variant below failed with the named check in it. The steady bounds are the least that pass, since a completion bound of 3 cycles and a response bound of 20 both fail.
 
 .. list-table::
    :header-rows: 1

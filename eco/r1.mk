@@ -50,23 +50,33 @@ define r1_route
 	echo "$(1): $$(ls $(R1)/logs/$(1)_route_*.log | wc -l) route attempts, $$(grep -h '^routed' $(R1)/logs/$(1)_route_*.log | tail -1)" | tee -a $(R1)/r1_routes.txt
 endef
 
-R1_SCRIPTS := $(BACKEND_SCRIPTS) eco/r1.mk eco/scenes.tcl eco/eco_legalize.tcl eco/r1_apply.tcl eco/r1_electrical.tcl eco/r1_finish.tcl \
-	flow/far_loads.tcl flow/clock_split.tcl flow/extract.tcl flow/postroute_route.tcl
+R1_PATCH_SCRIPTS := $(BACKEND_SCRIPTS) eco/scenes.tcl eco/eco_legalize.tcl eco/r1_apply.tcl flow/postroute_route.tcl
 
-$(R1)/layout.sum: FORCE $(R1)/patch/r1_patch.json $(ECO)/8_final.odb
-	@$(call fingerprint,$(R1)/patch/r1_patch.json $(ECO)/8_final.odb $(R1_SCRIPTS) $(KIT_ECO)/rcx_patterns.rules)
+$(R1)/patch_layout.sum: FORCE $(R1)/patch/r1_patch.json $(ECO)/8_final.odb
+	@$(call fingerprint,$(R1)/patch/r1_patch.json $(ECO)/8_final.odb $(R1_PATCH_SCRIPTS))
 
-# The patch is placed with every start cell locked and its nets routed, and the ECO's electrical step then mends slew,
-# capacitance and hold at every corner on the extracted wires, since the route moves neighbouring wires.
-$(R1)/8_final.odb: $(R1)/layout.sum
+# The patch is placed with every start cell locked, and its nets are routed.
+$(R1)/r1_patch.odb: $(R1)/patch_layout.sum
 	mkdir -p $(R1)/reports $(R1)/logs
-	rm -f $(R1)/logs/*_route_*.log $(R1)/*_unroute.txt $(R1)/r1_routes.txt $(R1)/r1_electrical.txt
+	rm -f $(R1)/logs/r1_patch_route_*.log $(R1)/r1_patch_unroute.txt $(R1)/r1_routes.txt
 	R1_START=$(ECO)/8_final.odb R1_PATCH=$(R1)/patch/r1_patch.json KIT_DIR=$(KIT_ECO) FLOW_DIR=$(R1) $(OPENROAD) eco/r1_apply.tcl > $(R1)/logs/2_apply.log 2>&1 || { tail -20 $(R1)/logs/2_apply.log; exit 1; }
 	grep -h "^nets rerouted" $(R1)/logs/2_apply.log >> $(R1)/r1_edits.txt
 	$(call r1_route,r1_patch)
+
+R1_FINISH_SCRIPTS := $(BACKEND_SCRIPTS) eco/scenes.tcl eco/eco_legalize.tcl eco/r1_electrical.tcl eco/r1_finish.tcl \
+	flow/far_loads.tcl flow/clock_split.tcl flow/extract.tcl flow/postroute_route.tcl
+
+$(R1)/finish.sum: FORCE $(R1)/r1_patch.odb
+	@$(call fingerprint,$(R1)/r1_patch.odb $(R1_FINISH_SCRIPTS) $(KIT_ECO)/rcx_patterns.rules)
+
+# The route moves neighbouring wires, so the ECO's electrical step then mends slew, capacitance and hold at every
+# corner on the extracted wires, before fill and the final views.
+$(R1)/8_final.odb: $(R1)/finish.sum
+	rm -f $(R1)/logs/r1_electrical_route_*.log $(R1)/r1_electrical_unroute.txt $(R1)/r1_electrical.txt
+	sed -i '/^r1_electrical:/d' $(R1)/r1_routes.txt
 	EXTRACT_STAGE=r1_patch KIT_DIR=$(KIT_ECO) FLOW_DIR=$(R1) $(OPENROAD) flow/extract.tcl > $(R1)/logs/r1_patch_extract.log 2>&1 || { tail -20 $(R1)/logs/r1_patch_extract.log; exit 1; }
 	ECO_FROM=r1_patch ECO_TO=r1_electrical KIT_DIR=$(KIT_ECO) FLOW_DIR=$(R1) $(OPENROAD) eco/r1_electrical.tcl > $(R1)/logs/3_electrical.log 2>&1 || { tail -20 $(R1)/logs/3_electrical.log; exit 1; }
-	{ echo "electrical step at the three corners"; sed -n '/^extracted$$/,/^  pins over 288/p; /^slew and capacitance repaired/,/^  pins over 288/p; /^hold repaired$$/,/^  pins over 288/p; /RSZ-003[48]/p; /RSZ-0032/p; /^legalized:/p; /^nets rerouted/p' $(R1)/logs/3_electrical.log; } > $(R1)/r1_electrical.txt
+	{ echo "electrical step at the three corners"; sed -n '/^extracted$$/,/^  pins over 288/p; /^slew and capacitance repaired/,/^  pins over 288/p; /^setup repaired$$/,/^  pins over 288/p; /^hold repaired$$/,/^  pins over 288/p; /RSZ-003[48]/p; /RSZ-0032/p; /^start cells resized/p; /^legalized:/p; /^nets rerouted/p' $(R1)/logs/3_electrical.log; } > $(R1)/r1_electrical.txt
 	$(call r1_route,r1_electrical)
 	cat $(R1)/r1_routes.txt >> $(R1)/r1_electrical.txt
 	KIT_DIR=$(KIT_ECO) FLOW_DIR=$(R1) $(OPENROAD) eco/r1_finish.tcl > $(R1)/logs/4_finish.log 2>&1 || { tail -20 $(R1)/logs/4_finish.log; exit 1; }
@@ -108,8 +118,15 @@ R1_CASE_ECO ?= $(ECO)/8_final.v
 R1_CASE_OUT ?= build/r1patch
 
 r1-patch-cases: $(R1)/1_synth.v
+	mkdir -p $(R1_CASE_OUT)
 	python3 eco/r1_patch.py --eco $(R1_CASE_ECO) --r1 $(R1)/1_synth.v --liberty '$(KIT_ECO)/lib/*.lib' --out $(R1_CASE_OUT) \
 	  > $(R1_CASE_OUT).log 2>&1 || { tail -20 $(R1_CASE_OUT).log; exit 1; }
-	grep -A18 "^changed points" $(R1_CASE_OUT)/r1_patch_report.txt | grep -E "^changed points|^  register|^  clock_gate|^  output|^  macro_pin"
+	grep -A40 "^changed points" $(R1_CASE_OUT)/r1_patch_report.txt | grep -E "^changed points|^  register|^  clock_gate|^  output|^  macro_pin"
 	ECO_NETLIST=$(R1_CASE_ECO) R1_NETLIST=$(R1)/1_synth.v LIBERTY='$(KIT_ECO)/lib/*.lib' CASES=$(R1_CASE_OUT)/cases sh tests/cases/r1_renamed_register.sh
 	ECO_NETLIST=$(R1_CASE_ECO) R1_NETLIST=$(R1)/1_synth.v LIBERTY='$(KIT_ECO)/lib/*.lib' CASES=$(R1_CASE_OUT)/cases sh tests/cases/r1_spoiled_patch.sh $(R1_CASE_OUT)/r1_patch.json
+
+# plan of the routed block with the patch's cells and nets in red
+.PHONY: r1-picture
+r1-picture: $(R1)/8_final.odb eco/r1_picture.tcl eco/r1_picture.py
+	PICTURE_LIST=$(R1)/reports/r1_picture.txt FLOW_DIR=$(R1) KIT_DIR=$(KIT_ECO) $(OPENROAD) eco/r1_picture.tcl > $(R1)/logs/r1_picture.log 2>&1 || { tail -20 $(R1)/logs/r1_picture.log; exit 1; }
+	python3 eco/r1_picture.py $(R1)/reports/r1_picture.txt $(R1)/reports/routed_r1.png

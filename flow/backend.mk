@@ -152,13 +152,14 @@ signoff_level = $(if $(and $(filter --release,$(2)),$(filter --record,$(2))),\
 
 # The views are made from the recipe, after the final stage: make signoff runs with two jobs, and as a second
 # prerequisite they would be started beside the final stage and stop on its netlist and wires, which do not exist yet.
+# Once the ECO's database is built, its sign-off and r1's build and sign-off, which start from it, run side by side.
 release-signoff: $(FLOW)/8_final.gds
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(call signoff_level,signoff/delphinium_mmu.toml,$(SIGNOFF_ARGS),--out build/signoff/full) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory r1-signoff || status=1; \
+	$(MAKE) --no-print-directory $(ECO)/8_final.gds || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse eco-signoff r1-signoff || status=1; \
 	exit $$status
 
 # The chain runs at THREADS and the derivative at COMPACT_THREADS, each log kept whole.

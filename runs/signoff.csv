@@ -68,3 +68,26 @@ delphinium_mmu_eco,setup_slack_ns,0.045704
 delphinium_mmu_eco,synth_cells,58140
 delphinium_mmu_eco,timed_endpoints,46394
 delphinium_mmu_eco,wire_length_um,644198
+delphinium_mmu_r1,bench_clear_cycles,522
+delphinium_mmu_r1,bench_cycles,9053
+delphinium_mmu_r1,bench_hit_latency_cycles,6
+delphinium_mmu_r1,bench_hits_per_kcycle,1000
+delphinium_mmu_r1,bench_idle_begin_ns,2022
+delphinium_mmu_r1,bench_idle_end_ns,24242
+delphinium_mmu_r1,bench_invalidation_cycles,557
+delphinium_mmu_r1,bench_lookups_per_kcycle,1000
+delphinium_mmu_r1,bench_workload_begin_ns,3841
+delphinium_mmu_r1,bench_workload_end_ns,8285
+delphinium_mmu_r1,cell_area_um2,9191.93
+delphinium_mmu_r1,core_area_um2,34992
+delphinium_mmu_r1,die_area_um2,36405.7
+delphinium_mmu_r1,excepted_endpoints,1082
+delphinium_mmu_r1,exceptions,11
+delphinium_mmu_r1,hold_slack_ns,0.008085
+delphinium_mmu_r1,max_delays_ns,1.111
+delphinium_mmu_r1,period_ns,1.111
+delphinium_mmu_r1,power_mw,95.1467
+delphinium_mmu_r1,setup_slack_ns,0.04018
+delphinium_mmu_r1,synth_cells,47515
+delphinium_mmu_r1,timed_endpoints,46394
+delphinium_mmu_r1,wire_length_um,650508

@@ -2,7 +2,7 @@
 
 Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core cluster of a confidential-computing server processor. Each core sends lookups that name an IPA page, a VMID, a plane and an access type, and the unit returns PA bits 43:12, memory attributes and the merged permissions of the primary tree and the plane's auxiliary tree, or a translation, permission or tree-synchronization fault. It holds a 4-way TLB of 1,024 entries, a permission cache, a walk cache and a table of 64 realm contexts in 17 SRAM macros, coalesces misses into 12 walk trackers, reads descriptors over its own channel, and is managed over AHB-Lite. It is built flat as `delphinium_mmu` on ASAP7, with a core clock of 900 MHz and a fabric clock of 450 MHz, by the project's own Yosys and OpenROAD flow.
 
-A compact derivative, `delphinium_mmu_compact`, builds the same frozen RTL on the updated kit in a die 11.4% smaller.
+A compact derivative, `delphinium_mmu_compact`, builds the same frozen RTL on the updated kit in a die 11.4% smaller. Revision r1, `delphinium_mmu_r1`, adds opcode 6 (invalidate plane range) and a `REVISION` register by a functional ECO of the ECO level's layout.
 
 ![Routed design of release 1.1 and 1.2, runs 030 and 042](runs/030_routed.png)
 
@@ -17,6 +17,23 @@ Release 1.2 is commit 301526b. Run 042 built and judged its three levels with on
 At release 1.2, `signoff/pending` listed one row, `own_rebuild_frozen`: the frozen database's bytes, which the route stage does not repeat from the same inputs (runs 035, 040 and 042). It has since been removed, because those bytes are the router's own numbering and no release criterion (Weak list). No level has a sign-off miss.
 
 ![Routed compact derivative of release 1.2, run 042 (byte for byte the picture of run 039)](runs/039_routed_compact.png)
+
+## Revision r1 (signed off in run 043, not yet released)
+
+Revision r1 adds opcode 6, invalidate plane range, and the read-only `REVISION` register at 0x03C, which reads 1 (r0 reads 0 there). It also scans a range command whose first page lies above its last with no scope, which r1's testbench found r0 does not do (`doc/design_review.rst` row 28). It is made as a functional ECO of release 1.1's ECO database on the updated kit, with every placed cell of that start kept where it is. The RTL and testbench stay as released: r1's changes are `eco/r1_rtl.patch` and `eco/r1_tb.patch`, which `make r1-src` applies to copies in `build/r1/src`. `eco/r1_patch.py` matches the ECO's final netlist and r1's synthesis at registers and macro pins by name and at internal nets by simulated and proved function, after "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), sections III and IV. `doc/eco.rst` describes the method, and `runs/043_r1_build.rst` the build.
+
+**Run 043 (this commit's scripts, 10 threads): `SIGNOFF PASS delphinium_mmu_r1: 29 passed`** under `signoff run --record`, and every own check passes. The run was made step by step on the session's working tree, with two restarts at the electrical step, so release 1.3 still has to build it in one `make signoff` from a clean clone.
+
+| Patch | r1, run 043 |
+|---|---|
+| Changed points | 19 register inputs: the AHB slave's accept state (`error_phase`, `ahb_hreadyout`, `ahb_hresp`, `error`, three `request_opcode` bits), `ahb_hrdata[0]`, the command crossing's `request` and `command_busy`, six `way_clear` registers of the TLB and the permission cache, the walker's `sweep_mark`, and two bits of `maintenance.scope_kind` |
+| Proof | 12,695 compare points, 12,676 proved equal and 19 different; the patched netlist proved equal to r1's synthesis at all 12,695 |
+| Patch cells | 198 new cells on 198 new nets, 19 reconnections, 80 r0 gates removed (listed under `except`) |
+| Routes | the patch's route at its third attempt (DRT-1231 twice at untouched pins), the electrical step's at its first, 0 violations |
+| Electrical step | 15 buffers for slew, 1 buffer and 36 resized cells for setup, 4 hold buffers |
+| `frozen` figures | 219 cells added, 80 removed, 28 resized, 0 moved, 1,036 nets rerouted |
+
+![Revision r1, run 043: the patch's cells in red and its nets in orange](runs/043_routed_r1.png)
 
 ## Compact derivative (signed off in release 1.2)
 
@@ -43,33 +60,33 @@ Release 1.0 (commit da6bb0a, run 024, `runs/024_release.rst`) signed off the fro
 
 ## Targets and results
 
-The frozen design's and the ECO's figures are from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`), and run 042, the release run of release 1.2 (commit 301526b, `runs/042_release.rst`), which gave the same figures. The derivative's are from run 042, and equal run 039's. The scan lockup figures come from `make paths` and `make compact-paths` on those databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+The frozen design's and the ECO's figures are from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`), and run 042, the release run of release 1.2 (commit 301526b, `runs/042_release.rst`), which gave the same figures. The derivative's are from run 042, and equal run 039's. Revision r1's are from run 043 on this commit's scripts (`runs/043_r1_build.rst`). The scan lockup figures come from `make paths` and `make compact-paths` on those databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
-| Target | Limit | Frozen design, releases 1.1 and 1.2 (runs 030 and 042) | ECO, releases 1.1 and 1.2 (runs 030 and 042) | Compact derivative, release 1.2 (run 042, 301526b) | Source |
-|---|---|---|---|---|---|
-| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
-| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | same |
-| Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | same |
-| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | 47,423 synthesized on the updated kit, 67,824 placed | sign-off `size`, `placement`, `frozen` |
-| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | 207.36 x 155.52 um, 32,248.6 um2 (its limit: at most 32,765 um2), 69.1% utilization | sign-off `goals`, `placement`, own checks |
-| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +45.7 / +205.1 / +265.6 ps | +7.8 / +213.4 / +282.8 ps | sign-off `slack` |
-| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.7 / +14.0 / +8.1 ps | +25.3 / +21.0 / +1.5 ps | sign-off `slack` |
-| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | +4,784.0 ps setup, +128.0 ps hold into the latch at SS | sign-off `slack`, `make paths` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | 63.3 ps at SS, 58.7 ps at FF | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | 4.5 ps at SS, 1.6 ps at FF | own skew check |
-| Clock slew at TT | at most 60 ps | 56.3 ps | 55.3 ps | 56.1 ps | sign-off `clocks` |
-| Signal slew, capacitance | Liberty's | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | no pin over; worst slew 310.7 ps at SS against 320 ps | sign-off `electrical`, the ECO's finish |
-| Idle power against full load | at most 15% | 8.6% | 8.8% | 11.4% | own idle power check |
-| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.9 mW, 83.4 of it in macros | sign-off `power` |
-| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.28% | own SLVT check |
-| Static IR drop | 2.5% per rail | 1.14% on `VDD`, 1.28% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | 1.32% on `VDD`, 1.57% on `VSS` | sign-off `ir` |
-| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
-| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | 24 chains of 447 to 448, shift simulation passes | own scan shift check |
-| Banned cells, names kept | none, every register and macro |  | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | no withdrawn master among 361,994 instances; built afresh, so no name to keep | own ECO checks |
-| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | not applicable; its final netlist against its own synthesis: 10,757 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | 99.3% and 99.0%, same RTL | sign-off `coverage` |
-| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | 26 of 30, 18 of 20, same RTL | sign-off `mutants`, `make unit-mutants` |
-| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **PASS** under `--release`, 30 passed | **PASS** under `--release`, 29 passed | `signoff run` |
+| Target | Limit | Frozen design, releases 1.1 and 1.2 (runs 030 and 042) | ECO, releases 1.1 and 1.2 (runs 030 and 042) | Compact derivative, release 1.2 (run 042, 301526b) | Revision r1 (run 043) | Source |
+|---|---|---|---|---|---|---|
+| Lookups per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | 1000 | sign-off `bench`, `test=workload` |
+| Hits per kcycle, four busy ports | at least 1000 | 1000 | 1000 | 1000 | 1000 | same |
+| Hit latency, one busy port | at most 6 cycles | 6 | 6 | 6 | 6 | same |
+| Standard cells | about 48,000 | 47,423 synthesized, 58,140 placed | 59,958 placed: 1,818 added, 2,801 replaced, 26 clock sinks moved to 11 new clock buffers, 18 far loads to 1 new buffer | 47,423 synthesized on the updated kit, 67,824 placed | 47,515 synthesized on the updated kit, 60,097 placed: 219 added, 80 removed, 28 resized, none moved | sign-off `size`, `placement`, `frozen` |
+| Outline | die 4:3, 36,400 to 36,900 um2 | 220.32 x 165.24 um, 36,405.7 um2, 58.9% utilization | same outline, 59.3% utilization | 207.36 x 155.52 um, 32,248.6 um2 (its limit: at most 32,765 um2), 69.1% utilization | same outline, 59.4% utilization | sign-off `goals`, `placement`, own checks |
+| Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +45.7 / +205.1 / +265.6 ps | +7.8 / +213.4 / +282.8 ps | +40.2 / +200.2 / +263.5 ps | sign-off `slack` |
+| Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.7 / +14.0 / +8.1 ps | +25.3 / +21.0 / +1.5 ps | +11.7 / +14.0 / +8.1 ps | sign-off `slack` |
+| Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | +4,784.0 ps setup, +128.0 ps hold into the latch at SS | +4,763.5 ps setup, +146.5 ps hold into the latch at SS | sign-off `slack`, `make paths` |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | 63.3 ps at SS, 58.7 ps at FF | 59.8 ps at SS, 56.4 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | 4.5 ps at SS, 1.6 ps at FF | none early at SS (0.5 ps late), 1.2 ps at FF | own skew check |
+| Clock slew at TT | at most 60 ps | 56.3 ps | 55.3 ps | 56.1 ps | 55.3 ps | sign-off `clocks` |
+| Signal slew, capacitance | Liberty's | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | no pin over; worst slew 310.7 ps at SS against 320 ps | no pin over; none over 288 ps after the electrical step | sign-off `electrical`, the ECO's finish |
+| Idle power against full load | at most 15% | 8.6% | 8.8% | 11.4% | 8.8% | own idle power check |
+| Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.9 mW, 83.4 of it in macros | 95.1 mW, 83.5 of it in macros | sign-off `power` |
+| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.28% | 0.53% | own SLVT check |
+| Static IR drop | 2.5% per rail | 1.14% on `VDD`, 1.28% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | 1.32% on `VDD`, 1.57% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | sign-off `ir` |
+| Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
+| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | 24 chains of 447 to 448, shift simulation passes | 24 chains of 447 to 448, shift simulation passes | own scan shift check |
+| Banned cells, names kept | none, every register and macro |  | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | no withdrawn master among 361,994 instances; built afresh, so no name to keep | no withdrawn master among 514,374 instances, all 10,962 registers and 17 macros of the ECO level kept | own ECO checks |
+| Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | not applicable; its final netlist against its own synthesis: 10,757 registers, 286 outputs and 1,461 macro inputs proved | r1's final netlist against r1's synthesis: 10,757 registers, 286 outputs and 1,461 macro inputs proved | sign-off `equiv` |
+| Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | 99.3% and 99.0%, same RTL | 99.3% and 99.0% on r1's RTL and testbench | sign-off `coverage` |
+| Mutants, main and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20, and unit benches catch 4 and 15 | same RTL | 26 of 30, 18 of 20, same RTL | 26 of 30, 18 of 20 | sign-off `mutants`, `make unit-mutants` |
+| Verdict | SIGNOFF PASS | **PASS** under `--release`, 29 passed | **PASS** under `--release`, 30 passed | **PASS** under `--release`, 29 passed | **PASS** under `--record`, 29 passed; not yet under `--release` | `signoff run` |
 
 ![Congestion of global routing, run 030](runs/030_congestion.png)
 
@@ -79,7 +96,7 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, release 1.1 (commit 47085c4, run 030), the compact derivative on the updated kit, and release 1.2 (commit 301526b, run 042), built by one `make signoff` from a clean checkout, whose three levels pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record); the derivative's round 1 does the same at a walker flop's SE pin.
 
-Open: revision r1, a functional ECO of the ECO level for opcode 6 and the `REVISION` register, is being built and is not signed off yet (section below), and release 1.3 is not made. `signoff/pending` is empty: the frozen database's pin-access bytes are no longer a release criterion, since a released level is compared by its DEF, netlist, wires, GDS and figures (Weak list). The weaknesses below stand, each with its figure.
+Open: release 1.3 is not made. Revision r1, a functional ECO of the ECO level for opcode 6 and the `REVISION` register, passed `signoff run --record` and every own check in run 043, but that run was made step by step on the session's working tree; release 1.3 is one `make signoff` from a clean clone with `--release` on all four levels (Building and testing). `signoff/pending` is empty: the frozen database's pin-access bytes are no longer a release criterion, since a released level is compared by its DEF, netlist, wires, GDS and figures (Weak list). The weaknesses below stand, each with its figure.
 
 Weak, or not done:
 
@@ -87,6 +104,12 @@ Weak, or not done:
 - The derivative passes with thin margins (runs 039 and 042): setup +7.8 ps at SS on the walker's clock-gate enable, and hold +1.5 ps at FF into a TLB tag macro. On that setup path the reset synchronizer's output `core_reset_sync.reset_n_out` passes three `BUFx2` hold buffers (`hold18698`, `hold17678` and `hold15379`, 80.9 ps together at SS) before it fans out toward the walker's clock-gate enable (`runs/039_paths_compact.rst`): a hold fix for one branch sits on the trunk of a setup-critical net. The derivative stays as released. The push loop alternates one subtree between padded and unpadded until its last pass, as in its trial (run 037). Run 042's databases equalled run 039's byte for byte, so its figures are the same; a later rebuild keeps them only as long as the derivative's stages repeat their bytes, which its route stage did in runs 038, 039 and 042.
 - Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now: run 038's views were written afterwards on its build folder, and run 039's within `make compact-signoff`.
 - The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037), and 18.5 ps in run 039. The cause was not traced, and the derivative's margin of 20 ps was set from the trials' figures.
+- Run 043 is r1's only build, and it was not one command: the electrical step was restarted twice after faults in its own script (`runs/043_r1_build.rst`), and the layout rule was split into the patch's route and the finish so that the restart did not route the patch again. Release 1.3's one `make signoff` is the first build of r1 from a clean clone.
+- The patch's cells keep the sizes of r1's synthesis and start where their nets meet, so their long wires cost setup: after the patch's route the way clears missed setup at SS by 9.0 ps, and 16 pins were over 320 ps of slew (worst 479.4 ps). r1's electrical step repairs setup too, which the ECO's does not, and 29 start cells were resized in place. Placing and sizing the patch for its wires before the route was not tried.
+- The patch's route stopped twice on DRT-1231 at pins of untouched nets and routed at its third attempt of four (run 043).
+- r1's electrical step and finish (`eco/r1_electrical.tcl`, `eco/r1_finish.tcl`) repeat about a dozen lines each of the ECO's (`eco/eco_electrical.tcl`, `eco/eco_finish.tcl`) and of `flow/finish.tcl`. They were kept apart so that the released ECO's scripts, which its stage sums read, stay as released.
+- r0's opcode 4 with its first page above its last, both in one 64 KB group or one 2 MB span, removes that group's permission-cache entries and that span's walk-cache entries, and marks that span's trackers, though the range covers no page. Refetches are the only cost. r1 scans such a command with no scope, and the released levels keep the behaviour (`doc/interface.rst`).
+- Sign-off's bench allows twelve runs, and the released bench has twelve, so r1's tests are placed in its existing `reset`, `review`, `cases` and `random` runs rather than runs of their own. The message model has one plane, so it does not check that opcode 6 leaves other planes' entries alone; r1's bench does.
 - `make signoff` runs the release's chain (`THREADS`) beside the derivative (`COMPACT_THREADS`, 5, so that with the chain's 10 the run takes the 15 cores) with two jobs of make. Before release 1.2 it had not run whole; run 042 ran it whole in 3 h 53 min without a fault, but its exit status was not kept. Before that run, reading its rules for two jobs found two faults and one hazard, fixed in commits 6d59a80, d6bd225 and ad36878:
   - The frozen level's views were a second prerequisite of its sign-off. Two jobs would have started them beside the final stage, before its netlist and wires existed. A small makefile of the same shape stopped on 'No rule to make target'.
   - The derivative's two floorplan checks ran side by side and wrote the same stage sums under one temporary name. On run 039's build, 2 of 3 runs stopped on `mv: cannot stat build/compact/pins.sum.new`. With the fix, 4 of 4 passed.
@@ -121,7 +144,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make eco-checks` | the own checks on the ECO database as it stands |
 | `make compact-<stage>` | any stage or rule above on the compact derivative, in `build/compact` with the updated kit and `flow/compact/`, at `COMPACT_THREADS` (5): `compact-place`, `compact-route`, `compact-views`, `compact-paths`, `compact-picture` |
 | `make compact`, `compact-early`, `compact-checks` | the derivative through GDS and views, its `signoff run --early` on the placed database, and its own checks |
-| `make signoff` | every level: the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then of the ECO and its own checks (`make eco-signoff`), and beside that chain the derivative's (`make compact-signoff`); `SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `COMPACT_SIGNOFF_ARGS` pass options such as `--release` and `--record` to each level's run |
+| `make r1-src`, `r1-synth`, `r1-patch`, `r1` | revision r1: its patched sources and design file, its synthesis on the updated kit, the patch of the ECO's netlist, and its final database and GDS, in `build/r1` |
+| `make r1-signoff`, `r1-checks`, `r1-views`, `r1-picture`, `r1-patch-cases` | r1's views, sign-off and own checks, its picture, and the patch generator on its two spoiled inputs |
+| `make signoff` | every level: the whole `signoff run` of the frozen design and its own checks (`make own-checks`), then the ECO's database, then side by side the ECO's sign-off and own checks (`make eco-signoff`) and r1's build, sign-off and own checks (`make r1-signoff`), and beside that chain the derivative's (`make compact-signoff`); `SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS`, `R1_SIGNOFF_ARGS` and `COMPACT_SIGNOFF_ARGS` pass options such as `--release` and `--record` to each level's run |
 | `make check-faults` | each own check on its bad input, which it must fail |
 | `make picture`, `routed-picture`, `congestion-picture` | the placed and routed layout pictures, and the congestion of global routing |
 | `make unit`, `unit-mutants` | the unit benches, and the two mutants that the maintenance and descriptor-channel benches must catch |
@@ -130,7 +155,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 
 A stage is redone when the content of one of its inputs changes. Build output goes to `build/`, which may be a link to a cache folder.
 
-Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, tclsh with tcllib, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Debian's `rumur` for `make model`. `.ci/run` installs `make`, `xvfb` and `patch` from Debian when they are missing.
+CI also applies r1's patches and runs r1's function group (bench, coverage and mutants), and the patch generator on its spoiled inputs, with r0's synthesis on the updated kit in place of the ECO's netlist, which CI does not build. A CI run took 22 minutes on this machine beside other runs.
+
+A release is one `make signoff` from a fresh clone and an empty build folder, started first in a session, with its exit status kept in its log:
+
+    make signoff THREADS=10 COMPACT_THREADS=5 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release R1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release > release.log 2>&1; echo "make signoff exit status $?" >> release.log
+
+It is expected to take about 5 hours: release 1.2's three levels took 3 h 53 min (run 042), and r1 adds its build (about 45 minutes at 10 threads in run 043), its views, sign-off and own checks beside the ECO's. Each released level is then compared with the release before it by `python3 flow/compare_release.py REFERENCE_BUILD build LEVEL_FOLDER SIGNOFF_FOLDER`, which fails when a DEF, netlist, wire file or GDS differs other than in its dates or a sign-off figure differs. On run 042's build against run 039's the derivative passed, and against run 036's it failed on 56 figures.
+
+Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), Yosys with `read_slang` and its `yosys-abc` (for `eco/r1_patch.py`), OpenROAD, Verilator, Icarus Verilog, KLayout, tclsh with tcllib, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Debian's `rumur` for `make model`. `.ci/run` installs `make`, `xvfb` and `patch` from Debian when they are missing.
 
 ## Layout of the repository
 
