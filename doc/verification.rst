@@ -361,15 +361,15 @@ Two cases then hold walks in flight across opcode 6, after an invalidate-all. In
 Results of revision r1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb --only design,bench --out build/signoff/r1tb -j 4`` passes the design check and 15 of the 16 bench items, and ends in ``SIGNOFF FAIL``. The failing item is ``test=cases`` at its last case, first above last in one group:
+The first run of the patched bench, ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb --only design,bench --out build/signoff/r1tb -j 4``, passed 15 of the 16 bench items and failed ``test=cases`` at its last case, first above last in one group:
 
 .. code-block:: text
 
    first above last in one group: vmid 6100 plane 0 page 000600200 out of scope got fault 2 pa 00000000 attr 00 perm 000 in 51 cycles with 5 descriptor reads, expected a hit with fault 0 pa 04001769 attr c8 perm 110
 
-The command removed the permission-cache entry of the group that holds both ends of the empty range. ``tag_match`` compares the group number of a permission-cache entry with ``RANGE_FIRST`` and ``RANGE_LAST`` shifted down to groups, and that compare is true for the group of both ends whenever they lie in one group. The same compare serves opcode 4. The case stays in the run until the RTL is corrected.
+The command had removed the permission-cache entry of the group that holds both ends of the empty range. ``tag_match`` compares the group number of a permission-cache entry with ``RANGE_FIRST`` and ``RANGE_LAST`` shifted down to groups, and that compare is true for the group of both ends whenever they lie in one group. Opcode 4 uses the same compare, and the walk cache and the tracker scope compare 2 MB spans the same way. ``eco/r1_rtl.patch`` now scans a range command whose first page lies above its last with no scope (``maintenance.v``), for opcodes 4 and 6, and the case stays in the run.
 
-Coverage and mutants are not judged while a run fails. They were measured on a copy of the patched sources in ``build/r1tb/measure`` in which only the line of that case is removed, with ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb/measure --only design,bench,coverage,mutants --out build/signoff/r1tb_measure -j 4``. It ends in ``SIGNOFF PARTIAL`` with these items:
+On the corrected patch, ``signoff run signoff/delphinium_mmu_r1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/r1-function`` ends in ``SIGNOFF PARTIAL`` with every judged check passing, and CI repeats it (``make ci-r1-function``):
 
 .. list-table::
    :header-rows: 1
@@ -379,13 +379,13 @@ Coverage and mutants are not judged while a run fails. They were measured on a c
      - Measured
    * - bench
      - every run passes
-     - 16 of 16 items, the twelve runs together 5.7 s, the longest (``test=reset``) 1.0 s
+     - 16 of 16 items, the longest run (``test=reset``) about 1 s
    * - coverage, lines
      - 90%
-     - 99.3% (1,096 of 1,104)
+     - 99.3%
    * - coverage, branches
      - 90%
-     - 99.0% (484 of 489)
+     - 99.0%
    * - mutants, main draw
      - 26 of 30
      - 26 of 30
@@ -393,7 +393,7 @@ Coverage and mutants are not judged while a run fails. They were measured on a c
      - 14 of 20
      - 18 of 20
 
-No line or branch that r1 changes is among those missed. The survivors are mutants 4, 9, 15, 28, 92 and 105, those of r0 described above, and no mutant of either draw lies in a line that r1 changes. Five mutations of those lines were therefore applied by hand to a copy of the r1 RTL, outside any check, and ``test=cases`` fails on each: the walker never marking for opcode 6, the walker's opcode-6 scope without its plane compare or without its span compare, and the array scope of opcode 6 without its plane compare or without its range compare.
+The five points that coverage misses are r0 lines (the ``default`` arms of two case statements, the abort of a finished scan in ``maintenance``, and the dropped fill in the walker and its tracker), none in r1's changes. The survivors are mutants 4, 9, 15, 28, 92 and 105, those of r0 described above, and no mutant of either draw lies in a line that r1 changes. Five mutations of those lines were therefore applied by hand to a copy of the first r1 RTL, outside any check, and ``test=cases`` fails on each: the walker never marking for opcode 6, the walker's opcode-6 scope without its plane compare or without its span compare, and the array scope of opcode 6 without its plane compare or without its range compare. The empty-range scan added afterwards was not mutated by hand. Its cases are the two first-above-last cases of the table above.
 
 The patched bench was also run on the r0 RTL, in ``build/r1tb_r0`` with ``rtl/`` as released, ``eco/r1_tb.patch`` alone and a design file from ``eco/r1_design.py``, by ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb_r0 --only design,bench --out build/signoff/r1tb_r0 -j 4``. It ends in ``SIGNOFF FAIL`` with 8 of 16 bench items passed. ``test=review``, ``test=cases`` and the four ``random`` runs fail on ``COMMAND 6 answered ERROR``, and both ``reset`` runs on ``register 03c read 00000000, expected 00000001``. ``workload``, ``idle``, ``contexts`` and ``walks`` pass, since they use neither opcode 6 nor ``REVISION``.
 

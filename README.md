@@ -94,7 +94,7 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 ## Status
 
-Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, release 1.1 (commit 47085c4, run 030), the compact derivative on the updated kit, and release 1.2 (commit 301526b, run 042), built by one `make signoff` from a clean checkout, whose three levels pass `signoff run --release` and every own check. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record); the derivative's round 1 does the same at a walker flop's SE pin.
+Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, release 1.1 (commit 47085c4, run 030), the compact derivative on the updated kit, and release 1.2 (commit 301526b, run 042), built by one `make signoff` from a clean checkout, whose three levels pass `signoff run --release` and every own check. For revision r1: its RTL and testbench patches, the message model's opcode 6, the patch generator with its spoiled cases, and its layout, which passed `signoff run --record` and every own check in run 043. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record); the derivative's round 1 does the same at a walker flop's SE pin.
 
 Open: release 1.3 is not made. Revision r1, a functional ECO of the ECO level for opcode 6 and the `REVISION` register, passed `signoff run --record` and every own check in run 043, but that run was made step by step on the session's working tree; release 1.3 is one `make signoff` from a clean clone with `--release` on all four levels (Building and testing). `signoff/pending` is empty: the frozen database's pin-access bytes are no longer a release criterion, since a released level is compared by its DEF, netlist, wires, GDS and figures (Weak list). The weaknesses below stand, each with its figure.
 
