@@ -22,7 +22,7 @@ At release 1.2, `signoff/pending` listed one row, `own_rebuild_frozen`: the froz
 
 Revision r1 adds opcode 6, invalidate plane range, and the read-only `REVISION` register at 0x03C, which reads 1 (r0 reads 0 there). It also scans a range command whose first page lies above its last with no scope, which r1's testbench found r0 does not do (`doc/design_review.rst` row 28). It is made as a functional ECO of release 1.1's ECO database on the updated kit, with every placed cell of that start kept where it is. The RTL and testbench stay as released: r1's changes are `eco/r1_rtl.patch` and `eco/r1_tb.patch`, which `make r1-src` applies to copies in `build/r1/src`. `eco/r1_patch.py` matches the ECO's final netlist and r1's synthesis at registers and macro pins by name and at internal nets by simulated and proved function, after "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), sections III and IV. `doc/eco.rst` describes the method, and `runs/043_r1_build.rst` the build.
 
-**Run 043 (this commit's scripts, 10 threads): `SIGNOFF PASS delphinium_mmu_r1: 29 passed`** under `signoff run --record`, and every own check passes. The run was made step by step on the session's working tree, with two restarts at the electrical step, so release 1.3 still has to build it in one `make signoff` from a clean clone.
+**Run 043 (10 threads): `SIGNOFF PASS delphinium_mmu_r1: 29 passed`** under `signoff run --record`, and every own check passes. Run 043 was made step by step, with two restarts at the electrical step. **Run 044** then built r1 with one `make r1-signoff` from a fresh clone of commit 8c58b1c and copies of the ECO level's build, with exit status 0 in 73 minutes: its DEF, netlist, wires and GDS equal run 043's but for dates, and its sign-off ended **`SIGNOFF PASS delphinium_mmu_r1: 30 passed`** with `record` passing against run 043's figures, and every own check passed (`runs/044_r1_one_command.rst`). Release 1.3 still has to build all four levels in one `make signoff` from a clean clone under `--release`.
 
 | Patch | r1, run 043 |
 |---|---|
@@ -96,7 +96,7 @@ The congestion picture shows, for each bin of the global router, the share of it
 
 Closed: the specification, the review table, the protocol models, the RTL and its freeze, the testbench, reference model, mutants and coverage, the four-state check, the constraints of both modes, scan, the flow from synthesis through the tree, routing, three rounds of repair on extracted wires, fill, GDS and hand-off views, the ECO for the late kit update, release 1.1 (commit 47085c4, run 030), the compact derivative on the updated kit, and release 1.2 (commit 301526b, run 042), built by one `make signoff` from a clean checkout, whose three levels pass `signoff run --release` and every own check. For revision r1: its RTL and testbench patches, the message model's opcode 6, the patch generator with its spoiled cases, and its layout, which passed `signoff run --record` and every own check in run 043. The frozen flow's post-route rounds route at the first attempt but for round 1, whose first route stops on DRT-1231 at one scan flop's SE pin and routes at the second (cause in the run 021 record); the derivative's round 1 does the same at a walker flop's SE pin.
 
-Open: release 1.3 is not made. Revision r1, a functional ECO of the ECO level for opcode 6 and the `REVISION` register, passed `signoff run --record` and every own check in run 043, but that run was made step by step on the session's working tree; release 1.3 is one `make signoff` from a clean clone with `--release` on all four levels (Building and testing). `signoff/pending` is empty: the frozen database's pin-access bytes are no longer a release criterion, since a released level is compared by its DEF, netlist, wires, GDS and figures (Weak list). The weaknesses below stand, each with its figure.
+Open: release 1.3 is not made. Revision r1, a functional ECO of the ECO level for opcode 6 and the `REVISION` register, passed `signoff run --record` and every own check in run 043, and run 044 rebuilt it in one command with the same views and a passing `record`; release 1.3 is one `make signoff` from a clean clone with `--release` on all four levels (Building and testing). `signoff/pending` is empty: the frozen database's pin-access bytes are no longer a release criterion, since a released level is compared by its DEF, netlist, wires, GDS and figures (Weak list). The weaknesses below stand, each with its figure.
 
 Weak, or not done:
 
@@ -104,7 +104,7 @@ Weak, or not done:
 - The derivative passes with thin margins (runs 039 and 042): setup +7.8 ps at SS on the walker's clock-gate enable, and hold +1.5 ps at FF into a TLB tag macro. On that setup path the reset synchronizer's output `core_reset_sync.reset_n_out` passes three `BUFx2` hold buffers (`hold18698`, `hold17678` and `hold15379`, 80.9 ps together at SS) before it fans out toward the walker's clock-gate enable (`runs/039_paths_compact.rst`): a hold fix for one branch sits on the trunk of a setup-critical net. The derivative stays as released. The push loop alternates one subtree between padded and unpadded until its last pass, as in its trial (run 037). Run 042's databases equalled run 039's byte for byte, so its figures are the same; a later rebuild keeps them only as long as the derivative's stages repeat their bytes, which its route stage did in runs 038, 039 and 042.
 - Up to commit d876fd4, `make compact` and `make compact-signoff` wrote no hand-off view of the derivative: `compact-views` was declared phony, so make applied no pattern rule to it and printed nothing (runs 036 and 038). It has its own rule now: run 038's views were written afterwards on its build folder, and run 039's within `make compact-signoff`.
 - The last post-route round's route took 12.1 to 18.5 ps of hold at FF in every trial (run 037), and 18.5 ps in run 039. The cause was not traced, and the derivative's margin of 20 ps was set from the trials' figures.
-- Run 043 is r1's only build, and it was not one command: the electrical step was restarted twice after faults in its own script (`runs/043_r1_build.rst`), and the layout rule was split into the patch's route and the finish so that the restart did not route the patch again. Release 1.3's one `make signoff` is the first build of r1 from a clean clone.
+- Run 043 was not one command: the electrical step was restarted twice after faults in its own script (`runs/043_r1_build.rst`), and the layout rule was split into the patch's route and the finish so that the restart did not route the patch again. Run 044 rebuilt r1 in one command from copies of the ECO level's build with the same views, but no run has yet built the ECO level and r1 in one `make signoff`, side by side with the ECO's sign-off as the rule now runs them.
 - The patch's cells keep the sizes of r1's synthesis and start where their nets meet, so their long wires cost setup: after the patch's route the way clears missed setup at SS by 9.0 ps, and 16 pins were over 320 ps of slew (worst 479.4 ps). r1's electrical step repairs setup too, which the ECO's does not, and 29 start cells were resized in place. Placing and sizing the patch for its wires before the route was not tried.
 - The patch's route stopped twice on DRT-1231 at pins of untouched nets and routed at its third attempt of four (run 043).
 - r1's electrical step and finish (`eco/r1_electrical.tcl`, `eco/r1_finish.tcl`) repeat about a dozen lines each of the ECO's (`eco/eco_electrical.tcl`, `eco/eco_finish.tcl`) and of `flow/finish.tcl`. They were kept apart so that the released ECO's scripts, which its stage sums read, stay as released.
@@ -161,7 +161,7 @@ A release is one `make signoff` from a fresh clone and an empty build folder, st
 
     make signoff THREADS=10 COMPACT_THREADS=5 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release R1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release > release.log 2>&1; echo "make signoff exit status $?" >> release.log
 
-It is expected to take about 5 hours: release 1.2's three levels took 3 h 53 min (run 042), and r1 adds its build (about 45 minutes at 10 threads in run 043), its views, sign-off and own checks beside the ECO's. Each released level is then compared with the release before it by `python3 flow/compare_release.py REFERENCE_BUILD build LEVEL_FOLDER SIGNOFF_FOLDER`, which fails when a DEF, netlist, wire file or GDS differs other than in its dates or a sign-off figure differs. On run 042's build against run 039's the derivative passed, and against run 036's it failed on 56 figures.
+It is expected to take about 5 hours: release 1.2's three levels took 3 h 53 min (run 042), and r1 adds 74 minutes at 10 threads for its build, views, sign-off and own checks (run 044), most of which runs beside the ECO's sign-off. Each released level is then compared with the release before it by `python3 flow/compare_release.py REFERENCE_BUILD build LEVEL_FOLDER SIGNOFF_FOLDER`, which fails when a DEF, netlist, wire file or GDS differs other than in its dates or a sign-off figure differs. On run 042's build against run 039's the derivative passed, and against run 036's it failed on 56 figures.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), Yosys with `read_slang` and its `yosys-abc` (for `eco/r1_patch.py`), OpenROAD, Verilator, Icarus Verilog, KLayout, tclsh with tcllib, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Debian's `rumur` for `make model`. `.ci/run` installs `make`, `xvfb` and `patch` from Debian when they are missing.
 
