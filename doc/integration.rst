@@ -176,7 +176,7 @@ Resets
 
 ``rst_n`` reaches only the asynchronous clear of the two ``reset_sync`` flops, whose output is the synchronous reset of the core domain. ``ahb_hresetn`` is timed as an AHB input and used directly as a synchronous reset. Either domain can be reset while the other runs.
 
-A reset of the core domain alone empties the skid buffers, the lookup pipeline, the response queues and the walker, and drops every request and response in flight. ``coreN_req_ready`` and ``coreN_rsp_valid`` fall as soon as ``rst_n`` is asserted, and ``desc_req_valid`` and ``desc_rsp_ready`` at the first ``clk`` edge of the reset. The VMID match array is cleared, so software must commit every realm context again, while the context words themselves are kept. After the release the block clears the valid bit of every TLB, permission-cache and walk-cache entry, which takes at most 540 ``clk`` cycles, before it raises ``coreN_req_ready`` and ``desc_rsp_ready``. On the AHB side, a command in progress ends with ``STATUS.error`` and busy cleared, ``STATUS`` bit 2 reads 1 within three ``hclk`` cycles, and every ``COMMAND`` write is refused with ERROR until the clear has ended. The cluster cache's end of the descriptor channel must be reset together with ``rst_n``, because the block expects no descriptor response across a core reset.
+A reset of the core domain alone empties the skid buffers, the lookup pipeline, the response queues and the walker, and drops every request and response in flight. ``coreN_req_ready`` and ``coreN_rsp_valid`` fall as soon as ``rst_n`` is asserted, and ``desc_req_valid`` and ``desc_rsp_ready`` at the first ``clk`` edge of the reset. The VMID match array is cleared, so software must commit every realm context again, while the context words themselves are kept. After the release the block clears the valid bit of every TLB, permission-cache and walk-cache entry, which takes at most 540 ``clk`` cycles, before it raises ``coreN_req_ready`` and ``desc_rsp_ready``. On the AHB side, a command in progress ends with ``STATUS.error`` and busy cleared, ``STATUS`` bit 2 reads 1 within three ``hclk`` cycles, and every ``COMMAND`` write is refused with ERROR until the clear has ended. The AHB side sees a core reset from its first rising ``clk`` edge. While ``clk`` is stopped, ``STATUS`` bit 2 reads 0, ``COMMAND`` writes are accepted, and a command in progress stays busy. The cluster cache's end of the descriptor channel must be reset together with ``rst_n``, because the block expects no descriptor response across a core reset.
 
 A reset of the fabric domain alone returns every AHB register to its reset value and leaves the core domain translating. A command in progress is abandoned. A commit that has not yet written its slot is dropped, and an invalidation stops at the set it has reached, with the sets before it cleared. ``ahb_hreadyout`` is high during the reset, and a transfer in the first ``hclk`` cycle after the release is taken. A command written right after the release waits with busy set until the fourth rising ``hclk`` edge after the reset, when the crossing has settled.
 

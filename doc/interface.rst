@@ -315,12 +315,12 @@ Offsets are byte offsets of ``ahb_haddr``. Reads of unlisted offsets return zero
      - 1
      - Reads 1 in revision r1. In revision r0 the offset is unlisted and reads 0. Writes are ignored with OKAY in both.
 
-Unused bits read as zero. ``STATUS.busy`` is set by an accepted ``COMMAND`` write and cleared when the command completes. ``STATUS.error`` is set when a command ends without completing (see `Reset behaviour`_) and cleared by the next accepted ``COMMAND`` write. ``STATUS`` bit 2 follows the core domain's reset and clear state through a synchronizer, so it lags the core domain by up to three ``hclk`` cycles.
+Unused bits read as zero. ``STATUS.busy`` is set by an accepted ``COMMAND`` write and cleared when the command completes. ``STATUS.error`` is set when a command ends without completing (see `Reset behaviour`_) and cleared by the next accepted ``COMMAND`` write. ``STATUS`` bit 2 follows the core domain's reset and clear state through a synchronizer, so it lags the core domain by up to three ``hclk`` cycles. The core domain's reset state begins at the first rising ``clk`` edge at which ``rst_n`` is low, not at the assertion of ``rst_n``.
 
 Commands
 --------
 
-``COMMAND`` bits 2:0 hold the opcode. A command takes its arguments (``TARGET``, the range registers and, for a commit, the eight staging words) as they stand at the ``COMMAND`` write. While ``STATUS.busy`` is set, writes to ``CONTEXT0`` to ``CONTEXT7``, ``TARGET`` and the range registers are ignored (with OKAY), so the arguments stay stable while the core domain copies them. One command runs at a time.
+``COMMAND`` bits 2:0 hold the opcode, and bits 31:3 are ignored. A command takes its arguments (``TARGET``, the range registers and, for a commit, the eight staging words) as they stand at the ``COMMAND`` write. While ``STATUS.busy`` is set, writes to ``CONTEXT0`` to ``CONTEXT7``, ``TARGET`` and the range registers are ignored (with OKAY), so the arguments stay stable while the core domain copies them. One command runs at a time.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ Commands
      - invalidate plane range, revision r1 only
      - Removes, for ``TARGET.vmid`` and ``TARGET.plane``, each TLB entry whose page lies in the range and each permission-cache entry whose 64 KB group overlaps it. The walk cache holds primary-tree descriptors only and is not touched.
 
-A ``COMMAND`` write receives an ERROR response and has no effect when the opcode is 0 or 7, or 6 in revision r0, when a command is still busy, or when the core domain is in reset or clearing (``STATUS`` bit 2). A commit does not invalidate. Entries cached from a slot's old contents stay usable until software invalidates them.
+A ``COMMAND`` write receives an ERROR response and has no effect when the opcode is 0 or 7, or 6 in revision r0, when a command is still busy, or when the core domain is in reset or clearing (``STATUS`` bit 2). A commit does not invalidate. Entries cached from a slot's old contents stay usable until software invalidates them. A commit completes when its slot and VMID entry are written, without waiting for the response queues.
 
 An invalidation is complete when ``STATUS.busy`` reads 0. From then on the unit returns no translation, fault or permission that was obtained, cached or queued before the command was written, for any page, VMID or plane in its scope. In particular, every response that was waiting in a response queue, and every answer of a walk that was in flight, has been taken by its core before busy falls. A core that holds ``rsp_ready`` low therefore delays the completion of an invalidation.
 
@@ -490,6 +490,6 @@ The outcome where requests meet on one page or resource is given below. Where th
 Reset behaviour
 ---------------
 
-A core-domain reset (``rst_n`` low) empties the request skid buffers, the lookup pipeline, the response queues and the walker, discards every request and response in flight, and clears the VMID match array, so every context must be committed again. The context words themselves are kept but unused until committed. While ``rst_n`` is low every ``coreN_req_ready`` and ``coreN_rsp_valid`` is low, from the assertion on, and ``desc_req_valid`` and ``desc_rsp_ready`` are low from the first ``clk`` edge of the reset on. After the release the unit clears the valid bit of every TLB, permission-cache and walk-cache entry, which takes at most 540 cycles of ``clk`` (522 in the testbench), and only then raises ``coreN_req_ready`` and ``desc_rsp_ready``. A request offered in the first cycle in which ready is high is taken. A command in progress at the core reset ends with ``STATUS.error`` set and busy cleared, and ``COMMAND`` writes are refused while the core domain is in reset or clearing.
+A core-domain reset (``rst_n`` low) empties the request skid buffers, the lookup pipeline, the response queues and the walker, discards every request and response in flight, and clears the VMID match array, so every context must be committed again. The context words themselves are kept but unused until committed. While ``rst_n`` is low every ``coreN_req_ready`` and ``coreN_rsp_valid`` is low, from the assertion on, and ``desc_req_valid`` and ``desc_rsp_ready`` are low from the first ``clk`` edge of the reset on. After the release the unit clears the valid bit of every TLB, permission-cache and walk-cache entry, which takes at most 540 cycles of ``clk`` (522 in the testbench), and only then raises ``coreN_req_ready`` and ``desc_rsp_ready``, all in the same cycle. A request offered in the first cycle in which ready is high is taken. A command in progress at the core reset ends with ``STATUS.error`` set and busy cleared, and ``COMMAND`` writes are refused while the core domain is in reset or clearing. The AHB side sees a core reset from its first rising ``clk`` edge. While ``clk`` is stopped, ``STATUS`` bit 2 reads 0, ``COMMAND`` writes are accepted, and a command in progress stays busy.
 
-A fabric-domain reset (``ahb_hresetn`` low) resets every AHB register to the values in the register map. The core domain keeps translating. A command in progress is abandoned by the core domain: a commit that has not yet written its slot is dropped, and an invalidation stops at the set it has reached, leaving the sets already cleared clear. A transfer in the first ``hclk`` cycle after the release is taken.
+A fabric-domain reset (``ahb_hresetn`` low) resets every AHB register to the values in the register map. The core domain keeps translating. A command in progress is abandoned by the core domain: a commit that has not yet written its slot is dropped, and an invalidation stops at the set it has reached, leaving the sets already cleared clear. ``STATUS`` then reads busy 0 and error 0, also when a command was abandoned, so software repeats a command that was in progress. A ``COMMAND`` write whose wait state is cut by ``ahb_hresetn`` has no effect. A transfer in the first ``hclk`` cycle after the release is taken.

@@ -207,7 +207,7 @@ An invalidation runs a scan of the three arrays in parallel, one set every two c
 
 When the scan ends, every allocated tracker in scope is marked and closed. The walker marks them in a sweep of one tracker per cycle, which lasts ``WALK_TRACKERS`` + 3 cycles after ``mark_trackers``, with ``marked_busy`` high from the cycle after the pulse. A marked tracker finishes its walk and answers its waiting requests, but fills nothing. Trackers allocated after the scan ends start their walks after every array has been cleared, so they need no mark; one allocated during the sweep may be marked as well, which costs it only its fill. The scope signals stay stable from ``scan_start`` until the command completes.
 
-The scan reads a set in every other cycle and writes its cleared tags (all zero) three cycles after the read, so 256 sets take 514 cycles. ``array_scan_done`` pulses one cycle after the last write, or one cycle after ``scan_abort`` when a scan was pending or running; writes still in flight at an abort are dropped. ``scan_abort`` is also sent when a command is abandoned after its scans ended and before ``mark_trackers``, so that the fill window reopens. ``marked_busy`` and ``drain_busy`` follow their pulses within two cycles, and maintenance samples them from the third cycle.
+The scan reads a set in every other cycle, from set 0 upwards, and writes its cleared tags (all zero) three cycles after the read, so 256 sets take 514 cycles. ``array_scan_done`` pulses one cycle after the last write, or one cycle after ``scan_abort`` when a scan was pending or running; writes still in flight at an abort are dropped. ``scan_abort`` is also sent when a command is abandoned after its scans ended and before ``mark_trackers``, so that the fill window reopens. ``marked_busy`` and ``drain_busy`` follow their pulses within two cycles, and maintenance samples them from the third cycle.
 
 The clear after a core reset took 522 cycles from the release of ``rst_n`` to ready, and an idle invalidate-all 557 cycles from the AHB write to busy falling, in the testbench run ``test=review``.
 
@@ -224,7 +224,7 @@ After a core reset the same engine runs an invalidate-all scan before any port a
 Command crossing
 ----------------
 
-The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. It raises a new request only once the previous acknowledge has fallen. ``STATUS.busy`` is set by the accepted write and falls when the acknowledge of its request is seen, so a ``COMMAND`` written right after busy reads 0, or right after a fabric reset, can never take an old acknowledge as its own. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy once the acknowledge has fallen again.
+The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. It raises a new request only once the previous acknowledge has fallen. ``STATUS.busy`` is set by the accepted write and falls when the acknowledge of its request is seen, so a ``COMMAND`` written right after busy reads 0, or right after a fabric reset, can never take an old acknowledge as its own. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy, and raises its next request only once the acknowledge has fallen.
 
 After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low, and a command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command. The clk side copies the payload when it takes a request and acts on the copy only if the synchronized request is still high in the two clk cycles after the copy, because a fabric reset can clear the argument registers while the synchronized request still reads high. Otherwise the copy is discarded without effect.
 
