@@ -105,7 +105,7 @@ $(FLOW)/5_place.odb: $(FLOW)/place.sum
 	grep -A3 "^placed timing" $(LOGS)/5_place.log || true
 
 # judgement of the placed design
-early: $(FLOW)/5_place.odb
+early: $(FLOW)/5_place.odb fix-flow-src
 	$(SIGNOFF) run signoff/delphinium_mmu.toml -j $(THREADS) --early $(FLOW)/5_place.odb
 
 check-floorplan: $(FLOW)/5_place.odb
@@ -137,14 +137,15 @@ clean-flow:
 # stages after placement
 -include flow/backend.mk
 -include eco/eco.mk
--include eco/r1.mk
 -include flow/compact/compact.mk
+-include eco/functional.mk
 -include flow/paths.mk
 
 # unit benches, and two mutants of the sign-off draw that only they can see, each on a patched copy of the RTL
-UNIT_BENCHES := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+FIX_BENCHES := command_crossing walker_reserve
+UNIT_BENCHES := $(filter-out $(FIX_BENCHES),$(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv)))
 UNIT_MUTANTS := 4:maintenance 15:descriptor_channel
-.PHONY: unit unit-mutants
+.PHONY: unit unit-mutants fix-unit
 
 unit: $(KIT)/kit.stamp
 	@failed=0; for bench in $(UNIT_BENCHES); do sh tests/unit/run.sh $$bench | tail -n 1 || failed=1; done; exit $$failed
@@ -160,10 +161,30 @@ unit-mutants: $(KIT)/kit.stamp
 	  echo "the $$bench bench fails mutant $$mutant, as it must"; \
 	done
 
+# The mend's benches pass on the mended sources of r0 and r1, and each fails on the released RTL by its own checks.
+FIX_UNIT_RUNS := $(foreach bench,$(FIX_BENCHES),fix-unit-$(bench)-r0 fix-unit-$(bench)-r1 fix-unit-$(bench)-released)
+.PHONY: $(FIX_UNIT_RUNS)
+
+fix-unit: $(KIT)/kit.stamp fix-flow-src r1-src
+	$(MAKE) --no-print-directory -k -j6 $(FIX_UNIT_RUNS)
+
+$(filter %-r0,$(FIX_UNIT_RUNS)): fix-unit-%-r0:
+	@RTL_DIR=$(FIX_FLOW)/src/rtl UNIT_OUT=build/unit/fix_r0/$* sh tests/unit/run.sh $* | sed -n '$$s/^/mended r0, /p'
+
+$(filter %-r1,$(FIX_UNIT_RUNS)): fix-unit-%-r1:
+	@RTL_DIR=$(R1)/src/rtl UNIT_OUT=build/unit/fix_r1/$* sh tests/unit/run.sh $* | sed -n '$$s/^/mended r1, /p'
+
+$(filter %-released,$(FIX_UNIT_RUNS)): fix-unit-%-released:
+	@mkdir -p build/unit; rm -f build/unit/released/$*/run.log; \
+	UNIT_OUT=build/unit/released/$* sh tests/unit/run.sh $* > build/unit/released_$*.log 2>&1 || true; \
+	if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' build/unit/released/$*/run.log 2>/dev/null; then \
+	  echo "released r0, $*: fails, as it must ($$(grep -E '^[0-9]+ passed' build/unit/released/$*/run.log | tail -n 1))"; \
+	else echo "released r0, $*: does not fail on its checks"; exit 1; fi
+
 # continuous integration: function checks, the flow through placement and the checks of the placed design
 CI_THREADS ?= 6
 CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-floorplan-bad ci-compact-early ci-compact-floorplan ci-compact-floorplan-bad \
-  ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants ci-r1-function ci-r1-patch
+  ci-xcheck ci-xcheck-bad ci-unit ci-unit-mutants ci-fix-unit ci-r1-function ci-r1-patch
 
 .PHONY: ci $(CI_STEPS) model model-faults
 
@@ -177,6 +198,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
+	$(MAKE) --no-print-directory fix-flow-src
 	$(SIGNOFF) run signoff/delphinium_mmu.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci-function
 
 # the released level and the derivative placed side by side
@@ -201,14 +223,18 @@ ci-compact-floorplan: ci-place
 ci-compact-floorplan-bad: ci-place
 	$(MAKE) --no-print-directory compact-check-floorplan-bad
 
-ci-xcheck:
+ci-xcheck: fix-flow-src
 	bash tests/xcheck/run.sh
+	RTL_DIR=$(FIX_FLOW)/src/rtl XCHECK_OUT=build/xcheck_fix bash tests/xcheck/run.sh
 
 ci-unit:
 	$(MAKE) --no-print-directory unit
 
 ci-unit-mutants:
 	$(MAKE) --no-print-directory unit-mutants
+
+ci-fix-unit:
+	$(MAKE) --no-print-directory fix-unit
 
 ci-xcheck-bad:
 	bash tests/xcheck/run.sh --expect-fail tests/cases/xcheck_floating_reset.args

@@ -184,3 +184,40 @@ The plan's section on revision r1 was read against the requirements, the specifi
      - Opcode 6 with its first page above its last, both in one 64 KB group. The permission cache compares group numbers, so the group that holds both ends was removed, though the range covers no page. r0's opcode 4 does the same, and its walk-cache and tracker compares take the 2 MB span of both ends.
      - A range command whose first page lies above its last is scanned with no scope, in r1, for opcodes 4 and 6.
      - r1 bench ``test=cases``: first above last in one group
+
+Review of the mend
+------------------
+
+Two RTL faults were found in logic that every level shares. They are mended by ``eco/fix_rtl.patch`` on each level's database (``doc/eco.rst``). They are rows 29 and 30. The patch and the plan's new text were then read against the requirements, the specification and the RTL by a reader who had no part in them, who simulated the crossing with transport delays on its request, acknowledge and payload paths and the walker with 12, 13, 16 and 24 trackers, and found no fault in the RTL change. The reader's two findings on the documents are rows 31 and 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 28 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 29
+     - low
+     - Twelve trackers held on their leaf reads, ten answered together, the eleventh 60 cycles later and the twelfth 5 to 13 cycles after it, then twelve new pages at S5. A tracker retired while a new miss was at S5 with the S5 reservation empty, so the miss became a miss-table leader, and so did the next one. The S5 reservation then took the retired tracker, the miss table gave its own to the first leader and refilled to nothing, and the second leader waited beside the free tracker until another walk ended. Only eleven walks were in flight.
+     - The S5 reservation passes to the miss table in a cycle in which the miss table's reservation refills, no other tracker is free and no miss at S5 takes it.
+     - ``tests/unit/walker_reserve_tb.sv`` (``make fix-unit``): fails in 10 of 549 rounds with 12 trackers and 9 of 1,449 with 24 on the released RTL, passes on the mended r0 and r1
+   * - 30
+     - high
+     - A commit to slot 5 with a fabric reset sampled at the hclk edge just before the clk edge of the payload copy. The cleared payload reached the copy registers before that edge, and the falling request reached the synchronizer after it. The two confirming samples, at the edge before the copy and at the copy edge, read high, and slot 0 was committed with VMID 0 and a zero word.
+     - The copy is confirmed on one more sample, at the clk edge after the copy, with the crossing's own registers. The crossing's reason in the sign-off configurations states the qualification as built.
+     - ``tests/unit/command_crossing_tb.sv`` (``make fix-unit``), with a transport delay on the request's path: 8 to 178 bad commits per hclk period and delay on the released RTL, none on the mended r0 and r1
+   * - 31
+     - medium
+     - The message model's clocked crossing had no path delay, so its synchronizer took the lowered request at the first clk edge after a fabric reset, and the released two-sample rule passed there.
+     - The model lets the synchronizer's first flop keep the raised request for one clk edge after the reset, while the payload copy already sees the reset, and the released rule is a variant that must fail.
+     - ``make -C model model`` and ``model-faults``
+   * - 32
+     - low
+     - The plan said a leader never waits while a tracker is free. The miss table's reservation refills one cycle ahead, so a leader waits one cycle when a tracker frees while both reservations are empty (820 such cycles in 200,000 in the reader's simulation, none longer).
+     - The plan says a leader waits at most one cycle while a tracker is free.
+     - the reader's walker simulation, not part of any check
+
+The reader also noted that the crossing's argument needs the clock skews at both ends to stay below the shortest payload path plus the setup time, which the crossing's maximum delay, set without clock latency, does not bound. No failing case was shown. The plan states the condition, and it has not been measured on a layout.

@@ -128,7 +128,7 @@ A withdrawn inverter ``INVxp33`` would become ``INVxp67`` and an SLVT sequential
 Sign-off of the ECO
 -------------------
 
-``signoff/delphinium_mmu_eco.toml`` includes the same locked limits as the frozen design and copies its modes, port budgets, macros, inserted scan, allowed structures and crossings. It differs in these settings.
+``signoff/delphinium_mmu_eco.toml`` includes the same locked limits as the frozen design and copies its modes, port budgets, macros, inserted scan, allowed structures and crossings. The level is the ECO with the mend of its RTL (`Functional ECOs`_). It differs in these settings.
 
 .. list-table::
    :header-rows: 1
@@ -136,33 +136,33 @@ Sign-off of the ECO
    * - Setting
      - Value
    * - ``files.synth``
-     - the frozen final netlist, the reference for equivalence
+     - the mended frozen design's final netlist, the reference for equivalence
    * - ``files.odb``, ``files.gds``
-     - the ECO's database and GDS
+     - the mended ECO's database and GDS
    * - ``[frozen]``
-     - start at the frozen final database, keeping logic, ports, pins, pin order, outline and clock tree
+     - start at the ECO's final database, keeping ports, pins, pin order, outline, clock tree and placement
    * - ``[[corner]]`` SS, TT, FF
      - Liberty of the updated kit, and its extraction rules as ``rcx``
    * - ``extra_lib`` of each corner
-     - the withdrawn cells' Liberty, which the frozen comparison needs to read the start database
+     - the withdrawn cells' Liberty, which equivalence needs to read the reference netlist
    * - ``[platform]``
      - the updated kit's LEF, without the withdrawn masters
 
-Without the withdrawn cells' Liberty, the ``frozen`` check cannot read the function of the hold buffers in the start database, and its ``logic`` item fails on every register whose fan-in holds one. The updated LEF under ``[platform]`` and the banned-cell check keep those cells out of the ECO itself.
+Without the withdrawn cells' Liberty, equivalence cannot read the function of the hold buffers in the frozen design's netlist. The updated LEF under ``[platform]`` and the banned-cell check keep those cells out of the ECO itself. Up to release 1.3 the level judged the ECO's own database, with the frozen final netlist as the reference and a ``[frozen]`` table that kept the frozen design's logic, ports, pins, pin order, outline and clock tree, and that table passed in every release (runs 030, 042 and 045).
 
-The folders are ``[vars]`` of the file (``eco``, ``frozen``, ``kit``), and ``make eco-signoff`` sets them from ``ECO``, ``FROZEN`` and ``KIT_ECO``.
+The folders are ``[vars]`` of the file (``fix``, ``fixflow``, ``eco``, ``kit``), and ``make eco-signoff`` sets them from ``FIX_ECO``, ``FIX_FLOW``, ``ECO`` and ``KIT_ECO``.
 
 Equivalence
 ~~~~~~~~~~~
 
-The ECO netlist is proven equal to the frozen one by the ``equiv`` check, which matches the registers of both netlists by name and compares, for each register and each output, its next-state function over the matched register outputs and the inputs. This follows "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), Section IV. A cut through both circuits is permissible if the equivalence of the partitions on the output side implies the equivalence of the circuits, and cutting only through nodes that have an equivalent node in the other circuit meets that criterion. Here the cut runs through the registers and the macro pins, which keep their names across the ECO. Each matched pair becomes a pseudo-input of both partitions, so the logic between two cuts is compared alone, and the equivalence of every such partition implies that of the two netlists from matching start states.
+The ECO netlist is proven equal to the frozen one by the ``equiv`` check, with the mend in both, which matches the registers of both netlists by name and compares, for each register and each output, its next-state function over the matched register outputs and the inputs. This follows "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), Section IV. A cut through both circuits is permissible if the equivalence of the partitions on the output side implies the equivalence of the circuits, and cutting only through nodes that have an equivalent node in the other circuit meets that criterion. Here the cut runs through the registers and the macro pins, which keep their names across the ECO. Each matched pair becomes a pseudo-input of both partitions, so the logic between two cuts is compared alone, and the equivalence of every such partition implies that of the two netlists from matching start states.
 
 The same section notes that the converse does not hold. Two partitions can differ only under combinations of pseudo-inputs that the circuits never reach, which is a false negative. The check therefore fails on any point that it does not prove, and a point is never taken as equal because it was left undecided. The ECO changes no logic, only buffers, cell sizes, cloned gates and swaps of like pins between registers, so every partition of the ECO netlist should match its frozen counterpart directly.
 
 Own checks
 ~~~~~~~~~~
 
-``make eco-signoff`` runs ``signoff run`` on the ECO configuration into ``build/signoff/eco`` and then ``make eco-checks``, which judges the ECO database in ``build/checks/eco``.
+``make eco-signoff`` runs ``signoff run`` on the ECO configuration into ``build/signoff/eco`` and then ``make eco-checks``, which judges the mended ECO database in ``build/checks/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -180,25 +180,61 @@ Own checks
      - the frozen design's own targets, on the ECO database, its SPEF and the updated kit's Liberty
      - those of ``make check-faults``
 
-``make fault-frozen-names`` runs the names check on its bad case, which it must fail. The checks judge ``$(ECO)/8_final.odb``, which make brings up to date first, so they can start the whole ECO. The banned-cell check reads the installed kit on purpose, because the rule applied to the updated kit would find a new weakest cell. The idle-power check extracts with the platform's own rules whatever the kit, so its figure for the ECO rests on the capacitance before the update.
+``make fault-frozen-names`` runs the names check on its bad case, which it must fail, and ``make eco-faults`` plants both bad cases in the ECO's own database. The checks judge ``$(FIX_ECO)/8_final.odb`` as it stands. The banned-cell check reads the installed kit on purpose, because the rule applied to the updated kit would find a new weakest cell. The idle-power check extracts with the platform's own rules whatever the kit, so its figure for the ECO rests on the capacitance before the update.
 
-Functional ECO of revision r1
------------------------------
+Functional ECOs
+---------------
 
-Revision r1 (opcode 6 and the ``REVISION`` register, see ``doc/interface.rst``) is made as a functional ECO of the ECO level's final database, with every placed cell of that start kept where it is. ``make r1-src`` copies ``rtl/`` and ``tb/`` to ``build/r1/src`` and applies ``eco/r1_rtl.patch`` and ``eco/r1_tb.patch`` there, and ``eco/r1_design.py`` writes the level's design file, ``build/r1/design.json``. ``make r1-synth`` synthesizes r1 with the release's script and settings on the updated kit into ``build/r1/1_synth.v``, the level's ``files.synth``. The registers keep the released names, since the script names every flop after its RTL register before mapping.
+A functional ECO changes a level's function on its routed database, with every placed cell of that start kept where it is. The RTL and testbench stay as released: the change is a patch in ``eco/`` that make applies to copies of ``rtl/`` and ``tb/`` in the level's folder, where ``eco/patched_design.py`` writes the level's design file. The patched sources are synthesized with the release's script and settings on the level's kit, so every register keeps its released name, and that netlist is the target of the patch. ``eco/functional.mk`` writes the rules of each such level from one template, ``functional_level``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Folder and targets
+     - Start
+     - Kit
+     - Patches
+     - Cell prefix
+   * - ``delphinium_mmu``
+     - ``build/fix/flow``, ``make fix-flow``
+     - frozen design, ``build/flow``
+     - installed
+     - ``eco/fix_rtl.patch``
+     - ``fix_patch``
+   * - ``delphinium_mmu_eco``
+     - ``build/fix/eco``, ``make fix-eco``
+     - ECO, ``build/eco``
+     - updated
+     - ``eco/fix_rtl.patch``
+     - ``fix_patch``
+   * - ``delphinium_mmu_compact``
+     - ``build/fix/compact``, ``make fix-compact``
+     - derivative, ``build/compact``
+     - updated
+     - ``eco/fix_rtl.patch``
+     - ``fix_patch``
+   * - ``delphinium_mmu_r1``
+     - ``build/r1``, ``make r1``
+     - ECO, ``build/eco``
+     - updated
+     - ``eco/r1_rtl.patch``, ``eco/r1_tb.patch``, ``eco/fix_rtl.patch``
+     - ``r1_patch``
+
+``eco/fix_rtl.patch`` mends two faults of the released RTL that every level shares (``doc/design_review.rst`` rows 29 and 30, the specification's sections Walker and Command crossing). It adds no register, so no patch needs a flop, a scan cell or a clock-tree change. Revision r1 (opcode 6 and the ``REVISION`` register, see ``doc/interface.rst``) is built from the ECO with its own patches and the mend together.
 
 Patch
 ~~~~~
 
-``eco/r1_patch.py`` compares the ECO's final netlist with r1's synthesis and writes the patch as JSON for the OpenROAD script that applies it. The method is the cut at internal equivalent points of "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), sections III and IV.
+``eco/netlist_patch.py`` compares the start's final netlist with the target and writes the patch as JSON for the OpenROAD script that applies it. The method is the cut at internal equivalent points of "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), sections III and IV.
 
 The netlists are first matched by name. Their shared sources are the primary inputs with ``scan_en`` held low, the register outputs, the macro output pins and the lockup latch output. A register source is the value that its D pin sampled, so Q and QN masters agree. The compare points are the data and asynchronous pins of the registers, the ENA pins of the clock gates, the macro input pins and the primary outputs except ``scan_out``, which is stitched after synthesis. A register, clock gate, macro or port found in one netlist only stops the script. Cells are evaluated from their Liberty ``function``.
 
 Both netlists are simulated with the same 4,096 random source vectors, in eight rounds of different one-density so that wide equality compares also switch. A compare point whose signatures differ is a changed point. The other compare points are proved in one ABC run (``&fraig -x``, with ``dsat`` on the outputs that it leaves open), and a disproved one is a changed point too.
 
-Every r1 net whose signature equals that of an ECO net, or its complement, is a candidate match. From each changed point the script walks back through r1's cone and stops at the nearest nets with a candidate, equal polarity first. The matches at this cut are proved in ABC. A failed match is dropped and the cone grows past it in the next round. The r1 cells above the cut are copied as ``r1_patch_N`` driving ``r1_patch_net_N``, and an inverted match costs one inverter. The changed pins are reconnected to the copies, and ECO logic and buffers that then drive nothing are removed. Registers, clock gates, latches, macros and clock-tree cells are never removed.
+Every target net whose signature equals that of a start net, or its complement, is a candidate match. A constant of the target is matched to a tie cell's output, never to a constant literal, which is no net of the layout. From each changed point the script walks back through the target's cone and stops at the nearest nets with a candidate, equal polarity first. The matches at this cut are proved in ABC. A failed match is dropped and the cone grows past it in the next round. The target's cells above the cut are copied as ``PREFIX_N`` driving ``PREFIX_net_N``, and an inverted match costs one inverter. The changed pins are reconnected to the copies, and start logic and buffers that then drive nothing are removed. Registers, clock gates, latches, macros and clock-tree cells are never removed.
 
-Each proof covers the whole cone from the shared sources, not the cut circuit alone. The nets of the cut are never free inputs of a proof, so the false negatives of section VI of the same paper cannot occur. Last, the patched netlist is built in memory and every compare point of it is proved equal to r1's. ``--check PATCH.json`` runs only this proof. The script refuses two spoiled inputs of its own (``make r1-patch-cases``): r1's netlist with the register ``ahb_slave.write_phase`` renamed (``tests/cases/r1_renamed_register.sh``), and the generated patch with one cell's master swapped for its complement (``tests/cases/r1_spoiled_patch.sh``), which fails the in-memory proof.
+Each proof covers the whole cone from the shared sources, not the cut circuit alone. The nets of the cut are never free inputs of a proof, so the false negatives of section VI of the same paper cannot occur. Last, the patched netlist is built in memory and every compare point of it is proved equal to the target's. ``--check PATCH.json`` runs only this proof. The script refuses two spoiled inputs of its own (``make r1-patch-cases``): r1's netlist with the register ``ahb_slave.write_phase`` renamed (``tests/cases/r1_renamed_register.sh``), and the generated patch with one cell's master swapped for its complement (``tests/cases/r1_spoiled_patch.sh``), which fails the in-memory proof.
 
 .. list-table::
    :header-rows: 1
@@ -211,32 +247,33 @@ Each proof covers the whole cone from the shared sources, not the cut circuit al
      - 12,695
      - 0
      - none
-   * - ECO and r1's synthesis
+   * - ECO and r1's synthesis, without the mend (run 043)
      - 12,695
      - 19
      - 198 new cells (16 of them inverters), 19 reconnections, 80 removed cells
+   * - frozen design and the mended synthesis on the installed kit (this commit)
+     - 12,695
+     - 28
+     - 88 new cells, 28 reconnections, 64 removed cells
 
-The changed points are the D pins of ``error_phase``, ``ahb_hreadyout``, ``ahb_hresp``, ``error``, the three ``request_opcode`` bits and ``ahb_hrdata[0]`` in the AHB slave, ``request`` and ``command_busy`` in the command crossing, the six ``way_clear`` registers of the TLB and the permission cache, the walker's ``sweep_mark``, and bits 1 and 2 of ``maintenance.scope_kind``. They are the AHB slave's accept state, the ``REVISION`` read, the way clears and the sweep mark that the change was expected to reach, and two more. ``command_busy`` is the crossing's waiting flag, which the same accepted command sets together with ``request``. ``scope_kind`` takes kind 0 for a range whose first page lies above its last, which r1 scans with no scope (``doc/interface.rst``). Its compare of the two 36-bit range registers is most of the patch. No clock gate, output or macro input changes. The match found 512 of 529 tried candidates equal at the cut, and the self-proof over all 12,695 compare points ended with 0 sat and 0 undecided. The run takes about 15 seconds on one core.
+The mend's 28 changed points are the D pins of ``running``, ``settle_count``, ``command_start`` and ``command_abort`` in the command crossing and of the 24 bits of the walker's two tracker reservations, ``queued_reserve`` and ``direct_reserve``. r1's 19 are the D pins of ``error_phase``, ``ahb_hreadyout``, ``ahb_hresp``, ``error``, the three ``request_opcode`` bits and ``ahb_hrdata[0]`` in the AHB slave, ``request`` and ``command_busy`` in the command crossing, the six ``way_clear`` registers of the TLB and the permission cache, the walker's ``sweep_mark``, and bits 1 and 2 of ``maintenance.scope_kind``. ``command_busy`` is the crossing's waiting flag, which the same accepted command sets together with ``request``. ``scope_kind`` takes kind 0 for a range whose first page lies above its last, which r1 scans with no scope (``doc/interface.rst``). No clock gate, output or macro input changes in either. A run takes about 10 seconds on one core.
 
 Layout
 ~~~~~~
 
-``eco/r1_apply.tcl`` reads the ECO's final database on the updated kit, removes the fill, creates the patch's nets and cells, reconnects the changed points and removes the listed cells, stopping if a removed cell still drives a cell that stays. Each new cell starts at the mean position of the placed pins on its nets, and ``detailed_placement`` legalizes it with every start cell locked (``eco/eco_legalize.tcl``). Only nets whose pins changed lose their wires, and incremental global routing routes them. The detailed route runs in sessions of its own with the retry of the post-route stage (``flow/postroute_route.tcl``), and ``build/r1/r1_routes.txt`` records the attempts of each route.
+``eco/patch_apply.tcl`` reads the start's final database, removes the fill, creates the patch's nets and cells, reconnects the changed points and removes the listed cells, stopping if a removed cell still drives a cell that stays. Each new cell starts at the mean position of the placed pins on its nets, and ``detailed_placement`` legalizes it with every start cell locked (``eco/eco_legalize.tcl``). Only nets whose pins changed lose their wires, and incremental global routing routes them. The detailed route runs in sessions of its own with the retry of the post-route stage (``flow/postroute_route.tcl``), and ``patch_routes.txt`` in the level's folder records the attempts of each route.
 
-The route moves neighbouring wires, and the ECO database keeps only +8.1 ps of hold at FF and 288.0 ps of worst slew at SS. The ECO's electrical step therefore follows on the extracted wires of the patch's route (``eco/r1_electrical.tcl``): with SS, TT and FF loaded it repairs slew and capacitance to 90% of their limits, moves the far loads of strong buffers, and repairs hold with a 10 ps margin, as ``eco/eco_electrical.tcl`` does for the ECO. The patch's cells keep the sizes of r1's synthesis and sit where their nets meet, so their long wires also cost setup: after the patch's route, the way clears missed setup at SS by 9.0 ps behind a patch inverter that drove 19 fF. The step therefore also repairs setup, with a margin of 20 ps, ahead of hold.
+The route moves neighbouring wires, and the ECO database keeps only +8.1 ps of hold at FF and 288.0 ps of worst slew at SS. The ECO's electrical step therefore follows on the extracted wires of the patch's route (``eco/patch_electrical.tcl``): with SS, TT and FF loaded it repairs slew and capacitance to 90% of their limits, moves the far loads of strong buffers, and repairs hold with a 10 ps margin, as ``eco/eco_electrical.tcl`` does for the ECO. The patch's cells keep the sizes of the target's synthesis and sit where their nets meet, so their long wires also cost setup: after r1's patch route, the way clears missed setup at SS by 9.0 ps behind a patch inverter that drove 19 fF (run 043). The step therefore also repairs setup, with a margin of 20 ps, ahead of hold.
 
-The step may resize a start cell but never moves one. Every start cell is locked in place through the legalization, and a resized one that would overlap a start neighbour gets its old master back. ``dont_touch`` on the start cells would keep them from resizing, but it also stops the resizer from buffering in front of their pins (RSZ-3006 on the patch net into ``walker.sweep_mark``). The step's own route follows with the same retry, and ``eco/r1_finish.tcl`` places fill and writes the final database, DEF, netlist, SPEF and timing reports.
+The step may resize a start cell but never moves one. Every start cell is locked in place through the legalization, and a resized one that would overlap a start neighbour gets its old master back. ``dont_touch`` on the start cells would keep them from resizing, but it also stops the resizer from buffering in front of their pins (RSZ-3006 on the patch net into ``walker.sweep_mark``). The step's own route follows with the same retry, and ``eco/patch_finish.tcl`` places fill and writes the final database, DEF, netlist, SPEF and timing reports.
 
-Configuration
-~~~~~~~~~~~~~
-
-Run 043 (``runs/043_r1_build.rst``) built r1 this way. The patch's route stopped twice on DRT-1231 at untouched pins and routed at its third attempt, and the electrical step's route at its first. The step found 16 pins over 320 ps of slew, the worst 479.4 ps at SS on the patch net into ``walker.sweep_mark``, and left none over 288 ps. Its slew repair inserted 15 buffers on 7 nets and resized 2 cells, its setup repair inserted 1 buffer and resized 36 cells (34 of them to another threshold flavour), and its hold repair inserted 4 buffers, 21 new cells in all. 29 start cells were resized, one of which got its old master back for want of room, and no start cell moved.
+Run 043 (``runs/043_r1_build.rst``) built r1 without the mend this way, with the scripts then named ``eco/r1_*``. The patch's route stopped twice on DRT-1231 at untouched pins and routed at its third attempt, and the electrical step's route at its first. The step found 16 pins over 320 ps of slew, the worst 479.4 ps at SS on the patch net into ``walker.sweep_mark``, and left none over 288 ps. Its slew repair inserted 15 buffers on 7 nets and resized 2 cells, its setup repair inserted 1 buffer and resized 36 cells (34 of them to another threshold flavour), and its hold repair inserted 4 buffers, 21 new cells in all. 29 start cells were resized, one of which got its old master back for want of room, and no start cell moved.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure of the ``frozen`` check
-     - r1, run 043
+     - r1 without the mend, run 043
    * - cells added
      - 219 (198 of the patch, 21 of the electrical step)
    * - cells removed
@@ -248,7 +285,12 @@ Run 043 (``runs/043_r1_build.rst``) built r1 this way. The patch's route stopped
    * - nets rerouted
      - 1,036
 
-``signoff/delphinium_mmu_r1.toml`` includes the locked limits of the release. Its ``[frozen]`` table takes the ECO's final database as the start and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``. The removed r0 gates are listed under ``except`` with their reason. ``logic`` is not kept, since the change is functional, and ``equiv`` proves the final netlist against r1's synthesis instead.
+Configuration
+~~~~~~~~~~~~~
+
+Each level's configuration includes its locked limits. Its ``[frozen]`` table takes the start's final database and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``, with the removed start gates listed under ``except`` and their reason. ``logic`` is not kept, since the change is functional. ``files.synth``, the reference of ``equiv``, is the level's target, except for the ECO level, whose reference is the mended frozen design's final netlist, so that the ECO netlist is still proven against the frozen one. The names check of the ECO level compares the mended ECO database with the frozen design's, and that of r1 with the ECO's.
+
+The ``except`` lists come from the patch of each level's start, and a start that routes differently gives other gate names. They were taken from release 1.3's databases (run 045), whose DEF and netlists equal those of releases 1.1 and 1.2 and of run 043.
 
 Runs
 ----
@@ -270,20 +312,22 @@ Make targets
    * - ``make eco``
      - the ECO database, netlist, SPEF of each corner and GDS in ``build/eco``
    * - ``make eco-signoff``
-     - ``signoff run signoff/delphinium_mmu_eco.toml`` and the ECO's own checks
+     - the mended ECO and its views, ``signoff run signoff/delphinium_mmu_eco.toml`` and the level's own checks
    * - ``make eco-checks``
-     - the own checks alone, on the ECO database
+     - the own checks alone, on the mended ECO database
    * - ``make fault-frozen-names``
      - the names check on its bad case
    * - ``make eco-faults``
      - the banned-cell and names checks on their bad cases, planted in the ECO database
-   * - ``make r1-src``, ``r1-synth``, ``r1-patch``
-     - r1's patched sources and design file, its synthesis, and the patch, in ``build/r1``
-   * - ``make r1``
-     - r1's final database, netlist, SPEF and GDS
+   * - ``make LEVEL-src``, ``LEVEL-synth``, ``LEVEL-patch``
+     - for ``LEVEL`` ``fix-flow``, ``fix-eco``, ``fix-compact`` or ``r1``: the patched sources and design file, their synthesis, and the patch, in the level's folder
+   * - ``make LEVEL``, ``LEVEL-views``, ``LEVEL-picture``
+     - the level's final database, netlist, SPEF and GDS, its hand-off views, and the plan of its block with the patch's cells and nets
+   * - ``make full-signoff``, ``compact-signoff``
+     - the mended frozen design or derivative, its views, sign-off and own checks (``make full-checks``, ``compact-checks``)
    * - ``make r1-signoff``
      - r1's hand-off views, ``signoff run signoff/delphinium_mmu_r1.toml`` and its own checks (``make r1-checks``), with ``R1_SIGNOFF_ARGS``
    * - ``make r1-patch-cases``
      - the patch generator on its two spoiled inputs
-   * - ``make r1-picture``
-     - the plan of r1's block with the patch's cells and nets
+   * - ``make fix-unit``
+     - the mend's unit benches on the mended r0 and r1 sources, which they must pass, and on the released RTL, which they must fail

@@ -61,7 +61,7 @@ A lookup is one step. It hits when the TLB entry of its page and the permission-
 
 The constant ``REVISION`` selects the revision. Revision r0 answers a ``COMMAND`` write of opcode 6 with ERROR and no effect, so its runs never take one. Revision r1 takes it like the other invalidations. Its scan removes the TLB entry of page 0 and the permission-cache entry, passes over the walk cache, and marks every allocated tracker, since both pages lie in one span. With one plane, opcode 6 differs from opcode 4 only in the walk cache. The two pages in one group, with only page 0 in the range, are the smallest layout in which a walk outside the range fills a permission inside it. A walk of page 1 writes the group's entry, and a later miss of page 0 carries that entry to its own walk.
 
-The crossing is checked on its own in a clocked run. There every synchronizer flop samples at its own clock edge, hclk never has two edges without a clk edge between them, and no lookups are made. The other runs hold the walker behind a crossing without latency that follows the corrected handshake.
+The crossing is checked on its own in a clocked run. There every synchronizer flop samples at its own clock edge, every hclk period holds at least one clk edge and every two consecutive periods at least three, and no lookups are made. At the first clk edge after a fabric reset, the first flop of the request synchronizer may still take the request high while the copy already sees the cleared payload, because the request's path can be slower than the payload's or the flop can resolve high. From the second edge on it takes the lowered request, as every crossing path is bounded to one clk period. The other runs hold the walker behind a crossing without latency that follows the corrected handshake.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ Writing the models required these decisions. Those marked as a proposed rule bel
    * - synchronizers
      - The ``sync_cell`` flops have no reset, so a fabric reset does not clear the AHB side's view of the acknowledge.
    * - clocks
-     - The checks assume only that hclk has at least one clk edge between two of its own edges. The clock ratio is 2.
+     - The checks assume that every hclk period holds at least one clk edge and every two consecutive periods at least three, which the clock ratio of 2 gives with a wide margin. With one clk edge in every hclk period, the late fall of the request after a fabric reset lets the acknowledge of the abandoned command rise one clk edge later, and a hold of 4 hclk edges after the reset fails while 5 pass.
    * - fabric reset
      - ``ahb_hresetn`` is low for at least one hclk edge, and a command written in the first cycle after the release would raise its request at the second edge after the release.
    * - clear after a core reset
@@ -174,9 +174,11 @@ Four counterexamples were found. Each one is replayed by a variant in ``make -C 
 
    Proposed rule (Command crossing): "After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low. A command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command."
 
-2. Payload copied while a fabric reset clears it (``OLD_ACT_ON_COPY``, clocked run). A commit's request reaches the second synchronizer flop on the clk side. A fabric reset clears the ``TARGET`` and staging registers at the same hclk edge at which the request falls. At the next clk edge the clk side still sees the request, copies the registers while they change and starts the commit. The commit writes a word mixed from old and reset bits into a slot chosen by the changing ``TARGET`` bits, before the clk side sees the request fall. The specification's statement that the payload is stable for two clk cycles before the copy does not hold across a fabric reset. A confirmation of 1 cycle still fails and 2 pass.
+2. Payload copied while a fabric reset clears it (``OLD_ACT_ON_COPY``, clocked run). A commit's request reaches the second synchronizer flop on the clk side. A fabric reset clears the ``TARGET`` and staging registers at the same hclk edge at which the request falls. At the next clk edge the clk side still sees the request, copies the registers while they change and starts the commit. The commit writes a word mixed from old and reset bits into a slot chosen by the changing ``TARGET`` bits, before the clk side sees the request fall. The specification's statement that the payload is stable for two clk cycles before the copy does not hold across a fabric reset.
 
-   Proposed rule (Command crossing): "The clk side copies the payload when its synchronized request rises and acts on the copy only if the synchronized request is still high two clk cycles later. If the request falls earlier, the copy is discarded without effect."
+   ``CONFIRM_CYCLES`` is the number of clk cycles after the copy in which the synchronized request must stay high. In the n-th of them the clk side sees the first flop's sample from n - 2 edges after the copy edge. With 2 cycles the last sample is the one at the copy edge, where the cleared payload can already reach the copy while the first flop still takes the request high. The clk side then acts on the cleared payload, which in the RTL is a commit of a zero word to slot 0 for VMID 0, since the opcode register has no reset. With 3 cycles the sample at the edge after the copy is required as well, and it is low whenever the reset reached any payload bit before the copy, because every crossing path is bounded to one clk period. A confirmation of 1 or 2 cycles fails and 3 pass. The RTL in ``rtl/`` confirms on 2 cycles, and ``eco/fix_rtl.patch`` makes it 3 on every level.
+
+   Proposed rule (Command crossing): "The clk side copies the payload when it takes a request, and starts the command only if the first flop of the request synchronizer still samples the request high at the clk edge after the copy. Otherwise the copy is discarded without effect."
 
 3. Old level-2 descriptor written into the walk cache during a scan (``OLD_WALK_FILL_AT_READ``, run ``messages``). A tracker reads the level-2 descriptor before an invalidation by VMID is written, and the response arrives after the walk-cache scan has passed. Under the reading that the walk cache is filled when the descriptor arrives, the old descriptor is written then. The tracker is marked at the scan end and fills nothing more, but the walk-cache entry stays, and after busy falls a new walk uses it. Step 6 of the walker says only that the walk cache is filled directly.
 
@@ -199,7 +201,7 @@ Testbench scenarios
      - Write a context commit, then assert ``ahb_hresetn`` for one hclk cycle, with its start swept over the clk cycles around the commit's acknowledge. Write an invalidation by VMID in the first hclk cycle after each release, with a TLB entry of that VMID present and its page table changed.
      - ``STATUS.busy`` stays set until the invalidation has run. No lookup returns the old translation after busy falls.
    * - 2
-     - Write a context commit to one slot and assert ``ahb_hresetn`` in each hclk cycle from the ``COMMAND`` write to the acknowledge, with other slots in use.
+     - Write a context commit to one slot and assert ``ahb_hresetn`` in each hclk cycle from the ``COMMAND`` write to the acknowledge, with other slots in use. Repeat with the request's path to the clk side's synchronizer delayed by up to one clk period.
      - Translations through every other slot are unchanged. The target slot gives either its old or its new translation.
    * - 3
      - With walks in flight whose level-2 responses are held back by the descriptor channel, change a level-2 descriptor and write an invalidation by VMID. Release the held responses during the scan, and look up a page under that descriptor after busy falls.
@@ -214,7 +216,7 @@ Testbench scenarios
 Runs
 ----
 
-The figures below come from one run of ``make -C model model`` and one of ``make -C model model-faults`` on this machine, with Rumur 2025.02.02 and four threads, on the model with the permission cache, opcode 6 and the constants ``REVISION`` and ``ALL_SCOPES``. State counts are after symmetry reduction over trackers, miss-table entries and, in the message model, cores.
+The figures below come from one run of ``make -C model model`` and one of ``make -C model model-faults`` on this machine, with Rumur 2025.02.02 and four threads. State counts are after symmetry reduction over trackers, miss-table entries and, in the message model, cores.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +227,7 @@ The figures below come from one run of ``make -C model model`` and one of ``make
      - Result
    * - ``messages``
      - 17,980,931
-     - 208
+     - 206
      - pass
    * - ``messages-progress``
      - 578,011
@@ -233,34 +235,34 @@ The figures below come from one run of ``make -C model model`` and one of ``make
      - pass
    * - ``messages-r1``
      - 8,056,810
-     - 89
+     - 90
      - pass
    * - ``messages-r1-progress``
      - 898,165
      - 17
      - pass
    * - ``messages-crossing``
-     - 24,828
-     - 0
+     - 70,204
+     - 1
      - pass
    * - ``messages-crossing-progress``
-     - 486
+     - 1,382
      - 0
      - pass
    * - ``pipeline``
      - 787,434
-     - 90
+     - 88
      - pass
    * - ``pipeline-entries3``
      - 440,984
-     - 120
+     - 109
      - pass
    * - ``pipeline-steady``
      - 299,329
      - 19
      - pass
 
-The whole of ``make -C model model`` took 9 min 58 s, and ``make -C model model-faults`` 4 min 5 s, in that run. Every variant below failed with the named check in it. The steady bounds are the least that pass, since a completion bound of 3 cycles and a response bound of 20 both fail.
+The whole of ``make -C model model`` took 9 min 48 s, and ``make -C model model-faults`` 4 min 1 s, in that run. Every variant below failed with the named check in it. The steady bounds are the least that pass, since a completion bound of 3 cycles and a response bound of 20 both fail.
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +270,12 @@ The whole of ``make -C model model`` took 9 min 58 s, and ``make -C model model-
    * - Variant
      - Run it modifies
      - Check that fails
-   * - ``OLD_RAISE_WHEN_ACK_LOW``, ``RESET_HOLD_CYCLES`` 3, ``BUG_NO_ABORT``
+   * - ``OLD_RAISE_WHEN_ACK_LOW``, ``RESET_HOLD_CYCLES`` 3, ``CLK_EDGES_IN_TWO_HCLK_PERIODS`` 2, ``BUG_NO_ABORT``
      - ``messages-crossing``
      - acknowledge of another command ends this one
-   * - ``OLD_ACT_ON_COPY``, ``CONFIRM_CYCLES`` 1
+   * - ``OLD_ACT_ON_COPY``, ``CONFIRM_CYCLES`` 1 and 2
      - ``messages-crossing``
-     - commit acts on a payload that changed while it was copied
+     - commit acts on a payload that a fabric reset changed
    * - ``OLD_WALK_FILL_AT_READ``, ``BUG_NO_MARK``, ``BUG_NO_DRAIN``
      - ``messages``
      - response obtained before a completed invalidation of its page

@@ -194,7 +194,7 @@ A tracker is open to new misses while it walks and for the hold window after its
 
 Descriptor reads carry the tracker number as their ID. Each tracker has one read outstanding at most, and the request port is shared by round robin. The read that follows a table descriptor of levels 0 to 2 bypasses the round robin, so when the descriptor's response is taken in cycle t, and in cycle t + 1 no read of another tracker is waiting and ``desc_req_valid`` is low or taken, that read is presented in cycle t + 2, a cycle before the round robin could present it. A read error ends the walk with a translation fault. The realm context macro is read for one tracker at a time, so a new walk can start every four cycles.
 
-Free trackers are reserved one cycle ahead, one for the miss table and one for a miss at S5, to keep allocation off the S5 path. When exactly one tracker is free, the miss table gets it, and a new miss at S5 waits in the miss table as the leader of its page. Such a miss then reads the auxiliary tree even when it carried a permission-cache hit.
+Free trackers are reserved one cycle ahead, one for the miss table and one for a miss at S5, to keep allocation off the S5 path. When exactly one tracker is free, the miss table gets it, and a new miss at S5 waits in the miss table as the leader of its page. Such a miss then reads the auxiliary tree even when it carried a permission-cache hit. A tracker held for S5 passes to the miss table in any cycle in which no other tracker is free and no miss at S5 takes it, so a leader waits at most one cycle while a tracker is free.
 
 The walk cache lies inside the walker under its clock gate. A walk-cache lookup during a walk-cache scan counts as a miss. A plane-scope scan reads every walk-cache set and writes none, because the walk cache holds primary-tree descriptors only.
 
@@ -226,15 +226,15 @@ Command crossing
 
 The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. It raises a new request only once the previous acknowledge has fallen. ``STATUS.busy`` is set by the accepted write and falls when the acknowledge of its request is seen, so a ``COMMAND`` written right after busy reads 0, or right after a fabric reset, can never take an old acknowledge as its own. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy, and raises its next request only once the acknowledge has fallen.
 
-After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low, and a command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command. The clk side copies the payload when it takes a request and acts on the copy only if the synchronized request is still high in the two clk cycles after the copy, because a fabric reset can clear the argument registers while the synchronized request still reads high. Otherwise the copy is discarded without effect.
+After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low, and a command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command, as long as any two hclk periods hold at least three clk edges, which the clock ratio of 2 gives. The clk side copies the payload when it takes a request, and starts the command only if the synchronizer's first stage still samples the request high at the clk edge after the copy. Otherwise the copy is discarded without effect. A fabric reset clears the argument registers and lowers the request at the same hclk edge, and every crossing path is bounded to one clk period, so a reset that reached any payload bit before the copy has lowered the request by that sample. The argument also needs the clock skews at both ends, between the request and payload flops on hclk and between the copy registers and the synchronizer on clk, to stay below the shortest payload path plus the setup time, which the crossing's maximum delay, set without clock latency, does not bound.
 
 If the request falls before the acknowledge, because of a fabric reset, the clk side abandons the command (a commit not yet written is dropped, and a scan stops at its current set) and waits for a new request. The core domain's reset-and-clear state crosses to hclk through a ``sync_cell``. While it is set, the AHB side ends a waiting command with ``STATUS.error`` and refuses every ``COMMAND`` write with ERROR.
 
 While a commit is pending, ``context_grant`` stays low for at most two cycles, so the commit writes the macro and the VMID entry in a cycle with no walker read.
 
-The payload crossing is qualified by the synchronized request. Outside a fabric reset the payload registers are stable for at least two ``clk`` cycles before they are copied, and each crossing path is bounded to one ``clk`` period. A command that ends with ``STATUS.error`` may have taken effect, since a commit written before a reset is kept. Repeating it is safe, because every command is idempotent.
+The payload crossing is qualified by the synchronized request. Outside a fabric reset the payload registers are stable for at least two ``clk`` cycles before they are copied, and each crossing path is bounded to one ``clk`` period. Across a fabric reset, the sample of the request after the copy qualifies it. A command that ends with ``STATUS.error`` may have taken effect, since a commit written before a reset is kept. Repeating it is safe, because every command is idempotent.
 
-The two rules above came from counterexamples of the message model (model.rst), and the first version of the RTL broke both.
+The two rules above came from counterexamples of the message model (model.rst), and the first version of the RTL broke both. The frozen RTL in ``rtl/`` confirms the copy only up to the copy edge, and ``eco/fix_rtl.patch`` adds the sample after it on every level.
 
 Clocks, resets and modes
 ------------------------

@@ -397,6 +397,55 @@ The five points that coverage misses are r0 lines (the ``default`` arms of two c
 
 The patched bench was also run on the r0 RTL, in ``build/r1tb_r0`` with ``rtl/`` as released, ``eco/r1_tb.patch`` alone and a design file from ``eco/r1_design.py``, by ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb_r0 --only design,bench --out build/signoff/r1tb_r0 -j 4``. It ends in ``SIGNOFF FAIL`` with 8 of 16 bench items passed. ``test=review``, ``test=cases`` and the four ``random`` runs fail on ``COMMAND 6 answered ERROR``, and both ``reset`` runs on ``register 03c read 00000000, expected 00000001``. ``workload``, ``idle``, ``contexts`` and ``walks`` pass, since they use neither opcode 6 nor ``REVISION``.
 
+Mend of two RTL faults
+----------------------
+
+``eco/fix_rtl.patch`` mends the walker's tracker reservation and the command crossing's confirmation (``doc/design_review.rst`` rows 29 and 30). Each level carries it, and each level's function group judges the mended sources with the locked testbench: ``make ci-function`` the mended r0 in ``build/fix/flow/src`` and ``make ci-r1-function`` r1 with the mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mended r0
+     - r1 with the mend
+   * - bench
+     - 16 of 16
+     - 16 of 16
+   * - coverage, lines
+     - 99.3%
+     - 99.3%
+   * - coverage, branches
+     - 99.0%
+     - 99.0%
+   * - mutants, main draw
+     - 26 of 30
+     - 26 of 30
+   * - mutants, control draw
+     - 18 of 20
+     - 18 of 20
+
+The survivors are mutants 4, 9, 15, 28, 92 and 105 of r0, and none lies in a line that the mend adds. Mutant 105 holds the crossing's abandon of a settling copy off, which the sample after the copy still catches, since a fallen request cannot rise again within four hclk edges. The five points that coverage misses are those of r0 above. The latency from the ``COMMAND`` write to the start of the command grows by one ``clk`` cycle, and the bench's figures are unchanged: an idle invalidate-all 557 cycles, the clear 522 cycles, and a hit in 6.
+
+The locked bench sees neither fault. The walker's costs only walk time, which the bench does not judge walk by walk, and the crossing's needs a path delay that zero-delay RTL does not have. Two unit benches test them, and ``make fix-unit`` runs each on the mended r0 and r1, where it must pass, and on the released RTL, where it must fail by its own checks (CI step ``ci-fix-unit``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Input
+     - Released RTL
+     - Mended r0 and r1
+   * - ``tests/unit/walker_reserve_tb.sv``
+     - a 12-tracker and a 24-tracker walker, every tracker held on its leaf read, all but two answered together, the next 60 cycles later and the last after a gap of 5 to 13 cycles, then one new page a cycle at S5, with the second round's offset swept over 0 to 60 cycles (12) or 0 to 160 (24). Every tracker must be reading within 400 cycles, and every answer must be right, once, and after its read was released.
+     - 10 of 549 rounds fail with 12 trackers and 9 of 1,449 with 24, each with one leader waiting beside a free tracker
+     - every round passes, the last walk starting within 54 cycles (12) or 148 (24)
+   * - ``tests/unit/command_crossing_tb.sv``
+     - the crossing with the AHB slave's staging registers, a commit, and a one-cycle fabric reset at hclk edges 1 to 3 after the write, over every clk phase in 1 ps steps, at hclk periods of 2,230 and 2,400 ps, with the request's path to its synchronizer delayed by 100 or 300 ps (a transport delay forced onto the synchronizer's input). A commit of any payload other than the staged one fails, and so does a commit after a reset that came before the copy.
+     - 8, 8, 100 and 178 bad commits (slot 0, VMID 0, zero word) in the four configurations
+     - none
+
+``make -C model model`` checks the mended confirmation in the message model's clocked run, where the request's synchronizer may take the raised request for one clk edge after a fabric reset, and the released confirmation fails there (``model-faults`` variant ``confirm-2``, ``doc/model.rst``). The four-state check passes on the mended r0 as on ``rtl/``.
+
 Four-state check
 ----------------
 

@@ -5,6 +5,11 @@ ECO ?= build/eco
 FROZEN ?= $(FLOW)
 ECO_CHECKS ?= build/checks/eco
 
+# the mended levels, functional ECOs of each final database (eco/functional.mk)
+FIX_FLOW ?= build/fix/flow
+FIX_ECO ?= build/fix/eco
+FIX_COMPACT ?= build/fix/compact
+
 # updated kit, made from the installed one whenever that or the update changes
 kit-eco: $(KIT_ECO)/update.stamp
 
@@ -85,25 +90,29 @@ $(ECO)/8_final.gds: $(ECO)/8_final.odb
 eco-views: $(ECO)/8_final.gds
 	$(MAKE) --no-print-directory views FLOW=$(ECO) KIT=$(KIT_ECO)
 
-# sign-off of the ECO, then its own checks, both run whatever the first gives
-eco-signoff: $(ECO)/8_final.gds eco-views
+# sign-off of the ECO level, the mended ECO database, then its own checks, both run whatever the first gives
+eco-signoff: $(FIX_ECO)/8_final.gds fix-eco-views $(FIX_FLOW)/8_final.gds
 	status=0; \
-	$(call signoff_level,signoff/delphinium_mmu_eco.toml,$(ECO_SIGNOFF_ARGS),-D eco=$(ECO) -D frozen=$(FROZEN) -D kit=$(KIT_ECO) --out build/signoff/eco) || status=1; \
+	$(call signoff_level,signoff/delphinium_mmu_eco.toml,$(ECO_SIGNOFF_ARGS),-D fix=$(FIX_ECO) -D fixflow=$(FIX_FLOW) -D eco=$(ECO) -D kit=$(KIT_ECO) --out build/signoff/eco) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# The frozen design's own checks run on the ECO database with its parasitics and the updated kit's views.
-# The banned-cell check keeps the installed kit, from which the rule derives the withdrawn masters.
+# The bad cases of the ECO's two own checks are planted in the unmended ECO database. The banned-cell check keeps the
+# installed kit, from which the rule derives the withdrawn masters.
 ECO_CHECK_SETTINGS := CHECKS=$(ECO_CHECKS) CHECK_DB=$(ECO)/8_final.odb CHECK_SYNTH=$(FROZEN)/1_synth.v \
 	CHECK_SPEF_slow=$(ECO)/8_final_slow.spef CHECK_SPEF_fast=$(ECO)/8_final_fast.spef
 
-# The checks take the ECO database as it stands (-o): remade from here, with the updated kit named, its chain would
-# rebuild the frozen stages on that kit. The updated kit reaches only the check sessions, through KIT_DIR.
+# The checks take the mended ECO database as it stands (-o): remade from here, with the updated kit named, its chain
+# would rebuild the frozen stages on that kit. The updated kit reaches only the check sessions, through KIT_DIR. The
+# names check compares the mended database with the frozen design's.
+FIX_ECO_CHECK_SETTINGS := CHECKS=$(ECO_CHECKS) CHECK_DB=$(FIX_ECO)/8_final.odb CHECK_SYNTH=$(FIX_ECO)/1_synth.v \
+	CHECK_SPEF_slow=$(FIX_ECO)/8_final_slow.spef CHECK_SPEF_fast=$(FIX_ECO)/8_final_fast.spef
+
 eco-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k -o $(ECO)/8_final.odb check-scan check-skew check-slvt check-idle-power check-utilization $(ECO_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
-	$(MAKE) --no-print-directory -o $(ECO)/8_final.odb check-banned $(ECO_CHECK_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory -o $(ECO)/8_final.odb check-frozen-names $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(FIX_ECO)/8_final.odb check-scan check-skew check-slvt check-idle-power check-utilization $(FIX_ECO_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
+	$(MAKE) --no-print-directory -o $(FIX_ECO)/8_final.odb check-banned $(FIX_ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -o $(FIX_ECO)/8_final.odb -o $(FROZEN)/8_final.odb check-frozen-names $(FIX_ECO_CHECK_SETTINGS) || status=1; \
 	exit $$status
 
 check-frozen-names: $(CHECKS)/database.sum $(KIT)/kit.stamp

@@ -1,4 +1,4 @@
-.PHONY: cts route postroute finish views signoff release-signoff routed-picture congestion-picture
+.PHONY: cts route postroute finish views signoff release-signoff routed-picture congestion-picture full-signoff full-checks
 
 DESIGN := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 BACKEND_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl flow/constraints/common.sdc flow/constraints/func.sdc
@@ -150,17 +150,10 @@ signoff_level = $(if $(and $(filter --release,$(2)),$(filter --record,$(2))),\
 	$(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(filter-out --release,$(2)) $(3) && $(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(filter-out --record,$(2)) $(3),\
 	$(SIGNOFF) run $(1) -j $(or $(4),$(THREADS)) $(2) $(3))
 
-# The views are made from the recipe, after the final stage: make signoff runs with two jobs, and as a second
-# prerequisite they would be started beside the final stage and stop on its netlist and wires, which do not exist yet.
-# Once the ECO's database is built, its sign-off and r1's build and sign-off, which start from it, run side by side.
+# Once the frozen database is built, the mended frozen design and the ECO's database are built side by side, and once
+# that is, the mended ECO and r1, which start from it. Each level is judged as soon as it is built.
 release-signoff: $(FLOW)/8_final.gds
-	$(MAKE) --no-print-directory views
-	status=0; \
-	$(call signoff_level,signoff/delphinium_mmu.toml,$(SIGNOFF_ARGS),--out build/signoff/full) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory $(ECO)/8_final.gds || status=1; \
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse eco-signoff r1-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j3 --output-sync=recurse full-signoff eco-signoff r1-signoff
 
 # The chain runs at THREADS and the derivative at COMPACT_THREADS, each log kept whole.
 signoff:

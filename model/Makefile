@@ -22,8 +22,10 @@ model:
 model-faults:
 	$(VERIFY) old-raise-when-ack-low messages.m "acknowledge of another command" $(CLOCKED) OLD_RAISE_WHEN_ACK_LOW=true
 	$(VERIFY) reset-hold-3 messages.m "acknowledge of another command" $(CLOCKED) RESET_HOLD_CYCLES=3
+	$(VERIFY) clk-edges-2 messages.m "acknowledge of another command" $(CLOCKED) CLK_EDGES_IN_TWO_HCLK_PERIODS=2
 	$(VERIFY) old-act-on-copy messages.m "commit acts on a payload" $(CLOCKED) OLD_ACT_ON_COPY=true
 	$(VERIFY) confirm-1 messages.m "commit acts on a payload" $(CLOCKED) CONFIRM_CYCLES=1
+	$(VERIFY) confirm-2 messages.m "commit acts on a payload" $(CLOCKED) CONFIRM_CYCLES=2
 	$(VERIFY) no-abort messages.m "acknowledge of another command" $(CLOCKED) BUG_NO_ABORT=true
 	$(VERIFY) old-walk-fill-at-read messages.m "obtained before a completed invalidation" OLD_WALK_FILL_AT_READ=true
 	$(VERIFY) messages-no-mark messages.m "obtained before a completed invalidation" BUG_NO_MARK=true

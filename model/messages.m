@@ -13,7 +13,15 @@ const
   -- the clocked run holds the crossing edge by edge and makes no lookups,
   -- and the other runs hold the walker behind a crossing without latency
   CLOCKED_CROSSING : false;
-  CONFIRM_CYCLES : 2;
+
+  -- clk cycles after the copy in which the synchronized request must stay
+  -- high. In cycle n it shows the first flop's sample from n - 2 edges after
+  -- the copy, so 3 waits for the sample taken at the edge after the copy.
+  CONFIRM_CYCLES : 3;
+
+  -- fewest clk edges in two hclk periods, with at least one in each. The
+  -- clock ratio of 2 gives 3 with a wide margin.
+  CLK_EDGES_IN_TWO_HCLK_PERIODS : 3;
   RESET_HOLD_CYCLES : 4;
   CORE_RESET : true;
   FABRIC_RESET : true;
@@ -141,7 +149,11 @@ var
   ack_sync2 : boolean;
   reset_sync1 : boolean;
   reset_sync2 : boolean;
-  clk_ticked : boolean;
+  request_fall_late : boolean;
+
+  -- clk edges per hclk period
+  clk_edges : 0..2;
+  previous_clk_edges : 1..2;
 
   -- clk side and maintenance
   clk_state : clk_state_t;
@@ -466,8 +478,13 @@ end;
 procedure clk_edge_end();
 begin
   request_sync2 := request_sync1;
-  request_sync1 := request;
-  clk_ticked := true;
+  if !request_fall_late then
+    request_sync1 := request;
+  end;
+  request_fall_late := false;
+  if clk_edges < 2 then
+    clk_edges := clk_edges + 1;
+  end;
 end;
 
 -- command crossing, AHB side
@@ -484,7 +501,8 @@ begin
   if domain != DOMAIN_RUN & domain_hclk_edges < 3 then
     domain_hclk_edges := domain_hclk_edges + 1;
   end;
-  clk_ticked := false;
+  previous_clk_edges := clk_edges;
+  clk_edges := 0;
 end;
 
 -- without latency nothing reads the registers of an idle AHB side
@@ -602,7 +620,9 @@ begin
   ack_sync2 := false;
   reset_sync1 := false;
   reset_sync2 := false;
-  clk_ticked := false;
+  request_fall_late := false;
+  clk_edges := 0;
+  previous_clk_edges := 2;
 
   clk_state := CLK_IDLE;
   ack := false;
@@ -819,7 +839,7 @@ rule "commit writes the context slot"
   maintenance = MAINT_COMMIT
 ==>
 begin
-  assert command_clean "commit acts on a payload that changed while it was copied";
+  assert command_clean "commit acts on a payload that a fabric reset changed";
   realm := command.realm;
   maintenance := MAINT_DONE;
 end;
@@ -877,8 +897,12 @@ begin
   maintenance := MAINT_DONE;
 end;
 
--- clocked crossing, in which hclk never has two edges without a clk edge
--- between them
+-- clocked crossing
+
+function hclk_may_tick() : boolean;
+begin
+  return clk_edges >= 1 & previous_clk_edges + clk_edges >= CLK_EDGES_IN_TWO_HCLK_PERIODS;
+end;
 
 function clk_copies() : boolean;
 begin
@@ -917,7 +941,7 @@ ruleset copied_op : op_t; copied_realm : realm_t do
 end;
 
 rule "hclk edge"
-  CLOCKED_CROSSING & clk_ticked
+  CLOCKED_CROSSING & hclk_may_tick()
 ==>
 begin
   if OLD_RAISE_WHEN_ACK_LOW then
@@ -930,7 +954,7 @@ end;
 
 ruleset op : op_t; value : realm_t do
   rule "hclk edge takes a COMMAND write"
-    CLOCKED_CROSSING & clk_ticked & (ahb_state = AHB_IDLE | ahb_state = AHB_RESET)
+    CLOCKED_CROSSING & hclk_may_tick() & (ahb_state = AHB_IDLE | ahb_state = AHB_RESET)
     & !reset_sync2 & op != OP_NONE & (op = OP_COMMIT | value = REALM_ABSENT)
     & (op != OP_INVALIDATE_PLANE_RANGE | REVISION = 1)
     & (ALL_SCOPES | op = OP_COMMIT | op = OP_INVALIDATE_PLANE_RANGE)
@@ -941,12 +965,20 @@ ruleset op : op_t; value : realm_t do
   end;
 end;
 
-rule "hclk edge with the fabric reset"
-  CLOCKED_CROSSING & FABRIC_RESET & clk_ticked
-==>
-begin
-  reset_fabric();
-  hclk_edge_end();
+-- request_sync1 may keep the request high at the first clk edge after the
+-- reset while the copy already sees the cleared payload, because the
+-- request's path can be the slower one or the flop can resolve high. Every
+-- crossing path is bounded to one clk period, so the second edge takes the
+-- fall.
+ruleset late : boolean do
+  rule "hclk edge with the fabric reset"
+    CLOCKED_CROSSING & FABRIC_RESET & hclk_may_tick()
+  ==>
+  begin
+    request_fall_late := late & request;
+    reset_fabric();
+    hclk_edge_end();
+  end;
 end;
 
 -- crossing without latency

@@ -1,10 +1,90 @@
 include = "signoff/delphinium_mmu.limits.toml"
-design = "design.json"
+design = "$fix/design.json"
 
+[vars]
+flow = "build/flow"
+fix = "build/fix/flow"
+
+# The level is the frozen design with its RTL mended (eco/fix_rtl.patch) by a functional ECO of its final database.
+# The mended RTL's synthesis on the installed kit is the reference for equivalence.
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/8_final.odb"
-gds = "build/flow/8_final.gds"
+synth = "$fix/1_synth.v"
+odb = "$fix/8_final.odb"
+gds = "$fix/8_final.gds"
+
+# The functional ECO starts from the frozen design's final database and keeps every placed cell where it is.
+[frozen]
+start = "$flow/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The frozen gates that drive nothing once the patch drives the changed points, as eco/netlist_patch.py lists them
+# under removed_cells in build/fix/flow/patch/fix_patch.json (64 cells), named as the frozen check prints them.
+except = [
+    "walker._19238_",
+    "walker._19237_",
+    "walker._19236_",
+    "walker._19234_",
+    "walker._19233_",
+    "walker._19232_",
+    "walker._19231_",
+    "walker._19230_",
+    "walker._19228_",
+    "walker._19227_",
+    "walker._19226_",
+    "walker._19225_",
+    "walker._19224_",
+    "walker._19223_",
+    "walker._19221_",
+    "walker._19242_",
+    "walker._19240_",
+    "walker._19219_",
+    "walker._19218_",
+    "walker._19145_",
+    "walker._19145__9669",
+    "walker._19212_",
+    "walker._19211_",
+    "walker._19210_",
+    "walker._19209_",
+    "walker._19208_",
+    "walker._19207_",
+    "walker._19206_",
+    "walker._19205_",
+    "walker._19204_",
+    "walker._19203_",
+    "walker._19202_",
+    "walker._19201_",
+    "walker._19200_",
+    "walker._19199_",
+    "walker._19198_",
+    "walker._19197_",
+    "walker._19196_",
+    "walker._19195_",
+    "walker._19194_",
+    "walker._19193_",
+    "walker._19192_",
+    "walker._19191_",
+    "walker._19190_",
+    "walker._19189_",
+    "walker._19188_",
+    "walker._19187_",
+    "walker._19186_",
+    "walker._19217_",
+    "walker._19216_",
+    "walker._19215_",
+    "walker._19214_",
+    "walker._19213_",
+    "walker._19185_",
+    "walker._19184_",
+    "walker._19139_",
+    "walker._19138_",
+    "command_crossing._1556_",
+    "command_crossing._1555_",
+    "command_crossing._1552_",
+    "command_crossing._1560_",
+    "command_crossing._1559_",
+    "command_crossing._1558_",
+    "command_crossing._1551_",
+]
+reason = "frozen gates that drive nothing once the mend's patch drives the changed points, removed by the functional ECO"
 
 [[mode]]
 name = "func"
@@ -73,4 +153,4 @@ reason = "the command crossing's request and acknowledge, and the core domain's 
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_slave.request_*"]
-reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
+reason = "the command payload is copied under command_take, which follows the synchronized request, and the command starts only if the request is still sampled high at the clk edge after the copy. Outside a fabric reset the payload is stable while the request is raised. A fabric reset clears the payload and lowers the request at one hclk edge, and every crossing path is bounded to one clk period, so the sample after the copy sees a reset that reached the payload before it."

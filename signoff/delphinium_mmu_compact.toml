@@ -1,14 +1,27 @@
 include = "signoff/delphinium_mmu_compact.limits.toml"
-design = "design.json"
+design = "$fix/design.json"
 
 [vars]
 compact = "build/compact"
+fix = "build/fix/compact"
 kit = "build/kit_eco"
 
+# The level is the derivative with its RTL mended (eco/fix_rtl.patch) by a functional ECO of its final database. The
+# mended RTL's synthesis on the updated kit is the reference for equivalence.
 [files]
-synth = "$compact/1_synth.v"
-odb = "$compact/8_final.odb"
-gds = "$compact/8_final.gds"
+synth = "$fix/1_synth.v"
+odb = "$fix/8_final.odb"
+gds = "$fix/8_final.gds"
+
+# The functional ECO starts from the derivative's final database and keeps every placed cell where it is.
+[frozen]
+start = "$compact/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The derivative's gates that drive nothing once the patch drives the changed points, as eco/netlist_patch.py lists
+# them under removed_cells in build/fix/compact/patch/fix_patch.json, named as the frozen check prints them.
+except = [
+]
+reason = "gates of the derivative that drive nothing once the mend's patch drives the changed points, removed by the functional ECO"
 
 # The updated kit from synthesis on: Liberty and LEF without the withdrawn cells, and extraction rules with the
 # raised wire capacitance. ASAP7 has one set of rules, so every corner reads the same file.
@@ -100,4 +113,4 @@ reason = "the command crossing's request and acknowledge, and the core domain's 
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_slave.request_*"]
-reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
+reason = "the command payload is copied under command_take, which follows the synchronized request, and the command starts only if the request is still sampled high at the clk edge after the copy. Outside a fabric reset the payload is stable while the request is raised. A fabric reset clears the payload and lowers the request at one hclk edge, and every crossing path is bounded to one clk period, so the sample after the copy sees a reset that reached the payload before it."

@@ -1,58 +1,34 @@
 include = "signoff/delphinium_mmu.limits.toml"
-design = "design.json"
+design = "$fix/design.json"
 
 [vars]
 eco = "build/eco"
-frozen = "build/flow"
+fix = "build/fix/eco"
+fixflow = "build/fix/flow"
 kit = "build/kit_eco"
 
-# The frozen final netlist is the reference for equivalence, since the ECO starts from its database.
+# The level is the ECO with its RTL mended (eco/fix_rtl.patch) by a functional ECO of its final database. The
+# mended frozen design's final netlist is the reference for equivalence, so the ECO netlist is still proven against
+# the frozen one.
 [files]
-synth = "$frozen/8_final.v"
-odb = "$eco/8_final.odb"
-gds = "$eco/8_final.gds"
+synth = "$fixflow/8_final.v"
+odb = "$fix/8_final.odb"
+gds = "$fix/8_final.gds"
 
+# The functional ECO starts from the ECO's final database and keeps every placed cell where it is.
 [frozen]
-start = "$frozen/8_final.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-# The raised capacitance takes clock sinks over the 60 ps of clock slew allowed at TT, and the ECO's TT round mends
-# them in the clock tree (eco/eco_hold.tcl): the sinks over 57 ps of each leaf move to a new buffer among them,
-# clkbuf_eco_split_N, fed from the leaf's own input net. In run 028 the first TT round moved 23 sinks to nine new
-# buffers, and the second moved 3 more, left over the limit by the new routes of their leaves, to two more. The 26
-# sinks below are named as the frozen check prints them, by their instance.
-except = ["clkbuf_eco_split_*",
-    "lookup_pipeline.core[0].request.entry_valid[0]$_SDFF_PP0_",
-    "lookup_pipeline.core[0].request.entry_valid[1]$_SDFF_PP0_",
-    "lookup_pipeline.core[0].request.read_pointer$_SDFF_PP0_",
-    "lookup_pipeline.core[0].request.ready_q$_SDFF_PP0_",
-    "lookup_pipeline.core[0].request.write_pointer$_SDFF_PP0_",
-    "lookup_pipeline.core[3].request.entry_valid[1]$_SDFF_PP0_",
-    "lookup_pipeline.core[3].request.read_pointer$_SDFF_PP0_",
-    "scan_lockup_0",
-    "walker.misses.page[506]$_DFFE_PP_",
-    "walker.misses.page[630]$_DFFE_PP_",
-    "walker.misses.page[631]$_DFFE_PP_",
-    "walker.misses.page[644]$_DFFE_PP_",
-    "walker.misses.page[781]$_DFFE_PP_",
-    "walker.misses.plane[42]$_DFFE_PP_",
-    "walker.misses.slot[21].entry_vmid[12]$_DFFE_PP_",
-    "walker.misses.slot[21].entry_vmid[1]$_DFFE_PP_",
-    "walker.misses.slot[8].entry_vmid[11]$_DFFE_PP_",
-    "walker.misses.slot[8].entry_vmid[7]$_DFFE_PP_",
-    "walker.tracker[5].walk.page[16]$_DFFE_PP_",
-    "walker.tracker[5].walk.page[30]$_DFFE_PP_",
-    "walker.tracker[5].walk.vmid[1]$_DFFE_PP_",
-    "walker.tracker[5].walk.vmid[4]$_DFFE_PP_",
-    "walker.tracker[5].walk.vmid[6]$_DFFE_PP_",
-    "walker.tracker[6].walk.page[16]$_DFFE_PP_",
-    "walker.tracker[6].walk.page[30]$_DFFE_PP_",
-    "walker.tracker[6].walk.vmid[1]$_DFFE_PP_",
+start = "$eco/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The ECO's gates that drive nothing once the patch drives the changed points, as eco/netlist_patch.py lists them
+# under removed_cells in build/fix/eco/patch/fix_patch.json, named as the frozen check prints them.
+except = [
 ]
-reason = "clock slew at TT under the raised wire capacitance: the sinks over 57 ps of clock leaves moved to new buffers among them, in two rounds"
+reason = "ECO gates that drive nothing once the mend's patch drives the changed points, removed by the functional ECO"
 
 # The updated kit: Liberty without the withdrawn cells, and extraction rules with the raised wire capacitance.
-# ASAP7 has one set of rules, so every corner reads the same file. The withdrawn cells' own Liberty is read
-# as well, only so that the frozen start can be compared, and the updated LEF below keeps them out of the layout.
+# ASAP7 has one set of rules, so every corner reads the same file. The withdrawn cells' own Liberty is read as well,
+# only so that the mended frozen netlist, the reference for equivalence, can be read, and the updated LEF below keeps
+# them out of the layout.
 [[corner]]
 name = "SS"
 role = "slow"
@@ -144,4 +120,4 @@ reason = "the command crossing's request and acknowledge, and the core domain's 
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_slave.request_*"]
-reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
+reason = "the command payload is copied under command_take, which follows the synchronized request, and the command starts only if the request is still sampled high at the clk edge after the copy. Outside a fabric reset the payload is stable while the request is raised. A fabric reset clears the payload and lowers the request at one hclk edge, and every crossing path is bounded to one clk period, so the sample after the copy sees a reset that reached the payload before it."

@@ -16,7 +16,7 @@ gds = "$r1/8_final.gds"
 [frozen]
 start = "$eco/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The r0 gates that drive nothing once the patch drives the changed points, as eco/r1_patch.py lists them under
+# The r0 gates that drive nothing once the patch drives the changed points, as eco/netlist_patch.py lists them under
 # removed_cells in build/r1/patch/r1_patch.json (78 logic cells and 2 repair buffers), named as the frozen check
 # prints them.
 except = [
@@ -197,4 +197,4 @@ reason = "the command crossing's request and acknowledge, and the core domain's 
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_slave.request_*"]
-reason = "the command payload stays stable while the request is raised and is copied under command_take, which follows the synchronized request"
+reason = "the command payload is copied under command_take, which follows the synchronized request, and the command starts only if the request is still sampled high at the clk edge after the copy. Outside a fabric reset the payload is stable while the request is raised. A fabric reset clears the payload and lowers the request at one hclk edge, and every crossing path is bounded to one clk period, so the sample after the copy sees a reset that reached the payload before it."

@@ -19,26 +19,30 @@ compact-%: $(KIT_ECO)/update.stamp
 compact-views: compact-8_final
 	$(MAKE) --no-print-directory views $(COMPACT_LEVEL)
 
-compact-early: compact-place
+compact-early: compact-place fix-compact-src
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(COMPACT_THREADS) --early $(COMPACT)/5_place.odb --out build/signoff/compact-early
 
 # sign-off of the derivative, then its own checks, both run whatever the first gives
 COMPACT_SIGNOFF_ARGS ?=
 
-compact-signoff: compact
+# The level is the mended derivative (eco/functional.mk), built at the derivative's threads once its own final database
+# is.
+compact-signoff: compact-8_final
+	$(MAKE) --no-print-directory fix-compact fix-compact-views THREADS=$(COMPACT_THREADS)
 	status=0; \
-	$(call signoff_level,$(COMPACT_CONFIG),$(COMPACT_SIGNOFF_ARGS),--out build/signoff/compact,$(COMPACT_THREADS)) || status=1; \
+	$(call signoff_level,$(COMPACT_CONFIG) -D fix=$(FIX_COMPACT),$(COMPACT_SIGNOFF_ARGS),--out build/signoff/compact,$(COMPACT_THREADS)) || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
-# The own checks read the derivative's database and wires with the updated kit. The banned-cell check keeps the
-# installed kit, from which the rule derives the withdrawn masters.
-COMPACT_CHECK_SETTINGS := CHECKS=$(COMPACT_CHECKS) CHECK_DB=$(COMPACT)/8_final.odb CHECK_SYNTH=$(COMPACT)/1_synth.v \
-	CHECK_SPEF_slow=$(COMPACT)/8_final_slow.spef CHECK_SPEF_fast=$(COMPACT)/8_final_fast.spef
+# The own checks read the mended derivative's database and wires with the updated kit, and the floorplan check the
+# derivative's placed database. The banned-cell check keeps the installed kit, from which the rule derives the
+# withdrawn masters.
+COMPACT_CHECK_SETTINGS := CHECKS=$(COMPACT_CHECKS) CHECK_DB=$(FIX_COMPACT)/8_final.odb CHECK_SYNTH=$(FIX_COMPACT)/1_synth.v \
+	CHECK_SPEF_slow=$(FIX_COMPACT)/8_final_slow.spef CHECK_SPEF_fast=$(FIX_COMPACT)/8_final_fast.spef
 
 compact-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k compact-check-floorplan compact-check-floorplan-bad || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power $(COMPACT_CHECK_SETTINGS) $(COMPACT_LEVEL) || status=1; \
-	$(MAKE) --no-print-directory check-banned $(COMPACT_CHECK_SETTINGS) CHECK_THREADS=$(COMPACT_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(FIX_COMPACT)/8_final.odb check-scan check-skew check-slvt check-idle-power $(COMPACT_CHECK_SETTINGS) $(COMPACT_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory -o $(FIX_COMPACT)/8_final.odb check-banned $(COMPACT_CHECK_SETTINGS) CHECK_THREADS=$(COMPACT_THREADS) || status=1; \
 	exit $$status

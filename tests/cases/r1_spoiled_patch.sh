@@ -3,10 +3,10 @@
 set -ef
 cases=${CASES:-build/r1patch/cases}
 patch=${1:-build/r1patch/r1_patch.json}
-netlists="--eco ${ECO_NETLIST:-build/eco/8_final.v} --r1 ${R1_NETLIST:-build/r1/1_synth.v} --liberty ${LIBERTY:-build/kit_eco/lib/*.lib}"
+netlists="--start ${ECO_NETLIST:-build/eco/8_final.v} --target ${R1_NETLIST:-build/r1/1_synth.v} --liberty ${LIBERTY:-build/kit_eco/lib/*.lib}"
 mkdir -p $cases
 
-python3 eco/r1_patch.py $netlists --check $patch --out $cases/unspoiled_patch > $cases/unspoiled_patch.log 2>&1 || {
+python3 eco/netlist_patch.py $netlists --check $patch --out $cases/unspoiled_patch > $cases/unspoiled_patch.log 2>&1 || {
     tail -3 $cases/unspoiled_patch.log
     echo "r1_spoiled_patch: the unspoiled patch does not pass"
     exit 1
@@ -35,7 +35,7 @@ with open(sys.argv[2], "w") as handle:
     json.dump(patch, handle, indent=1)
 SCRIPT
 
-if python3 eco/r1_patch.py $netlists --check $cases/r1_spoiled_patch.json --out $cases/spoiled_patch \
+if python3 eco/netlist_patch.py $netlists --check $cases/r1_spoiled_patch.json --out $cases/spoiled_patch \
     > $cases/spoiled_patch.log 2>&1; then
     echo "r1_spoiled_patch: the spoiled patch passed the proof"
     exit 1

@@ -1,9 +1,10 @@
 #!/bin/sh
-# usage: tests/xcheck/run.sh [--expect-fail CASE_FILE]
+# usage: [RTL_DIR=rtl] [XCHECK_OUT=build/xcheck] tests/xcheck/run.sh [--expect-fail CASE_FILE]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/xcheck
+rtl=${RTL_DIR:-rtl}
+out=$root/${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 cd "$root"
 
@@ -12,7 +13,7 @@ cells=build/kit/verilog/asap7sc7p5t_SEQ_LVT_TT.v
 [ -f "$cells" ] || { echo "xcheck: FAIL, no cell model $cells"; exit 1; }
 
 # the kit model's edge-sensitive ifnone paths are timing only, which Icarus skips with a notice
-iverilog -g2012 -o "$out/sim" -s xcheck_tb -y rtl -y sim/macros -Y .v -l "$cells" \
+iverilog -g2012 -o "$out/sim" -s xcheck_tb -y "$rtl" -y sim/macros -Y .v -l "$cells" \
   tests/xcheck/xcheck_tb.sv > "$out/build.log" 2>&1 || {
   grep -v "ifnone with an edge-sensitive path" "$out/build.log" | tail -n 20
   echo "xcheck: FAIL, the bench did not build"

@@ -2,9 +2,9 @@ source eco/scenes.tcl
 source eco/eco_legalize.tcl
 package require json
 
-read_db $::env(R1_START)
+read_db $::env(PATCH_START)
 set block [ord::get_db_block]
-set handle [open $::env(R1_PATCH)]
+set handle [open $::env(PATCH_FILE)]
 set patch [json::json2dict [read $handle]]
 close $handle
 
@@ -65,7 +65,7 @@ foreach item [dict get $patch reconnect] {
     connect_pin [find_inst [dict get $item instance]] [dict get $item pin] [dict get $item net]
 }
 
-# r0 gates left driving nothing
+# start gates left driving nothing
 set removed_names [dict get $patch removed_cells]
 foreach name $removed_names {
     set inst [find_inst $name]
@@ -122,8 +122,8 @@ while {[llength $waiting]} {
 # Every start cell is locked, so only the patch's cells move.
 eco_legalize
 eco_unroute
-global_route -end_incremental -congestion_report_file $report_dir/r1_patch_congestion.rpt
-write_checkpoint r1_patch_global
+global_route -end_incremental -congestion_report_file $report_dir/patch_congestion.rpt
+write_checkpoint patch_global
 
 # patch record
 set moved 0
@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-set handle [open $flow_dir/r1_edits.txt w]
+set handle [open $flow_dir/patch_edits.txt w]
 puts $handle "functional patch"
 puts $handle "  cells added [llength $added], removed [llength $removed_names], start cells moved $moved"
 puts $handle "  changed points reconnected: [llength [dict get $patch reconnect]], nets created [llength [dict get $patch new_nets]], emptied nets removed $emptied"

@@ -1,5 +1,5 @@
 # The ECO's electrical step (eco/eco_electrical.tcl) on the extracted wires of the patch's route, with one difference:
-# r1 keeps the placement of its start, so no start cell may move. Start cells are locked in place through the
+# a functional ECO keeps the placement of its start, so no start cell may move. Start cells are locked in place through the
 # legalization, resized or not, and a resized one that no longer fits between its neighbours gets its old master back.
 # dont_touch would keep them from resizing, but it also stops the resizer from buffering in front of their pins
 # (RSZ-3006 on the patch net into walker.sweep_mark).
@@ -7,6 +7,7 @@ source eco/scenes.tcl
 source eco/eco_legalize.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
+set prefix $::env(PATCH_PREFIX)
 
 # margins in percent of each pin's limit, as the ECO's (doc/eco.rst)
 set slew_margin 10
@@ -15,7 +16,7 @@ set hold_margin 10
 set setup_margin 20
 
 proc start_cell {name} {
-    return [expr {[dict exists $::eco_masters_before $name] && ![string match r1_patch_* $name]}]
+    return [expr {[dict exists $::eco_masters_before $name] && ![string match ${::prefix}_* $name]}]
 }
 
 proc keep_start_cells {} {
@@ -96,11 +97,11 @@ foreach scene $scenes {
 }
 sta::set_cmd_scene [sta::find_scene slow]
 source flow/far_loads.tcl
-split_far_loads [expr {320.0 * (100 - $slew_margin) / 100.0}] $scenes r1_load_split_
+split_far_loads [expr {320.0 * (100 - $slew_margin) / 100.0}] $scenes ${prefix}_load_split_
 report_electrical "slew and capacitance repaired (changed nets estimated from placement)"
 
-# The patch's cells take the sizes of r1's synthesis, placed where their nets meet, and after its route the way
-# clears missed setup at SS by 9.0 ps behind a patch inverter with 19 fF of wire (run 043). Setup is repaired here,
+# The patch's cells take the sizes of the target's synthesis, placed where their nets meet, and after its route r1's
+# way clears missed setup at SS by 9.0 ps behind a patch inverter with 19 fF of wire (run 043). Setup is repaired here,
 # which the ECO's step does not need, with a margin for the route that follows.
 repair_timing -setup -setup_margin $setup_margin
 report_electrical "setup repaired"

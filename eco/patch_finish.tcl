@@ -1,5 +1,5 @@
 source eco/scenes.tcl
-read_checkpoint r1_electrical
+read_checkpoint patch_electrical
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 wire_parasitics
@@ -28,15 +28,15 @@ foreach corner {slow fast} {
 read_scene_parasitics $flow_dir/8_final
 read_constraints func
 foreach scene $scenes {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/r1_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/r1_hold_$scene.rpt
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/patch_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/patch_hold_$scene.rpt
 }
 
 # run record
-puts "r1 record"
-foreach file {r1_edits.txt r1_electrical.txt} {
+puts "functional ECO record"
+foreach file {patch_edits.txt patch_electrical.txt} {
     set handle [open $flow_dir/$file]
     puts -nonewline [read $handle]
     close $handle
 }
-report_electrical "revision r1, extracted"
+report_electrical "final, extracted"

@@ -7,7 +7,7 @@ proc microns {value} {
     return [format %.3f [expr {$value / $::units}]]
 }
 
-# The viewer draws highlights only with its window open, so the plan is drawn by eco/r1_picture.py from this list.
+# The viewer draws highlights only with its window open, so the plan is drawn by eco/patch_picture.py from this list.
 set handle [open $::env(PICTURE_LIST) w]
 set die [$block getDieArea]
 puts $handle "die [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     set kind cell
     if {[[$inst getMaster] isBlock]} {
         set kind macro
-    } elseif {[string match r1_patch_* [$inst getName]]} {
+    } elseif {[string match $::env(PATCH_PREFIX)_* [$inst getName]]} {
         set kind patch
     } elseif {[[$inst getMaster] isFiller]} {
         continue
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     puts $handle "$kind [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
 }
 foreach net [$block getNets] {
-    if {![string match r1_patch_net_* [$net getName]]} continue
+    if {![string match $::env(PATCH_PREFIX)_net_* [$net getName]]} continue
     set points {}
     foreach iterm [$net getITerms] {
         set box [[$iterm getInst] getBBox]

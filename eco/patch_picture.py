@@ -1,7 +1,7 @@
-"""Draw r1's routed block from the list of eco/r1_picture.tcl: macros, the density of placed cells, and the patch's
+"""Draw a functional ECO's routed block from the list of eco/patch_picture.tcl: macros, the density of placed cells, and the patch's
 cells and nets in red.
 
-Usage: python3 eco/r1_picture.py LIST PNG
+Usage: python3 eco/patch_picture.py LIST PNG
 """
 import struct
 import sys
