@@ -232,7 +232,7 @@ The netlists are first matched by name. Their shared sources are the primary inp
 
 Both netlists are simulated with the same 4,096 random source vectors, in eight rounds of different one-density so that wide equality compares also switch. A compare point whose signatures differ is a changed point. The other compare points are proved in one ABC run (``&fraig -x``, with ``dsat`` on the outputs that it leaves open), and a disproved one is a changed point too.
 
-Every target net whose signature equals that of a start net, or its complement, is a candidate match. A constant of the target is matched to a tie cell's output, never to a constant literal, which is no net of the layout. From each changed point the script walks back through the target's cone and stops at the nearest nets with a candidate, equal polarity first. The matches at this cut are proved in ABC. A failed match is dropped and the cone grows past it in the next round. The target's cells above the cut are copied as ``PREFIX_N`` driving ``PREFIX_net_N``, and an inverted match costs one inverter. The changed pins are reconnected to the copies, and start logic and buffers that then drive nothing are removed. Registers, clock gates, latches, macros and clock-tree cells are never removed.
+Every target net whose signature equals that of a start net, or its complement, is a candidate match. A constant of the target is matched to a tie cell's output, never to a constant literal, which is no net of the layout. From each changed point the script walks back through the target's cone and stops at the nearest nets with a candidate, equal polarity first, and among candidates of one function it takes the one nearest in the hierarchy, since a copy in another unit, such as a buffered reset, is placed far from the patch. The matches at this cut are proved in ABC. A failed match is dropped and the cone grows past it in the next round. The target's cells above the cut are copied as ``PREFIX_N`` driving ``PREFIX_net_N``, and an inverted match costs one inverter. The changed pins are reconnected to the copies, and start logic and buffers that then drive nothing are removed. Registers, clock gates, latches, macros and clock-tree cells are never removed.
 
 Each proof covers the whole cone from the shared sources, not the cut circuit alone. The nets of the cut are never free inputs of a proof, so the false negatives of section VI of the same paper cannot occur. Last, the patched netlist is built in memory and every compare point of it is proved equal to the target's. ``--check PATCH.json`` runs only this proof. The script refuses two spoiled inputs of its own (``make r1-patch-cases``): r1's netlist with the register ``ahb_slave.write_phase`` renamed (``tests/cases/r1_renamed_register.sh``), and the generated patch with one cell's master swapped for its complement (``tests/cases/r1_spoiled_patch.sh``), which fails the in-memory proof.
 

@@ -322,9 +322,14 @@ Revision r1
 
 ``delphinium_mmu_r1`` is revision r1 of the released block on the updated kit: the ECO level's layout with a functional patch that adds opcode 6, invalidate plane range, and the read-only ``REVISION`` register at 0x03C (``interface.rst``, section on revisions r0 and r1). Outline, pins, pin order, clock tree and the place of every cell of the ECO level are unchanged, and its module name in every view is ``delphinium_mmu``, so the level above swaps the views without other change. Ports, modes, constraints and port budgets are those of the ECO level.
 
-Software tells the revisions apart by reading ``REVISION``. r1 reads 1. r0, in releases 1.0 to 1.2 and the compact derivative, reads 0 there, since the offset is unlisted in r0 and unlisted offsets read zero. Opcode 6 must not be written to an r0 part, which answers it with ERROR and no effect. The read needs no command and can be made at any time after ``ahb_hresetn`` is released.
+Software tells the revisions apart by reading ``REVISION``. r1 reads 1. r0, in the frozen design, its ECO and the compact derivative, reads 0 there, since the offset is unlisted in r0 and unlisted offsets read zero. Opcode 6 must not be written to an r0 part, which answers it with ERROR and no effect. The read needs no command and can be made at any time after ``ahb_hresetn`` is released.
 
 ``make r1-views`` writes the same set of views as ``make views`` into ``build/r1/views`` from r1's final database. Run 043 (``runs/043_r1_build.rst``) built them. Its timing against the ECO level's, at SS, TT and FF, is +40.2 / +201.8 / +263.5 ps of setup against +45.7 / +205.1 / +265.6 ps, and +11.7 / +14.0 / +8.1 ps of hold, equal to the ECO level's. The patch adds no clocked element and leaves the tree's cells as they were, but the routes of the patch and of the repairs moved some clock wires, so the mean ``clk`` latency at SS is 519.9 ps against 517.5 ps, the port skew 20.8 ps against 22.0 ps and the clock skew 57.4 ps against 56.7 ps. Clock slew at TT is 55.3 ps at both levels.
+
+Mended levels
+-------------
+
+Every level after release 1.3 carries the mend of two RTL faults (``eco/fix_rtl.patch``, ``doc/eco.rst``): a walk tracker held for a miss at S5 passes to the miss table when no other tracker is free, and the command crossing starts a command one ``clk`` cycle later, once the request has been seen at the edge after the payload copy. Ports, registers, modes, constraints and port budgets are unchanged, and so are the outline, pins, pin order, clock tree and the place of every cell of each level's start. The hand-off views of a mended level come from its mended database: ``make fix-flow-views``, ``fix-eco-views``, ``fix-compact-views`` and ``r1-views`` write them to ``build/fix/flow/views``, ``build/fix/eco/views``, ``build/fix/compact/views`` and ``build/r1/views``. The figures of the sections above are those of the levels without the mend, and no mended level has been signed off.
 
 Compact derivative
 ------------------

@@ -354,7 +354,7 @@ An invalidation is complete when ``STATUS.busy`` reads 0. From then on the unit 
 Revisions r0 and r1
 -------------------
 
-Releases 1.0 to 1.2 and the compact derivative carry revision r0. Revision r1 (level ``delphinium_mmu_r1``) differs from it in the points below, and everything else, ports, timing, latency, throughput, the other commands, reset behaviour and the other registers, is as in r0:
+The frozen design, its ECO and the compact derivative carry revision r0. Revision r1 (level ``delphinium_mmu_r1``) differs from it in the points below, and everything else, ports, timing, latency, throughput, the other commands, reset behaviour and the other registers, is as in r0:
 
 * Opcode 6, invalidate plane range, is accepted. Its scope is that of opcode 4 narrowed to one plane: a TLB entry is removed when its VMID and plane equal ``TARGET.vmid`` and ``TARGET.plane`` and its page lies between ``RANGE_FIRST`` and ``RANGE_LAST`` inclusive; a permission-cache entry is removed when its VMID and plane match and its 64 KB group overlaps the range. Entries of other planes and other VMIDs stay. A range whose first page lies above its last removes nothing, and the command still completes. Opcode 6 removes no walk-cache entry, so a walk after it may still use a primary-tree table descriptor read before the command. Software that changed the primary tree uses opcode 2, 4 or 5.
 * A walk tracker is in the command's scope when its VMID and plane equal the target's and its 2 MB span (IPA[47:21]) overlaps the range's spans, by the span compare that opcode 4 uses. The scope is by span and not by page, because a walk of a page outside the range fills the permission cache with the whole 64 KB group of its page, and that group may overlap the range. A tracker in scope answers its cores without filling the TLB or the permission cache, as for the other invalidations.

@@ -311,7 +311,7 @@ Each survivor was judged by reading the lines of the RTL given below. No formal 
 Revision r1
 -----------
 
-Revision r1 is verified by the same testbench with ``eco/r1_tb.patch`` applied. ``make r1-src R1=build/r1tb`` copies ``rtl/`` and ``tb/`` to ``build/r1tb/src``, applies ``eco/r1_rtl.patch`` and then ``eco/r1_tb.patch`` there with ``patch -p0``, and writes the level's design file with ``eco/r1_design.py``. ``tb/`` is not changed and keeps judging r0. The bench already has the twelve runs that sign-off allows, so the patch adds no run and ``R1_TESTS`` stays empty. The new checks are placed in the ``reset``, ``review``, ``cases`` and ``random`` runs.
+Revision r1 is verified by the same testbench with ``eco/r1_tb.patch`` applied. ``make r1-src`` copies ``rtl/`` and ``tb/`` to ``build/r1/src``, applies ``eco/r1_rtl.patch``, ``eco/r1_tb.patch`` and the mend ``eco/fix_rtl.patch`` there with ``patch -p0``, and writes the level's design file with ``eco/patched_design.py``. ``tb/`` is not changed and keeps judging r0. The bench already has the twelve runs that sign-off allows, so the patch adds no run. The new checks are placed in the ``reset``, ``review``, ``cases`` and ``random`` runs.
 
 In the patched reference model, opcode 6 covers a TLB entry whose VMID and plane equal the target's and whose page lies in the range, and a permission-cache entry whose VMID and plane match and whose 64 KB group overlaps the range. A range whose first page lies above its last covers nothing, for opcode 4 as well. The register image holds ``REVISION`` at 1, and opcode 6 is no longer among the refused opcodes.
 
@@ -395,7 +395,7 @@ On the corrected patch, ``signoff run signoff/delphinium_mmu_r1.toml --only lock
 
 The five points that coverage misses are r0 lines (the ``default`` arms of two case statements, the abort of a finished scan in ``maintenance``, and the dropped fill in the walker and its tracker), none in r1's changes. The survivors are mutants 4, 9, 15, 28, 92 and 105, those of r0 described above, and no mutant of either draw lies in a line that r1 changes. Five mutations of those lines were therefore applied by hand to a copy of the first r1 RTL, outside any check, and ``test=cases`` fails on each: the walker never marking for opcode 6, the walker's opcode-6 scope without its plane compare or without its span compare, and the array scope of opcode 6 without its plane compare or without its range compare. The empty-range scan added afterwards was not mutated by hand. Its cases are the two first-above-last cases of the table above.
 
-The patched bench was also run on the r0 RTL, in ``build/r1tb_r0`` with ``rtl/`` as released, ``eco/r1_tb.patch`` alone and a design file from ``eco/r1_design.py``, by ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb_r0 --only design,bench --out build/signoff/r1tb_r0 -j 4``. It ends in ``SIGNOFF FAIL`` with 8 of 16 bench items passed. ``test=review``, ``test=cases`` and the four ``random`` runs fail on ``COMMAND 6 answered ERROR``, and both ``reset`` runs on ``register 03c read 00000000, expected 00000001``. ``workload``, ``idle``, ``contexts`` and ``walks`` pass, since they use neither opcode 6 nor ``REVISION``.
+The patched bench was also run on the r0 RTL, in ``build/r1tb_r0`` with ``rtl/`` as released, ``eco/r1_tb.patch`` alone and a design file from ``eco/r1_design.py`` (now ``eco/patched_design.py``), by ``signoff run signoff/delphinium_mmu_r1.toml -D r1=build/r1tb_r0 --only design,bench --out build/signoff/r1tb_r0 -j 4``. It ends in ``SIGNOFF FAIL`` with 8 of 16 bench items passed. ``test=review``, ``test=cases`` and the four ``random`` runs fail on ``COMMAND 6 answered ERROR``, and both ``reset`` runs on ``register 03c read 00000000, expected 00000001``. ``workload``, ``idle``, ``contexts`` and ``walks`` pass, since they use neither opcode 6 nor ``REVISION``.
 
 Mend of two RTL faults
 ----------------------

@@ -9,19 +9,19 @@ delphinium_mmu,bench_invalidation_cycles,557
 delphinium_mmu,bench_lookups_per_kcycle,1000
 delphinium_mmu,bench_workload_begin_ns,3841
 delphinium_mmu,bench_workload_end_ns,8285
-delphinium_mmu,cell_area_um2,9035.68
+delphinium_mmu,cell_area_um2,9043.07
 delphinium_mmu,core_area_um2,34992
 delphinium_mmu,die_area_um2,36405.7
 delphinium_mmu,excepted_endpoints,1082
 delphinium_mmu,exceptions,11
-delphinium_mmu,hold_slack_ns,0.007015
+delphinium_mmu,hold_slack_ns,0.009447
 delphinium_mmu,max_delays_ns,1.111
 delphinium_mmu,period_ns,1.111
-delphinium_mmu,power_mw,94.8245
-delphinium_mmu,setup_slack_ns,0.021643
-delphinium_mmu,synth_cells,47423
+delphinium_mmu,power_mw,94.8288
+delphinium_mmu,setup_slack_ns,0.023184
+delphinium_mmu,synth_cells,47411
 delphinium_mmu,timed_endpoints,46394
-delphinium_mmu,wire_length_um,639022
+delphinium_mmu,wire_length_um,642123
 delphinium_mmu_compact,bench_clear_cycles,522
 delphinium_mmu_compact,bench_cycles,9053
 delphinium_mmu_compact,bench_hit_latency_cycles,6

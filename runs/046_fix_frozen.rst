@@ -1,0 +1,76 @@
+Run 046: the mend of two RTL faults on the frozen design
+========================================================
+
+This run built the level ``delphinium_mmu`` with the mend, ``eco/fix_rtl.patch``, as a functional ECO of the frozen design's final database, and judged it with ``signoff run signoff/delphinium_mmu.toml --record``. The start was run 045's ``build/flow/8_final.odb`` and ``8_final.v``, copied into the session's build folder while run 045 went on. Every step ran through make (``make fix-flow-views THREADS=3``, then ``make full-signoff THREADS=3 SIGNOFF_ARGS=--record``) under ``nice`` beside run 045, at 3 threads, with ``-o build/flow/8_final.odb`` so that make took the copied start as it stood.
+
+The faults
+----------
+
+The mend follows the two faults of ``doc/design_review.rst`` rows 29 and 30. Their unit benches, written from the faults' descriptions by an engineer who did not write the mend, fail on the released RTL and pass on the mended r0 and r1 (``make fix-unit``)::
+
+    released r0, command_crossing: fails, as it must (71738 passed, 298 failed)
+    mended r0, command_crossing: PASS
+    mended r1, command_crossing: PASS
+    released r0, walker_reserve: fails, as it must (671905 passed, 19 failed)
+    mended r0, walker_reserve: PASS
+    mended r1, walker_reserve: PASS
+
+The first form of the crossing's mend widened ``settle_count`` to two bits. It passed the locked bench (16 of 16), but it renamed the released register and added a flop, which a layout ECO would have to place, clock and put on a scan chain. The mend keeps the crossing's registers: ``settle_count`` high with ``settling`` low is the state that waits for the sample after the copy. With it, the locked bench passed again on the mended r0, with lines 99.3%, branches 99.0% and mutants 26 of 30 and 18 of 20, the survivors those of r0.
+
+Patch
+-----
+
+``make fix-flow-synth`` synthesized the mended sources on the installed kit (47,428 cells, the same count as r0), and ``eco/netlist_patch.py`` matched them against the frozen final netlist::
+
+    compare points: 208 clock_gate, 1444 macro_pin, 286 output, 10757 register, 12695 in all
+    candidate matches: 45565 of 48886 target nets have a start net of equal signature, 274 more an inverted one
+    changed points: 28
+    proved matches at the cut: 108 of 111 tried, 95 cut nets, 8 of them inverted
+    patch cells: 87
+    reconnections: 28
+    removed cells: 64
+    self-proof passed: all 12695 compare points of the patched netlist equal the target's
+
+The 28 changed points are the D pins of ``command_abort``, ``command_start``, ``running`` and ``settle_count`` in the command crossing and of the 24 bits of ``queued_reserve`` and ``direct_reserve`` in the walker.
+
+The first layout trial stopped
+------------------------------
+
+The first patch took, for one net of the walker's new logic, the complement of ``lookup_pipeline.core[0].response._1465_``, a buffered copy of the core reset in the response queue. Every such copy has the same function, and the generator took the first in name order. Its patch inverter ``fix_patch_2`` (``INVx1``) was placed between that net's driver in the response queue and its load in the walker. After the patch's route, on the extracted wires::
+
+    worst slew: fix_patch_72/B2                       320.0  575.8 -255.8 (VIOLATED)
+    load split: fix_patch_72/B2 at 575.8 ps has no strong buffer as its driver, left
+    load split: fix_patch_2/Y at 509.2 ps is a driver, left
+
+The electrical step's ``repair_design`` left both pins, and the trial was stopped during the step's route. Among candidates of one function the generator now takes the one nearest in the hierarchy. The second patch has the same 87 cells, 28 reconnections and 64 removed gates, and every net that it reads lies in ``walker`` or ``command_crossing`` but one top-level net.
+
+Layout
+------
+
+::
+
+    functional patch
+      cells added 87, removed 64, start cells moved 0
+      changed points reconnected: 28, nets created 87, emptied nets removed 64
+    nets rerouted: 203
+    patch: 1 route attempts, routed: 0 violations
+
+On the patch's extracted wires no pin was over 320 ps of slew, 12 were over 304 ps and 64 over 288 ps, and setup was +24.4 / +164.8 / +238.8 ps and hold +15.8 / +15.4 / +7.1 ps at SS / TT / FF. The electrical step inserted 22 buffers on 11 nets for slew and 10 hold buffers, left no pin over 288 ps, resized no start cell and moved none, and its route ended at its first attempt with 0 violations. The finish read::
+
+    final, extracted
+      slow    setup    21.0 ps  hold    12.8 ps
+      typical setup   162.4 ps  hold    11.4 ps
+      fast    setup   237.0 ps  hold     8.3 ps
+      pins over 320 ps of slew at any corner: 0
+      pins over 288 ps of slew at any corner: 0
+
+Sign-off
+--------
+
+«SIGNOFF»
+
+What was not done
+-----------------
+
+- The run is not a clean build: its start was copied from run 045's build folder, and it ran at 3 threads under ``nice`` beside that run.
+- The crossing's skew condition (``doc/plan.rst``, Command crossing) was not measured.
