@@ -228,7 +228,7 @@ Patch
 
 ``eco/netlist_patch.py`` compares the start's final netlist with the target and writes the patch as JSON for the OpenROAD script that applies it. The method is the cut at internal equivalent points of "A Novel Framework for Logic Verification in a Synthesis Environment" (Kunz, Pradhan and Reddy), sections III and IV.
 
-The netlists are first matched by name. Their shared sources are the primary inputs with ``scan_en`` held low, the register outputs, the macro output pins and the lockup latch output. A register source is the value that its D pin sampled, so Q and QN masters agree. The compare points are the data and asynchronous pins of the registers, the ENA pins of the clock gates, the macro input pins and the primary outputs except ``scan_out``, which is stitched after synthesis. A register, clock gate, macro or port found in one netlist only stops the script. Cells are evaluated from their Liberty ``function``.
+The netlists are first matched by name. Their shared sources are the primary inputs with ``scan_en`` held low, the register outputs, the macro output pins and the lockup latch output. A register source is the value that its D pin sampled, so Q and QN masters agree. The compare points are the data and asynchronous pins of the registers, the ENA pins of the clock gates, the macro input pins and the primary outputs except ``scan_out``, which is stitched after synthesis. A register, clock gate, macro or port found in one netlist only stops the script, except a clock gate that the start's tree cloned, named ``clone_N_ORIGINAL``, whose enable is compared with the original's in the target (24 in the derivative). Cells are evaluated from their Liberty ``function``.
 
 Both netlists are simulated with the same 4,096 random source vectors, in eight rounds of different one-density so that wide equality compares also switch. A compare point whose signatures differ is a changed point. The other compare points are proved in one ABC run (``&fraig -x``, with ``dsat`` on the outputs that it leaves open), and a disproved one is a changed point too.
 
@@ -251,10 +251,22 @@ Each proof covers the whole cone from the shared sources, not the cut circuit al
      - 12,695
      - 19
      - 198 new cells (16 of them inverters), 19 reconnections, 80 removed cells
-   * - frozen design and the mended synthesis on the installed kit (this commit)
+   * - frozen design and the mended synthesis on the installed kit (run 046)
      - 12,695
      - 28
-     - 88 new cells, 28 reconnections, 64 removed cells
+     - 87 new cells, 28 reconnections, 64 removed cells
+   * - ECO and the mended synthesis on the updated kit (run 045's ECO)
+     - 12,695
+     - 28
+     - 87 new cells, 28 reconnections, 64 removed cells
+   * - ECO and r1's synthesis with the mend (run 045's ECO)
+     - 12,695
+     - 47
+     - 304 new cells, 47 reconnections, 150 removed cells
+   * - derivative and the mended synthesis on the updated kit
+     - 12,719, with 24 cloned clock gates
+     - 28
+     - 87 new cells, 28 reconnections, 64 removed cells
 
 The mend's 28 changed points are the D pins of ``running``, ``settle_count``, ``command_start`` and ``command_abort`` in the command crossing and of the 24 bits of the walker's two tracker reservations, ``queued_reserve`` and ``direct_reserve``. r1's 19 are the D pins of ``error_phase``, ``ahb_hreadyout``, ``ahb_hresp``, ``error``, the three ``request_opcode`` bits and ``ahb_hrdata[0]`` in the AHB slave, ``request`` and ``command_busy`` in the command crossing, the six ``way_clear`` registers of the TLB and the permission cache, the walker's ``sweep_mark``, and bits 1 and 2 of ``maintenance.scope_kind``. ``command_busy`` is the crossing's waiting flag, which the same accepted command sets together with ``request``. ``scope_kind`` takes kind 0 for a range whose first page lies above its last, which r1 scans with no scope (``doc/interface.rst``). No clock gate, output or macro input changes in either. A run takes about 10 seconds on one core.
 
@@ -290,14 +302,14 @@ Configuration
 
 Each level's configuration includes its locked limits. Its ``[frozen]`` table takes the start's final database and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``, with the removed start gates listed under ``except`` and their reason. ``logic`` is not kept, since the change is functional. ``files.synth``, the reference of ``equiv``, is the level's target, except for the ECO level, whose reference is the mended frozen design's final netlist, so that the ECO netlist is still proven against the frozen one. The names check of the ECO level compares the mended ECO database with the frozen design's, and that of r1 with the ECO's.
 
-The ``except`` lists come from the patch of each level's start, and a start that routes differently gives other gate names. They were taken from release 1.3's databases (run 045), whose DEF and netlists equal those of releases 1.1 and 1.2 and of run 043.
+The ``except`` lists come from the patch of each level's start, and a start that routes differently gives other gate names. They were taken from run 045's databases, whose sign-off figures equal those of releases 1.1 and 1.2. Their DEF and netlists could not be compared with those releases', whose build folders were lost with the machine.
 
 Runs
 ----
 
 Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 028 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``, ``runs/028_eco_second_rounds.rst``) brought the leaf split, the order of the rounds and the order of reading described here. Run 029 (``runs/029_eco_electrical.rst``) traced run 028's slew miss, added the electrical step, and was the first ECO of the scripts after release 1.0 that ``make eco`` built from a checkout with no command run by hand; its sign-off ended ``SIGNOFF PASS delphinium_mmu_eco: 29 passed``. On its extracted wires no pin is over 288 ps of slew at any corner (worst 288.0 ps at SS), so the 10% margin held through the step's route. Run 030 (``runs/030_release.rst``) is the release run of release 1.1: one ``make signoff`` of commit 47085c4 from a fresh clone and an empty build folder rebuilt the ECO with the same scripts, and its DEF, netlist, extracted wires and record of rounds equal run 029's; ``signoff run signoff/delphinium_mmu_eco.toml --release`` ended ``SIGNOFF PASS delphinium_mmu_eco: 30 passed``, and ``make eco-views`` wrote the ECO's hand-off views (GDS, LEF, netlist, Liberty and SPEF of SS, TT and FF, and the SDC of modes ``func`` and ``shift``) in ``build/eco/views``. Run 031 (``runs/031_electrical_trials.rst``) ran the electrical step again at 4 threads with the same result, traced why ``repair_design`` leaves a net like ``net13228``, and measured how far a rerouted neighbour moves a pin's slew (above).
 
-Run 043 (``runs/043_r1_build.rst``) built and recorded revision r1 step by step, and run 044 (``runs/044_r1_one_command.rst``) built it again with one ``make r1-signoff`` from a fresh clone and copies of the ECO level's build, with the same DEF, netlist, wires and GDS but for dates, and passed sign-off with ``record``.
+Run 043 (``runs/043_r1_build.rst``) built and recorded revision r1 step by step, and run 044 (``runs/044_r1_one_command.rst``) built it again with one ``make r1-signoff`` from a fresh clone and copies of the ECO level's build, with the same DEF, netlist, wires and GDS but for dates, and passed sign-off with ``record``. Run 046 (``runs/046_fix_frozen.rst``) built the frozen design with the mend from run 045's frozen database and passed ``signoff run --record`` and every own check.
 
 Make targets
 ------------

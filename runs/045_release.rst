@@ -21,7 +21,36 @@ With ``-k``, make went on. The rule ``release-signoff`` of commit 01fadd1 builds
 Results
 -------
 
-«RESULTS»
+Times are those of the files in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release's chain, 10 threads
+     - Derivative, 5 threads
+   * - Final database
+     - 14:54 (frozen design)
+     - 16:18
+   * - Sign-off (``--release``)
+     - 15:22
+     - 16:57
+   * - ECO, first build
+     - from 15:45 to its kill at 16:54, in the route of its fourth hold round
+     -
+   * - ECO, second build
+     - from 16:54, in its fourth hold round at 17:54
+     -
+
+Frozen design: ``signoff run signoff/delphinium_mmu.toml -j 10 --release`` passed 28 items, with ``lock`` not applicable (``there is no ../shared/lock, so nothing was compared``), and ``record`` passed against run 029's figures. Setup +21.6 / +161.0 / +236.3 ps and hold +15.7 / +12.2 / +7.0 ps at SS / TT / FF, clock slew 56.3 ps, 58,140 placed cells, 94.8 mW, IR drop 1.28%, as in releases 1.1 and 1.2. Its own checks passed: scan shift through 24 chains of 447 to 448 flops, skew 43.9 ps at SS and 48.6 ps at FF with the earliest macro clock pin 1.6 ps early at FF, SLVT share 0.46%, idle power 8.6%, and the built core of 216.00 x 162.00 um.
+
+Compact derivative::
+
+    SIGNOFF PASS delphinium_mmu_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` passed against run 039's figures: setup +7.8 / +213.4 / +282.8 ps and hold +25.3 / +21.0 / +1.5 ps, 67,824 placed cells, 95.9 mW. Its own checks passed: the floorplan check and its spoiled case, skew 63.3 ps at SS and 58.7 ps at FF with the earliest macro clock pin 4.5 ps early at SS, SLVT share 0.28%, scan shift, idle power 11.4%, and no banned master among 361,994 instances.
+
+ECO and r1: when this record was written, the ECO's second build was in its last hold round, and its sign-off and r1's build and sign-off were still to run. Their verdicts are not part of this record.
 
 What was not done
 -----------------

@@ -67,7 +67,57 @@ On the patch's extracted wires no pin was over 320 ps of slew, 12 were over 304 
 Sign-off
 --------
 
-«SIGNOFF»
+``signoff run signoff/delphinium_mmu.toml -j 3 --record -D fix=build/fix/flow -D flow=build/flow --out build/signoff/full``, inside ``make full-signoff``, ended::
+
+    SIGNOFF PASS delphinium_mmu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote the level's 23 figures to ``runs/signoff.csv``, in place of those of run 029's frozen design. Against release 1.2's frozen design (runs 030, 042 and 045, whose figures are equal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen design, run 045
+     - With the mend, run 046
+   * - Setup, mode ``func``, SS / TT / FF
+     - +21.6 / +161.0 / +236.3 ps
+     - +23.2 / +162.8 / +238.3 ps
+   * - Hold, SS / TT / FF
+     - +15.7 / +12.2 / +7.0 ps
+     - +15.1 / +12.1 / +9.4 ps
+   * - Placed cells, cell area
+     - 58,140, 9,035.7 um2
+     - 58,195, 9,043.1 um2
+   * - Wire
+     - 639,022 um
+     - 642,123 um
+   * - Clock slew at TT, power, IR drop
+     - 56.3 ps, 94.8 mW, 1.28%
+     - 56.3 ps, 94.8 mW, 1.28%
+   * - ``frozen``
+     - not applicable
+     - 119 cells added, 64 removed, 0 resized, 0 moved, 448 nets rerouted
+   * - ``equiv``
+     - against the frozen synthesis
+     - against the mended synthesis, 6 of 6 items
+
+The 119 added cells are the patch's 87, the electrical step's 22 slew buffers and 10 hold buffers. The bench, coverage and mutants of the locked testbench on the mended sources passed as in the function runs: 16 of 16, lines 99.3%, branches 99.0%, mutants 26 of 30 and 18 of 20.
+
+Own checks of ``make full-checks``::
+
+    pass scan shift: 24 chains of 447 to 448 flops, 10751 flops in all, a random pattern of 928 bits through each
+    slow corner: 10348 flops and 17 macro clock pins, arrival 495.8 to 540.0 ps, skew 44.2 ps
+      flop mean 514.8 ps, earliest macro clock pin walker.walk_cache.walk_tag_way0.ram/clk at 515.8 ps, -1.0 ps early
+    fast corner: 10348 flops and 17 macro clock pins, arrival 294.7 to 342.9 ps, skew 48.3 ps
+      flop mean 311.9 ps, earliest macro clock pin lookup_pipeline.tlb_array.tlb_tag_way3.ram/clk at 310.6 ps, 1.3 ps early
+    57827 logic cells: 53807 LVT, 3752 RVT, 268 SLVT, SLVT share 0.46%
+    pass SLVT share
+    idle standard-cell power is 8.6% of full load
+    pass idle power
+    built core 216.00 x 162.00 um, die 220.32 x 165.24 um
+    pass utilization
+
+Every own check passed, with the figures of the frozen design but for 0.3 ps of skew at SS and at FF.
 
 What was not done
 -----------------

@@ -47,3 +47,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 042,12,release 1.2: one make signoff of 301526b from a clean clone at 10 and 5 threads (frozen PASS 29 / ECO PASS 30 / derivative PASS 29 under --release; every own check passes; the derivative's figures are those of run 039 with setup +7.8 ps and hold +1.5 ps; frozen 8_final.odb equals run 036's and not run 030's),47423,67824,7.8,0.0,1.5,0,0,30919,69.1,042_release.rst
 043,12,revision r1: functional ECO of the ECO level (19 changed points; 198 patch cells and 80 removed; patch route at its third attempt; electrical step with setup repair); signoff run --record: SIGNOFF PASS delphinium_mmu_r1 29; frozen: 219 added / 80 removed / 28 resized / 0 moved / 1036 nets rerouted,47515,60097,40.2,0.0,8.1,0,0,34992,59.4,043_r1_build.rst
 044,12,revision r1 in one make r1-signoff from a fresh clone of 8c58b1c and copies of the ECO level build (exit status 0; 73 min at 10 threads; DEF netlist wires and GDS equal run 043 but for dates; SIGNOFF PASS delphinium_mmu_r1 30 with record passing; every own check passes),47515,60097,40.2,0.0,8.1,0,0,34992,59.4,044_r1_one_command.rst
+045,12,release run of 01fadd1 cut short (out-of-memory kill of the ECO's last hold-round route at 16:54 while runs beside it took the memory; make rebuilt the ECO in the same command; lock not applicable): frozen PASS 28 and derivative PASS 28 under --release with record passing and release 1.2's figures; see the record for the ECO and r1,47423,58140,21.6,0.0,7.0,0,0,34992,58.9,045_release.rst
+046,12,mend of two RTL faults on the frozen design: functional ECO of run 045's frozen database (28 changed points; 87 patch cells and 64 removed; routes at the first attempt); signoff run --record: SIGNOFF PASS delphinium_mmu 29; frozen 119 added / 64 removed / 0 resized / 0 moved / 448 nets rerouted; every own check passes,47411,58195,23.2,0.0,9.4,0,0,34992,59.0,046_fix_frozen.rst

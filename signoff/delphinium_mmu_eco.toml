@@ -20,8 +20,72 @@ gds = "$fix/8_final.gds"
 start = "$eco/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The ECO's gates that drive nothing once the patch drives the changed points, as eco/netlist_patch.py lists them
-# under removed_cells in build/fix/eco/patch/fix_patch.json, named as the frozen check prints them.
+# under removed_cells in build/fix/eco/patch/fix_patch.json (64 cells), named as the frozen check prints them.
 except = [
+    "walker._19238_",
+    "walker._19237_",
+    "walker._19236_",
+    "walker._19234_",
+    "walker._19233_",
+    "walker._19232_",
+    "walker._19231_",
+    "walker._19230_",
+    "walker._19228_",
+    "walker._19227_",
+    "walker._19226_",
+    "walker._19225_",
+    "walker._19224_",
+    "walker._19223_",
+    "walker._19221_",
+    "walker._19242_",
+    "walker._19240_",
+    "walker._19219_",
+    "walker._19218_",
+    "walker._19145_",
+    "walker._19145__9669",
+    "walker._19212_",
+    "walker._19211_",
+    "walker._19210_",
+    "walker._19209_",
+    "walker._19208_",
+    "walker._19207_",
+    "walker._19206_",
+    "walker._19205_",
+    "walker._19204_",
+    "walker._19203_",
+    "walker._19202_",
+    "walker._19201_",
+    "walker._19200_",
+    "walker._19199_",
+    "walker._19198_",
+    "walker._19197_",
+    "walker._19196_",
+    "walker._19195_",
+    "walker._19194_",
+    "walker._19193_",
+    "walker._19192_",
+    "walker._19191_",
+    "walker._19190_",
+    "walker._19189_",
+    "walker._19188_",
+    "walker._19187_",
+    "walker._19186_",
+    "walker._19217_",
+    "walker._19216_",
+    "walker._19215_",
+    "walker._19214_",
+    "walker._19213_",
+    "walker._19185_",
+    "walker._19184_",
+    "walker._19139_",
+    "walker._19138_",
+    "command_crossing._1556_",
+    "command_crossing._1555_",
+    "command_crossing._1552_",
+    "command_crossing._1560_",
+    "command_crossing._1559_",
+    "command_crossing._1558_",
+    "command_crossing._1551_",
 ]
 reason = "ECO gates that drive nothing once the mend's patch drives the changed points, removed by the functional ECO"
 

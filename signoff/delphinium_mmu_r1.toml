@@ -6,7 +6,7 @@ r1 = "build/r1"
 eco = "build/eco"
 kit = "build/kit_eco"
 
-# r1's synthesis on the updated kit is the reference for equivalence.
+# r1's synthesis with the mend on the updated kit is the reference for equivalence.
 [files]
 synth = "$r1/1_synth.v"
 odb = "$r1/8_final.odb"
@@ -16,9 +16,9 @@ gds = "$r1/8_final.gds"
 [frozen]
 start = "$eco/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The r0 gates that drive nothing once the patch drives the changed points, as eco/netlist_patch.py lists them under
-# removed_cells in build/r1/patch/r1_patch.json (78 logic cells and 2 repair buffers), named as the frozen check
-# prints them.
+# The ECO's gates that drive nothing once the patch of r1 and the mend drives the changed points, as
+# eco/netlist_patch.py lists them under removed_cells in build/r1/patch/r1_patch.json (150 cells), named as the frozen
+# check prints them.
 except = [
     "place5440",
     "walker._18858_",
@@ -26,7 +26,6 @@ except = [
     "walker._18857_",
     "walker._18833_",
     "walker._18832_",
-    "walker._18110_",
     "walker._18831_",
     "walker._18830_",
     "walker._18829_",
@@ -35,50 +34,121 @@ except = [
     "walker._18826_",
     "walker._18825_",
     "walker._18824_",
-    "walker._18791_",
-    "walker._18772_",
+    "walker._18755_",
+    "walker._18752_",
+    "walker._18749_",
+    "walker._18748_",
+    "walker._18747_",
+    "walker._18746_",
+    "walker._18745_",
+    "walker._18742_",
+    "walker._18741_",
+    "walker._18740_",
+    "walker._18739_",
+    "walker._18738_",
+    "walker._18737_",
+    "walker._18736_",
     "walker._18694_",
+    "walker._19238_",
+    "walker._19237_",
+    "walker._19236_",
+    "walker._19235_",
+    "walker._19234_",
+    "walker._19233_",
+    "walker._19232_",
+    "walker._19230_",
+    "walker._19228_",
+    "walker._19227_",
+    "walker._19226_",
+    "walker._19225_",
+    "walker._19224_",
+    "walker._19223_",
+    "walker._19221_",
+    "walker._19220_",
+    "walker._19242_",
+    "walker._19241_",
+    "walker._19240_",
+    "walker._19219_",
+    "walker._19218_",
+    "walker._19145_",
+    "walker._19145__9669",
+    "walker._19212_",
+    "walker._19211_",
+    "walker._19210_",
+    "walker._19209_",
+    "walker._19208_",
+    "walker._19207_",
+    "walker._19206_",
+    "walker._19205_",
+    "walker._19204_",
+    "walker._19203_",
+    "walker._19202_",
+    "walker._19201_",
+    "walker._19200_",
+    "walker._19199_",
+    "walker._19198_",
+    "walker._19197_",
+    "walker._19196_",
+    "walker._19195_",
+    "walker._19194_",
+    "walker._19193_",
+    "walker._19191_",
+    "walker._19190_",
+    "walker._19189_",
+    "walker._19188_",
+    "walker._19187_",
+    "walker._19186_",
+    "walker._19217_",
+    "walker._19216_",
+    "walker._19215_",
+    "walker._19214_",
+    "walker._19213_",
+    "walker._19185_",
+    "walker._19184_",
+    "walker._19139_",
+    "walker._19138_",
     "maintenance._408_",
     "maintenance._407_",
     "maintenance._406_",
-    "maintenance._363_",
     "lookup_pipeline.tlb_array.pair1.way1._1414_",
     "lookup_pipeline.tlb_array.pair1.way1._1413_",
-    "lookup_pipeline.tlb_array.pair1.way1._1076_",
     "lookup_pipeline.tlb_array.pair1.way1._1411_",
     "lookup_pipeline.tlb_array.pair1.way1._1075_",
     "lookup_pipeline.tlb_array.pair1.way0._1414_",
     "lookup_pipeline.tlb_array.pair1.way0._1413_",
-    "lookup_pipeline.tlb_array.pair1.way0._1076_",
     "lookup_pipeline.tlb_array.pair1.way0._1411_",
     "lookup_pipeline.tlb_array.pair1.way0._1075_",
     "lookup_pipeline.tlb_array.pair0.way1._1426_",
     "lookup_pipeline.tlb_array.pair0.way1._1425_",
-    "lookup_pipeline.tlb_array.pair0.way1._1082_",
     "lookup_pipeline.tlb_array.pair0.way1._1234_",
     "lookup_pipeline.tlb_array.pair0.way1._1424_",
     "lookup_pipeline.tlb_array.pair0.way1._1080_",
     "lookup_pipeline.tlb_array.pair0.way1._1195_",
     "lookup_pipeline.tlb_array.pair0.way0._1426_",
     "lookup_pipeline.tlb_array.pair0.way0._1425_",
-    "lookup_pipeline.tlb_array.pair0.way0._1082_",
     "lookup_pipeline.tlb_array.pair0.way0._1234_",
     "lookup_pipeline.tlb_array.pair0.way0._1424_",
     "lookup_pipeline.tlb_array.pair0.way0._1080_",
     "lookup_pipeline.tlb_array.pair0.way0._1195_",
     "lookup_pipeline.permission_cache.channel.way1._1250_",
     "lookup_pipeline.permission_cache.channel.way1._1249_",
-    "lookup_pipeline.permission_cache.channel.way1._951_",
     "lookup_pipeline.permission_cache.channel.way1._1247_",
-    "lookup_pipeline.permission_cache.channel.way1._950_",
     "lookup_pipeline.permission_cache.channel.way0._1246_",
     "lookup_pipeline.permission_cache.channel.way0._1245_",
     "lookup_pipeline.permission_cache.channel.way0._1243_",
+    "lookup_pipeline.permission_cache.channel.way0._948_",
+    "command_crossing._1556_",
+    "command_crossing._1555_",
+    "command_crossing._1552_",
     "command_crossing._1568_",
     "command_crossing._1567_",
+    "command_crossing._1560_",
+    "command_crossing._1559_",
     "command_crossing._1565_",
     "command_crossing._1564_",
     "command_crossing._1563_",
+    "command_crossing._1558_",
+    "command_crossing._1551_",
     "ahb_slave._4843_",
     "ahb_slave._4842_",
     "ahb_slave._4841_",
@@ -101,7 +171,7 @@ except = [
     "ahb_slave._4492_",
     "ahb_slave._4457_",
 ]
-reason = "r0 gates that drive nothing once the functional ECO's patch drives the changed points, removed by the ECO"
+reason = "gates of the ECO level that drive nothing once the patch of r1 and the mend drives the changed points, removed by the functional ECO"
 
 # The updated kit: Liberty without the withdrawn cells, and extraction rules with the raised wire capacitance.
 # ASAP7 has one set of rules, so every corner reads the same file. The withdrawn cells' own Liberty is read

@@ -4,13 +4,17 @@ Delphinium-MMU is the plane-aware stage-2 translation unit of one four-core clus
 
 A compact derivative, `delphinium_mmu_compact`, builds the same frozen RTL on the updated kit in a die 11.4% smaller. Revision r1, `delphinium_mmu_r1`, adds opcode 6 (invalidate plane range) and a `REVISION` register by a functional ECO of the ECO level's layout. Release 1.2 is the latest release, and release 1.3's run of all four levels was cut short (below). Two faults of the released RTL have since been found, and every level now carries their mend, `eco/fix_rtl.patch`, as a functional ECO of its final database. The mended levels are not signed off yet (Status).
 
-![Routed design of releases 1.1 to 1.3, runs 030, 042 and 045](runs/030_routed.png)
+![Routed frozen design of releases 1.1 and 1.2, run 030 (run 045 gave the same figures)](runs/030_routed.png)
 
 ## Release 1.3 (not made)
 
 Release 1.3 was to be commit 01fadd1, built and judged by run 045 with one `make signoff THREADS=10 COMPACT_THREADS=5 SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release R1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release`, started first in its session from a fresh clone and an empty build folder (`runs/045_release.rst`). It is not a release run, for two reasons. At 16:54 the kernel's out-of-memory killer ended the detailed route of the ECO's last hold round, because the mend's own layout and sign-off ran beside it (run 046), and make went on with `-k` and began the ECO again from its first step, so the run cannot end with exit status 0. And the clone did not sit where sign-off's `lock` check finds the locked limits, so `lock` was not applicable in any level's run instead of passing.
 
-«VERDICTS»
+Run 045's verdicts, as far as they had come when this commit was made:
+
+- **Frozen design:** `signoff run --release` passed (28 items, `lock` not applicable), with `record` passing against run 029's figures, and every own check passed, with release 1.2's figures (setup +21.6 ps and hold +7.0 ps at the worst corners, skew 43.9 ps at SS).
+- **Compact derivative:** **`SIGNOFF PASS delphinium_mmu_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`** with `record` passing against run 039's figures, and every own check passed, with release 1.2's figures (setup +7.8 ps at SS, hold +1.5 ps at FF, skew 63.3 ps at SS).
+- **ECO and revision r1:** the ECO's second build was in its last hold round, and the ECO's sign-off and r1's build were still to run.
 
 The latest release is therefore 1.2. The machine that built releases 1.1 and 1.2 was replaced before run 045, and their build folders with it, so run 045's views were not compared with theirs. Each level's `record` item compared its sign-off figures with those of `runs/signoff.csv`.
 
@@ -26,7 +30,7 @@ Two faults lie in RTL that every level shares (`doc/design_review.rst` rows 29 a
 - **Tests.** `make fix-unit` runs `tests/unit/walker_reserve_tb.sv` and `tests/unit/command_crossing_tb.sv` on the mended r0 and r1, where they pass, and on the released RTL, where each must fail by its own checks: 10 of 549 rounds with 12 trackers and 9 of 1,449 with 24, and 8 to 178 bad commits per hclk period and request delay. The locked testbench passes on the mended r0 and on r1 with the mend (16 of 16, lines 99.3%, branches 99.0%, mutants 26 of 30 and 18 of 20). The message model's clocked crossing now lets the request's synchronizer take the raised request for one clk edge after a fabric reset, and the released confirmation is its variant `confirm-2`, which fails (`make model`: 9 runs pass, `make model-faults`: 28 variants fail). A reading of the patch by an engineer with no part in it found no fault in the RTL and two in the documents, which were corrected (rows 31 and 32).
 - **Flow.** `eco/functional.mk` writes the rules of every functional ECO from one template: `fix-flow`, `fix-eco` and `fix-compact` start from the frozen design, the ECO and the derivative, and `r1` from the ECO with its own patches and the mend. `eco/netlist_patch.py`, the generator that built r1 (renamed from `eco/r1_patch.py`), gives the mend 28 changed points, the D pins of four crossing registers and of the walker's 24 reservation bits, and on the frozen netlist 87 patch cells, 28 reconnections and 64 removed gates, proved equal to the mended synthesis at all 12,695 compare points. The layout scripts are `eco/patch_apply.tcl`, `eco/patch_electrical.tcl` and `eco/patch_finish.tcl`, r1's scripts under general names.
 - **Configurations.** Each level's configuration now judges its mended database, with a `[frozen]` table on its start and the removed start gates under `except`. The ECO level's reference for equivalence is the mended frozen design's final netlist, so the ECO is still proven against the frozen design. The crossing's reason states the qualification as built. `make signoff` builds the mended frozen design beside the ECO, then the mended ECO and r1 side by side, and the mended derivative after the derivative, and judges each.
-- **Built so far.** Run 046 built the mended frozen design from run 045's frozen database at 3 threads beside that run (`runs/046_fix_frozen.rst`): 87 patch cells routed at the first attempt, and the electrical step added 22 buffers for slew and 10 for hold, resized no start cell and moved none. **`SIGNOFF PASS delphinium_mmu: 29 passed`** under `signoff run --record`, whose figures are now the level's rows of `runs/signoff.csv`: setup +23.2 / +162.8 / +238.3 ps and hold +15.1 / +12.1 / +9.4 ps at SS / TT / FF, and `frozen` 119 cells added, 64 removed, none resized or moved, 448 nets rerouted. «FULLCHECKS» The first patch took a buffered reset of the response queue for the walker's logic and left two pins at up to 575.8 ps of slew, so that trial was stopped and the generator now prefers the nearest copy (Weak list). The mended ECO, derivative and r1 are not built.
+- **Built so far.** Run 046 built the mended frozen design from run 045's frozen database at 3 threads beside that run (`runs/046_fix_frozen.rst`): 87 patch cells routed at the first attempt, and the electrical step added 22 buffers for slew and 10 for hold, resized no start cell and moved none. **`SIGNOFF PASS delphinium_mmu: 29 passed`** under `signoff run --record`, whose figures are now the level's rows of `runs/signoff.csv`: setup +23.2 / +162.8 / +238.3 ps and hold +15.1 / +12.1 / +9.4 ps at SS / TT / FF, and `frozen` 119 cells added, 64 removed, none resized or moved, 448 nets rerouted. Every own check passes: skew 44.2 ps at SS and 48.3 ps at FF, SLVT share 0.46%, idle power 8.6%, scan shift through 24 chains. The first patch took a buffered reset of the response queue for the walker's logic and left two pins at up to 575.8 ps of slew, so that trial was stopped and the generator now prefers the nearest copy (Weak list). The mended ECO, derivative and r1 are not built.
 
 ## Revision r1 (signed off without the mend in run 043, not released)
 
@@ -72,7 +76,7 @@ Release 1.0 (commit da6bb0a, run 024, `runs/024_release.rst`) signed off the fro
 
 ## Targets and results
 
-The frozen design's and the ECO's figures are from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`), and run 042, the release run of release 1.2 (commit 301526b, `runs/042_release.rst`), which gave the same figures. The derivative's are from run 042, and equal run 039's. Revision r1's are from run 043 (`runs/043_r1_build.rst`), without the mend. The mended frozen design's are from run 046 on this commit's scripts (`runs/046_fix_frozen.rst`). «TABLE045» The scan lockup figures come from `make paths` and `make compact-paths` on those databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
+The frozen design's and the ECO's figures are from run 030, the release run of release 1.1 (commit 47085c4, `runs/030_release.rst`), and run 042, the release run of release 1.2 (commit 301526b, `runs/042_release.rst`), which gave the same figures. The derivative's are from run 042, and equal run 039's. Revision r1's are from run 043 (`runs/043_r1_build.rst`), without the mend. The mended frozen design's are from run 046 on this commit's scripts (`runs/046_fix_frozen.rst`). Run 045 gave the frozen design's and the derivative's figures again. The scan lockup figures come from `make paths` and `make compact-paths` on those databases. Every timing and power figure rests on the kit's typical-only macro models and is an estimate.
 
 | Target | Limit | Frozen design, releases 1.1 and 1.2 (runs 030 and 042) | ECO, releases 1.1 and 1.2 (runs 030 and 042) | Compact derivative, release 1.2 (run 042, 301526b) | Revision r1 (run 043) | Frozen design with the mend (run 046) | Source |
 |---|---|---|---|---|---|---|---|
@@ -84,16 +88,16 @@ The frozen design's and the ECO's figures are from run 030, the release run of r
 | Setup, mode `func` | met at SS, TT and FF | +21.6 / +161.0 / +236.3 ps | +45.7 / +205.1 / +265.6 ps | +7.8 / +213.4 / +282.8 ps | +40.2 / +200.2 / +263.5 ps | +23.2 / +162.8 / +238.3 ps | sign-off `slack` |
 | Hold, both modes | met at SS, TT and FF | +15.7 / +12.2 / +7.0 ps | +11.7 / +14.0 / +8.1 ps | +25.3 / +21.0 / +1.5 ps | +11.7 / +14.0 / +8.1 ps | +15.1 / +12.1 / +9.4 ps | sign-off `slack` |
 | Scan lockup latch, mode `shift` | met | +4,790.8 ps setup, +124.9 ps hold into the latch at SS | +4,765.4 ps setup, +144.9 ps hold into the latch at SS | +4,784.0 ps setup, +128.0 ps hold into the latch at SS | +4,763.5 ps setup, +146.5 ps hold into the latch at SS | not measured | sign-off `slack`, `make paths` |
-| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | 63.3 ps at SS, 58.7 ps at FF | 59.8 ps at SS, 56.4 ps at FF | «SKEW» | own skew check |
-| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | 4.5 ps at SS, 1.6 ps at FF | none early at SS (0.5 ps late), 1.2 ps at FF | «MACROCLK» | own skew check |
+| Core-domain skew, routed | at most 80 ps | 43.9 ps at SS, 48.6 ps at FF | 58.7 ps at SS, 57.9 ps at FF | 63.3 ps at SS, 58.7 ps at FF | 59.8 ps at SS, 56.4 ps at FF | 44.2 ps at SS, 48.3 ps at FF | own skew check |
+| Macro clock pins early | at most 10 ps | none early at SS (0.9 ps late), 1.6 ps at FF | none early at SS (2.2 ps late) or at FF (0.0 ps) | 4.5 ps at SS, 1.6 ps at FF | none early at SS (0.5 ps late), 1.2 ps at FF | none early at SS (1.0 ps late), 1.3 ps at FF | own skew check |
 | Clock slew at TT | at most 60 ps | 56.3 ps | 55.3 ps | 56.1 ps | 55.3 ps | 56.3 ps | sign-off `clocks` |
 | Signal slew, capacitance | Liberty's | no pin over | no pin over; worst slew 288.0 / 254.0 / 258.1 ps at SS / TT / FF | no pin over; worst slew 310.7 ps at SS against 320 ps | no pin over; none over 288 ps after the electrical step | no pin over; none over 288 ps after the electrical step | sign-off `electrical`, the ECO's finish |
-| Idle power against full load | at most 15% | 8.6% | 8.8% | 11.4% | 8.8% | «IDLE» | own idle power check |
+| Idle power against full load | at most 15% | 8.6% | 8.8% | 11.4% | 8.8% | 8.6% | own idle power check |
 | Power, workload |  | 94.8 mW, 83.5 of it in macros | 95.1 mW | 95.9 mW, 83.4 of it in macros | 95.1 mW, 83.5 of it in macros | 94.8 mW, 83.5 of it in macros | sign-off `power` |
-| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.28% | 0.53% | «SLVT» | own SLVT check |
+| SLVT share | at most 32% of cells | 0.46% | 0.47% | 0.28% | 0.53% | 0.46% | own SLVT check |
 | Static IR drop | 2.5% per rail | 1.14% on `VDD`, 1.28% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | 1.32% on `VDD`, 1.57% on `VSS` | 1.14% on `VDD`, 1.28% on `VSS` | 1.28% on the worst rail | sign-off `ir` |
 | Routing, DRC, LVS | clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router markers, 0 markers of judged rules, clean | 0 router violations, 0 markers of judged rules, clean | sign-off `routing`, `drc`, `lvs` |
-| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | 24 chains of 447 to 448, shift simulation passes | 24 chains of 447 to 448, shift simulation passes | «SCAN» | own scan shift check |
+| Scan | 24 chains within one flop | 24 chains of 447 to 448, shift simulation passes | same | 24 chains of 447 to 448, shift simulation passes | 24 chains of 447 to 448, shift simulation passes | 24 chains of 447 to 448, shift simulation passes | own scan shift check |
 | Banned cells, names kept | none, every register and macro |  | no withdrawn master among 514,783 instances, all 10,962 registers and 17 macros kept | no withdrawn master among 361,994 instances; built afresh, so no name to keep | no withdrawn master among 514,374 instances, all 10,962 registers and 17 macros of the ECO level kept |  | own ECO checks |
 | Equivalence to the frozen netlist | proved |  | 10,758 registers, 286 outputs and 1,461 macro inputs proved | not applicable; its final netlist against its own synthesis: 10,757 registers, 286 outputs and 1,461 macro inputs proved | r1's final netlist against r1's synthesis: 10,757 registers, 286 outputs and 1,461 macro inputs proved | its final netlist against the mended synthesis, proved (6 of 6 items) | sign-off `equiv` |
 | Coverage, lines and branches | at least 90% | 99.3% and 99.0% | same RTL | 99.3% and 99.0%, same RTL | 99.3% and 99.0% on r1's RTL and testbench | 99.3% and 99.0% on the mended RTL | sign-off `coverage` |
@@ -113,7 +117,7 @@ Open: release 1.3, whose run 045 was cut short, and the mended levels. The relea
 Weak, or not done:
 
 - The mend's crossing argument needs the clock skews at both ends, between the request and payload flops on hclk and between the copy registers and the synchronizer's first flop on clk, to stay below the shortest payload path plus the setup time. The crossing's maximum delay is set without clock latency and does not bound them, and they were not measured on a layout (`doc/plan.rst`, Command crossing).
-- The `except` lists of the mended levels name the start gates that the patch removes, from the patch of each level's start as built in run 045 («EXCEPTSRC»). A start that routes differently would give other gate names and fail `frozen`. The frozen design's and the ECO's DEF and netlists were equal in releases 1.1 and 1.2, and the derivative's databases in runs 039 and 042.
+- The `except` lists of the mended levels name the start gates that the patch removes, from the patch of each level's start as built in run 045: 64 gates for the frozen design, the ECO and the derivative each, and 150 for r1, whose patch of r1 and the mend has 47 changed points and 304 cells. A start that routes differently would give other gate names and fail `frozen`. The frozen design's and the ECO's DEF and netlists were equal in releases 1.1 and 1.2, and the derivative's databases in runs 039 and 042.
 - `make signoff` now runs the mended frozen design, the ECO and, after it, the mended ECO and r1 as three jobs of make, each at `THREADS`, beside the derivative at `COMPACT_THREADS`, which oversubscribes the 15 cores while two of them route. It has not been run.
 - The generator's cut first took a far copy of a net's function: on the frozen netlist the mend's walker logic matched an inverted buffered reset in `lookup_pipeline.core[0].response`, whose patch inverter then drove 509 ps of slew, and its load 575.8 ps at SS, which the electrical step's repair and load split left (trial in this session, stopped). Among candidates of one function the generator now takes the one nearest in the hierarchy. Placing and sizing the patch for its wires is still not done.
 - Release 1.1's frozen final database does not rebuild byte for byte in every run, and the release comparison leaves it out. Runs 034 and 036 gave 1,497 bytes of pin-access records other than run 030's, with equal DEF, netlist, wires, routing guides and access points (run 035). Eight runs of the route stage from the same inputs, scripts, folder and environment gave three different databases, run 030's in two of them (run 040), with address-space randomization on and off alike. The pin-access records are the router's own numbering, so a released level counts as unchanged when its DEF, netlist, extracted wires and GDS (but for dates) and every sign-off figure equal the release's, which `flow/compare_release.py` judges for each level. The cause inside OpenROAD was not found.
@@ -172,7 +176,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 
 A stage is redone when the content of one of its inputs changes. Build output goes to `build/`, which may be a link to a cache folder.
 
-CI also applies r1's patches and the mend and runs r1's function group (bench, coverage and mutants), and the patch generator on its spoiled inputs, with r0's synthesis on the updated kit in place of the ECO's netlist, which CI does not build. A CI run of commit 0ad49dd took 25 minutes on this machine beside the release run 045 and other runs, under `nice`.
+CI also applies r1's patches and the mend and runs r1's function group (bench, coverage and mutants), and the patch generator on its spoiled inputs, with r0's synthesis on the updated kit in place of the ECO's netlist, which CI does not build. CI runs of commits 0ad49dd and cc45710 took 25 and 21 minutes on this machine beside run 045 and other runs, under `nice`.
 
 A release is one `make signoff` from a fresh clone and an empty build folder, started first in a session, with its exit status kept in its log:
 
