@@ -329,7 +329,26 @@ Software tells the revisions apart by reading ``REVISION``. r1 reads 1. r0, in t
 Mended levels
 -------------
 
-Every level after release 1.3 carries the mend of two RTL faults (``eco/fix_rtl.patch``, ``doc/eco.rst``): a walk tracker held for a miss at S5 passes to the miss table when no other tracker is free, and the command crossing starts a command one ``clk`` cycle later, once the request has been seen at the edge after the payload copy. Ports, registers, modes, constraints and port budgets are unchanged, and so are the outline, pins, pin order, clock tree and the place of every cell of each level's start. The hand-off views of a mended level come from its mended database: ``make fix-flow-views``, ``fix-eco-views``, ``fix-compact-views`` and ``r1-views`` write them to ``build/fix/flow/views``, ``build/fix/eco/views``, ``build/fix/compact/views`` and ``build/r1/views``. The figures of the sections above are those of the levels without the mend, and no mended level has been signed off.
+Every level after release 1.3 carries the mend of two RTL faults (``eco/fix_rtl.patch``, ``doc/eco.rst``): a walk tracker held for a miss at S5 passes to the miss table when no other tracker is free, and the command crossing starts a command one ``clk`` cycle later, once the request has been seen at the edge after the payload copy. Ports, registers, modes, constraints and port budgets are unchanged, and so are the outline, pins, pin order, clock tree and the place of every cell of each level's start. The hand-off views of a mended level come from its mended database: ``make fix-flow-views``, ``fix-eco-views``, ``fix-compact-views`` and ``r1-views`` write them to ``build/fix/flow/views``, ``build/fix/eco/views``, ``build/fix/compact/views`` and ``build/r1/views``. The figures of the sections above are those of the levels without the mend. The patch and its repairs reroute some clock wires, so the mean latencies of the mended levels differ from them by a few picoseconds.
+
+.. list-table:: Mean clock latency of the mended levels, SS / TT / FF (runs 046 to 049)
+   :header-rows: 1
+
+   * - Level
+     - ``clk``
+     - ``hclk``
+   * - frozen design (run 046)
+     - 458.9 / 352.0 / 290.3 ps
+     - 175.7 / 135.0 / 112.2 ps
+   * - ECO (run 047)
+     - 470.9 / 361.4 / 298.3 ps
+     - 179.6 / 137.7 / 114.3 ps
+   * - compact derivative (run 048)
+     - 619.0 / 473.7 / 390.7 ps
+     - 197.5 / 151.5 / 124.9 ps
+   * - r1 (run 049)
+     - 475.7 / 365.4 / 301.7 ps
+     - 179.9 / 138.0 / 114.5 ps
 
 Compact derivative
 ------------------

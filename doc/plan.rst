@@ -226,7 +226,7 @@ Command crossing
 
 The AHB side raises a request when it accepts a ``COMMAND`` write and holds its argument registers while busy. It raises a new request only once the previous acknowledge has fallen. ``STATUS.busy`` is set by the accepted write and falls when the acknowledge of its request is seen, so a ``COMMAND`` written right after busy reads 0, or right after a fabric reset, can never take an old acknowledge as its own. The clk side sees the request through a ``sync_cell``, copies the opcode, arguments and staging words into its own registers, and starts the command. When the command completes, it raises the acknowledge, which reaches hclk through a ``sync_cell``. The AHB side then lowers the request and clears busy, and raises its next request only once the acknowledge has fallen.
 
-After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low, and a command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command, as long as any two hclk periods hold at least three clk edges, which the clock ratio of 2 gives. The clk side copies the payload when it takes a request, and starts the command only if the synchronizer's first stage still samples the request high at the clk edge after the copy. Otherwise the copy is discarded without effect. A fabric reset clears the argument registers and lowers the request at the same hclk edge, and every crossing path is bounded to one clk period, so a reset that reached any payload bit before the copy has lowered the request by that sample. The argument also needs the clock skews at both ends, between the request and payload flops on hclk and between the copy registers and the synchronizer on clk, to stay below the shortest payload path plus the setup time, which the crossing's maximum delay, set without clock latency, does not bound.
+After a fabric reset the AHB side raises no request before the fourth rising edge of hclk after the last edge at which ``ahb_hresetn`` is sampled low, and a command written earlier waits with ``STATUS.busy`` set. By then the clk side has seen the request fall and has lowered any acknowledge that it raised for the abandoned command, as long as any two hclk periods hold at least three clk edges, which the clock ratio of 2 gives. The clk side copies the payload when it takes a request, and starts the command only if the synchronizer's first stage still samples the request high at the clk edge after the copy. Otherwise the copy is discarded without effect. A fabric reset clears the argument registers and lowers the request at the same hclk edge, and every crossing path is bounded to one clk period, so a reset that reached any payload bit before the copy has lowered the request by that sample. The argument also needs the clock skews at both ends, between the request and payload flops on hclk and between the copy registers and the synchronizer on clk, to stay below the shortest payload path less the copy register's hold time, plus what the request's path leaves of the clk period after the synchronizer's setup time and the clock uncertainty. The crossing's maximum delay, set without clock latency, does not bound these skews, so ``make check-crossing`` measures the margin of every payload bit on the routed database at the slow and fast corners, with the on-chip variation derates and without credit for the clock paths that both ends share. The margin is T - U + L(S) - setup(S) - L(C) - hold(C) + A(C) - A(S) and must not be negative, where T is the clk period, U its setup uncertainty, L the clock arrival at the synchronizer's first flop S or the copy register C, and A the data arrival from hclk at the D pin, hclk latency included, the earliest at C and the latest falling one at S.
 
 If the request falls before the acknowledge, because of a fabric reset, the clk side abandons the command (a commit not yet written is dropped, and a scan stops at its current set) and waits for a new request. The core domain's reset-and-clear state crosses to hclk through a ``sync_cell``. While it is set, the AHB side ends a waiting command with ``STATUS.error`` and refuses every ``COMMAND`` write with ERROR.
 

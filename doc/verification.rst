@@ -446,6 +446,8 @@ The locked bench sees neither fault. The walker's costs only walk time, which th
 
 ``make -C model model`` checks the mended confirmation in the message model's clocked run, where the request's synchronizer may take the raised request for one clk edge after a fabric reset, and the released confirmation fails there (``model-faults`` variant ``confirm-2``, ``doc/model.rst``). The four-state check passes on the mended r0 as on ``rtl/``.
 
+Neither bench bounds the clock skews on which the confirmation relies. ``make check-crossing`` (``tests/checks/crossing.tcl``) computes the crossing's margin, as ``doc/plan.rst`` (Command crossing) defines it, for each of the 355 payload bits on a level's routed database at SS and FF, and each level's own checks run it. Its bad case plants a delay of one clk period on the request's net into its synchronizer (``tests/cases/crossing_request_late.tcl``), and the check fails on it at both corners (``make fault-crossing``: -256.3 ps at SS and -182.9 ps at FF on run 046's database). The smallest margins of the mended levels are 854.6 ps at SS and 948.8 ps at FF, on the derivative (``runs/047_mended_levels.rst``).
+
 Four-state check
 ----------------
 

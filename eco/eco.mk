@@ -110,7 +110,7 @@ FIX_ECO_CHECK_SETTINGS := CHECKS=$(ECO_CHECKS) CHECK_DB=$(FIX_ECO)/8_final.odb C
 
 eco-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k -o $(FIX_ECO)/8_final.odb check-scan check-skew check-slvt check-idle-power check-utilization $(FIX_ECO_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(FIX_ECO)/8_final.odb check-scan check-skew check-crossing check-slvt check-idle-power check-utilization $(FIX_ECO_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
 	$(MAKE) --no-print-directory -o $(FIX_ECO)/8_final.odb check-banned $(FIX_ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory -o $(FIX_ECO)/8_final.odb -o $(FROZEN)/8_final.odb check-frozen-names $(FIX_ECO_CHECK_SETTINGS) || status=1; \
 	exit $$status

@@ -120,7 +120,7 @@ FULL_CHECK_SETTINGS := CHECKS=build/checks/full CHECK_DB=$(FIX_FLOW)/8_final.odb
 	CHECK_SPEF_slow=$(FIX_FLOW)/8_final_slow.spef CHECK_SPEF_fast=$(FIX_FLOW)/8_final_fast.spef
 
 full-checks:
-	$(MAKE) --no-print-directory -k -o $(FIX_FLOW)/8_final.odb check-scan check-skew check-slvt check-idle-power check-utilization $(FULL_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory -k -o $(FIX_FLOW)/8_final.odb check-scan check-skew check-crossing check-slvt check-idle-power check-utilization $(FULL_CHECK_SETTINGS)
 
 # sign-off of r1, then its own checks, both run whatever the first gives
 .PHONY: r1-signoff r1-checks r1-patch-cases
@@ -137,7 +137,7 @@ R1_CHECK_SETTINGS := CHECKS=build/checks/r1 CHECK_DB=$(R1)/8_final.odb CHECK_SYN
 
 r1-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k -o $(R1)/8_final.odb check-scan check-skew check-slvt check-idle-power check-utilization $(R1_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(R1)/8_final.odb check-scan check-skew check-crossing check-slvt check-idle-power check-utilization $(R1_CHECK_SETTINGS) KIT_DIR=$(KIT_ECO) || status=1; \
 	$(MAKE) --no-print-directory -o $(R1)/8_final.odb check-banned $(R1_CHECK_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory -o $(R1)/8_final.odb -o $(ECO)/8_final.odb check-frozen-names $(R1_CHECK_SETTINGS) FROZEN=$(ECO) || status=1; \
 	exit $$status

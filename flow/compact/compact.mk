@@ -43,6 +43,6 @@ COMPACT_CHECK_SETTINGS := CHECKS=$(COMPACT_CHECKS) CHECK_DB=$(FIX_COMPACT)/8_fin
 compact-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k compact-check-floorplan compact-check-floorplan-bad || status=1; \
-	$(MAKE) --no-print-directory -k -o $(FIX_COMPACT)/8_final.odb check-scan check-skew check-slvt check-idle-power $(COMPACT_CHECK_SETTINGS) $(COMPACT_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(FIX_COMPACT)/8_final.odb check-scan check-skew check-crossing check-slvt check-idle-power $(COMPACT_CHECK_SETTINGS) $(COMPACT_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory -o $(FIX_COMPACT)/8_final.odb check-banned $(COMPACT_CHECK_SETTINGS) CHECK_THREADS=$(COMPACT_THREADS) || status=1; \
 	exit $$status

@@ -13,10 +13,10 @@ BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 VERDICT := ^(pass|FAIL|note|     |idle |workload |extraction rules)
 CASE := $(if $(CHECK_CASE),CASE=$(CHECK_CASE))
 
-.PHONY: own-checks check-scan check-skew check-slvt check-idle-power check-utilization check-banned check-faults
+.PHONY: own-checks check-scan check-skew check-crossing check-slvt check-idle-power check-utilization check-banned check-faults
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-scan check-skew check-slvt check-idle-power check-utilization
+	$(MAKE) --no-print-directory -k check-scan check-skew check-crossing check-slvt check-idle-power check-utilization
 
 # The checks rerun when the database they judge changes in name or content.
 $(CHECKS)/database.sum: FORCE $(CHECK_DB)
@@ -73,18 +73,21 @@ $(CHECKS)/scan/netlist.v: $(CHECKS)/database.sum
 check-scan: $(CHECKS)/scan/netlist.v $(CELL_MODELS)
 	$(call scan_shift,$(CHECKS)/scan)
 
-# skew at the slow and fast corners, each in a session of its own, both run before the verdict
-define skew
+# script $(2) at the slow and fast corners, each in a session of its own, both run before the verdict in folder $(1)
+define corner_sessions
 	mkdir -p $(1)
 	status=0; \
-	$(CASE) CORNER=slow SPEF=$(CHECK_SPEF_slow) CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) tests/checks/skew.tcl > $(1)/slow.log 2>&1 || status=1; \
-	$(CASE) CORNER=fast SPEF=$(CHECK_SPEF_fast) CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) tests/checks/skew.tcl > $(1)/fast.log 2>&1 || status=1; \
+	$(CASE) CORNER=slow SPEF=$(CHECK_SPEF_slow) CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) tests/checks/$(2) > $(1)/slow.log 2>&1 || status=1; \
+	$(CASE) CORNER=fast SPEF=$(CHECK_SPEF_fast) CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) tests/checks/$(2) > $(1)/fast.log 2>&1 || status=1; \
 	grep -hE "$(VERDICT)|^(slow|fast|  )|^Error" $(1)/slow.log $(1)/fast.log; \
 	exit $$status
 endef
 
 check-skew: $(CHECKS)/database.sum
-	$(call skew,$(CHECKS)/skew)
+	$(call corner_sessions,$(CHECKS)/skew,skew.tcl)
+
+check-crossing: $(CHECKS)/database.sum
+	$(call corner_sessions,$(CHECKS)/crossing,crossing.tcl)
 
 # one OpenROAD session of script $(1), logged to $(2), with settings $(3)
 define session
@@ -147,16 +150,19 @@ define expect_failure
 	echo "$(1) fails on $(2): $$(grep -m1 -E "$(3)" $(CHECKS)/faults/$(1).log)"
 endef
 
-.PHONY: fault-scan fault-skew fault-slvt fault-utilization fault-banned fault-idle-power
+.PHONY: fault-scan fault-skew fault-crossing fault-slvt fault-utilization fault-banned fault-idle-power
 
 check-faults:
-	$(MAKE) --no-print-directory -k fault-scan fault-skew fault-slvt fault-utilization fault-banned fault-idle-power
+	$(MAKE) --no-print-directory -k fault-scan fault-skew fault-crossing fault-slvt fault-utilization fault-banned fault-idle-power
 
 fault-scan:
 	$(call expect_failure,check-scan,tests/cases/scan_gate_test_enable.tcl,^     chain .* never repeats)
 
 fault-skew:
 	$(call expect_failure,check-skew,tests/cases/macro_clock_early.tcl,^FAIL macro clock pin)
+
+fault-crossing:
+	$(call expect_failure,check-crossing,tests/cases/crossing_request_late.tcl,^FAIL crossing margin)
 
 fault-slvt:
 	$(call expect_failure,check-slvt,tests/cases/slvt_heavy.tcl,^FAIL SLVT share)
