@@ -220,4 +220,4 @@ Two RTL faults were found in logic that every level shares. They are mended by `
      - The plan says a leader waits at most one cycle while a tracker is free.
      - the reader's walker simulation, not part of any check
 
-The reader also noted that the crossing's argument needs the clock skews at both ends to stay below the shortest payload path plus the setup time, which the crossing's maximum delay, set without clock latency, does not bound. No failing case was shown. The plan states the condition, and it has not been measured on a layout.
+The reader also noted that the crossing's argument needs the clock skews at both ends to stay within a bound that the crossing's maximum delay, set without clock latency, does not give. No failing case was shown. The reader put the bound as the shortest payload path plus the setup time. The plan now states it as the shortest payload path less the copy register's hold time, plus what the request's path leaves of the clk period, and ``make check-crossing`` measures it on each level's routed database: at least 854.6 ps at SS and 948.8 ps at FF over the four mended levels (``runs/047_mended_levels.rst``).

@@ -345,7 +345,7 @@ Runs
 
 Run 022 (``runs/022_eco_first.rst``) was the first ECO to reach a routed database, GDS and a sign-off verdict. Run 023 (``runs/023_eco_hold_rounds.rst``) added the hold rounds at FF and at TT, and run 024 (``runs/024_release.rst``) repeated it from a clean checkout as the ECO of release 1.0. Runs 025 to 028 (``runs/025_eco_clock_split_first.rst``, ``runs/026_eco_clock_split.rst``, ``runs/027_eco_clock_split_read_order.rst``, ``runs/028_eco_second_rounds.rst``) brought the leaf split, the order of the rounds and the order of reading described here. Run 029 (``runs/029_eco_electrical.rst``) traced run 028's slew miss, added the electrical step, and was the first ECO of the scripts after release 1.0 that ``make eco`` built from a checkout with no command run by hand; its sign-off ended ``SIGNOFF PASS delphinium_mmu_eco: 29 passed``. On its extracted wires no pin is over 288 ps of slew at any corner (worst 288.0 ps at SS), so the 10% margin held through the step's route. Run 030 (``runs/030_release.rst``) is the release run of release 1.1: one ``make signoff`` of commit 47085c4 from a fresh clone and an empty build folder rebuilt the ECO with the same scripts, and its DEF, netlist, extracted wires and record of rounds equal run 029's; ``signoff run signoff/delphinium_mmu_eco.toml --release`` ended ``SIGNOFF PASS delphinium_mmu_eco: 30 passed``, and ``make eco-views`` wrote the ECO's hand-off views (GDS, LEF, netlist, Liberty and SPEF of SS, TT and FF, and the SDC of modes ``func`` and ``shift``) in ``build/eco/views``. Run 031 (``runs/031_electrical_trials.rst``) ran the electrical step again at 4 threads with the same result, traced why ``repair_design`` leaves a net like ``net13228``, and measured how far a rerouted neighbour moves a pin's slew (above).
 
-Run 043 (``runs/043_r1_build.rst``) built and recorded revision r1 step by step, and run 044 (``runs/044_r1_one_command.rst``) built it again with one ``make r1-signoff`` from a fresh clone and copies of the ECO level's build, with the same DEF, netlist, wires and GDS but for dates, and passed sign-off with ``record``. Run 046 (``runs/046_fix_frozen.rst``) built the frozen design with the mend from run 045's frozen database, and runs 047 to 049 (``runs/047_mended_levels.rst``) the ECO, the derivative and r1 with the mend from run 045's ECO and derivative. Each passed ``signoff run --record``, and every own check that was run passed.
+Run 043 (``runs/043_r1_build.rst``) built and recorded revision r1 step by step, and run 044 (``runs/044_r1_one_command.rst``) built it again with one ``make r1-signoff`` from a fresh clone and copies of the ECO level's build, with the same DEF, netlist, wires and GDS but for dates, and passed sign-off with ``record``. Run 046 (``runs/046_fix_frozen.rst``) built the frozen design with the mend from run 045's frozen database, and runs 047 to 049 (``runs/047_mended_levels.rst``) the ECO, the derivative and r1 with the mend from run 045's ECO and derivative. Each passed ``signoff run --record`` and every own check.
 
 Make targets
 ------------

@@ -101,19 +101,20 @@ The derivative's setup at SS went from +7.8 ps (release 1.2) to -32.5 ps after t
 Own checks
 ----------
 
-Every own check that was run passed::
+Every own check passed::
 
     ECO:        scan shift 24 chains; skew 59.1 ps at SS, 58.0 ps at FF, no macro clock pin early; crossing margin 911.1 / 983.5 ps;
                 SLVT 0.47%; idle power 8.8%; utilization; no banned master among 514,672 instances; all 10,962 registers and 17 macros kept
-    derivative: scan shift 24 chains; skew 63.1 ps at SS (macro clock pin 4.6 ps early), 58.7 ps at FF; crossing margin 854.6 / 948.8 ps;
+    derivative: floorplan and scan 7 of 7; scan shift 24 chains; skew 63.1 ps at SS (macro clock pin 4.6 ps early), 58.7 ps at FF; crossing margin 854.6 / 948.8 ps;
                 SLVT 0.28%; idle power 11.4%; no banned master among 361,913 instances
     r1:         scan shift 24 chains; skew 58.8 ps at SS, 58.6 ps at FF, no macro clock pin early; crossing margin 869.8 / 964.4 ps;
                 SLVT 0.49%; idle power 8.8%; utilization; no banned master among 514,154 instances; all 10,962 registers and 17 macros of the ECO kept
+
+The derivative's floorplan check reads its placed database, which the session's build folder did not hold, as only run 045's final databases had been copied. After the other checks, ``make compact-check-floorplan compact-check-floorplan-bad COMPACT_THREADS=8`` built the derivative through placement (``build/compact/5_place.odb``, equal byte for byte to run 045's) on commit 5d56ae6, and passed 7 of 7 items (placed utilization 63.8%, 24 chains of 447 to 448 flops), while its spoiled case failed on its outline, macros, pins, keep-outs and scan chains, as it must.
 
 The crossing check is new in this commit (``tests/checks/crossing.tcl``). On the mended frozen design of run 046 it gave 910.2 ps at SS and 983.6 ps at FF, and with a 1,111 ps delay planted on the request's net into its synchronizer (``tests/cases/crossing_request_late.tcl``) it failed at both corners (-256.3 ps at SS, -182.9 ps at FF). Its worst bit is ``command_opcode[0]`` at every level but the derivative, where it is ``command_word[38]``, whose copy register is clocked 108.0 ps after the synchronizer at SS.
 
 Not done
 --------
 
-- The derivative's floorplan check reads the derivative's placed database, which the session's build folder does not hold (only run 045's final databases were copied), so it was not run here. The mend does not change that database, and run 045 passed the check on it.
 - No ``make signoff`` ran. Each level was built and judged by its own rules, on starts copied from run 045 rather than built in the same command.

@@ -50,5 +50,5 @@ run,walk_trackers,stage,synthesized_cells,placed_cells,wns_ps,tns_ps,hold_ps,ove
 045,12,release run of 01fadd1 cut short (out-of-memory kill of the ECO's last hold-round route at 16:54 while runs beside it took the memory; make rebuilt the ECO in the same command; lock not applicable): frozen PASS 28 and derivative PASS 28 under --release with record passing and release 1.2's figures; see the record for the ECO and r1,47423,58140,21.6,0.0,7.0,0,0,34992,58.9,045_release.rst
 046,12,mend of two RTL faults on the frozen design: functional ECO of run 045's frozen database (28 changed points; 87 patch cells and 64 removed; routes at the first attempt); signoff run --record: SIGNOFF PASS delphinium_mmu 29; frozen 119 added / 64 removed / 0 resized / 0 moved / 448 nets rerouted; every own check passes,47411,58195,23.2,0.0,9.4,0,0,34992,59.0,046_fix_frozen.rst
 047,12,mend on the ECO: functional ECO of run 045's ECO database (28 changed points; 87 patch cells and 64 removed; routes at the first attempt); signoff run --record: SIGNOFF PASS delphinium_mmu_eco 29; frozen 104 added / 64 removed / 1 resized / 0 moved / 335 nets rerouted; every own check passes,47411,59998,40.1,0.0,7.6,0,0,34992,59.4,047_mended_levels.rst
-048,12,mend on the compact derivative: functional ECO of run 045's derivative database (28 changed points; 87 patch cells and 64 removed; routes at the first attempt); signoff run --record: SIGNOFF PASS delphinium_mmu_compact 29; frozen 92 added / 64 removed / 5 resized / 0 moved / 335 nets rerouted; every own check run passes (floorplan check not run),47411,67852,28.4,0.0,1.6,0,0,30919,69.1,047_mended_levels.rst
+048,12,mend on the compact derivative: functional ECO of run 045's derivative database (28 changed points; 87 patch cells and 64 removed; routes at the first attempt); signoff run --record: SIGNOFF PASS delphinium_mmu_compact 29; frozen 92 added / 64 removed / 5 resized / 0 moved / 335 nets rerouted; every own check passes,47411,67852,28.4,0.0,1.6,0,0,30919,69.1,047_mended_levels.rst
 049,12,revision r1 with the mend: functional ECO of run 045's ECO database (47 changed points; 304 patch cells and 150 removed; routes at the first attempt); signoff run --record: SIGNOFF PASS delphinium_mmu_r1 29; frozen 362 added / 150 removed / 4 resized / 0 moved / 1123 nets rerouted; every own check passes,47549,60170,45.0,0.0,6.7,0,0,34992,59.4,047_mended_levels.rst

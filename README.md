@@ -104,7 +104,7 @@ Open: a release of the mended levels. It is one `make signoff` with `--release` 
 
 Weak, or not done:
 
-- No single `make signoff` has built the mended levels. Runs 046 to 049 built each level by its own make rules from copies of run 045's final databases, and the derivative's sign-off and own checks were run as `compact-signoff` runs them rather than through it, because that rule would have rebuilt the derivative from synthesis. Its floorplan check, which reads the derivative's placed database, was not run in run 048; CI runs it on its own build through placement, and run 045 passed it on the same placed database.
+- No single `make signoff` has built the mended levels. Runs 046 to 049 built each level by its own make rules from copies of run 045's final databases, and the derivative's sign-off and own checks were run as `compact-signoff` runs them rather than through it, because that rule would have rebuilt the derivative from synthesis. The derivative's floorplan check ran on its placed database rebuilt by `make compact-place`, equal byte for byte to run 045's.
 - `make signoff` runs the mended frozen design beside the ECO, and then the mended ECO and r1, as jobs of make at `THREADS` each, beside the derivative at `COMPACT_THREADS`, which oversubscribes the 15 cores while two of them route. Release 1.2's three levels took 3 h 53 min (run 042). The functional ECOs took 44 minutes each at 5 threads (the ECO and r1, side by side) and about 70 and 80 minutes at 3 and 4 threads (the frozen design and the derivative, beside other runs), and each level's sign-off took about 35 minutes at 4 threads and its own checks 10 to 15 more, so a release is expected to take 5 to 6 hours. No `make signoff` has run whole with r1 and the mend.
 - The `except` lists of the mended levels name the start gates that the patch removes, from each start as built in run 045: 64 gates for the frozen design, the ECO and the derivative each, and 150 for r1. A start that routes differently would give other gate names and fail `frozen`. The frozen design's and the ECO's DEF and netlists were equal in releases 1.1 and 1.2, and the derivative's databases in runs 039 and 042.
 - The patch's cells keep the sizes of the synthesis and are placed where their nets meet, so their long wires cost setup and slew until the electrical step repairs them: after the patch's route, SS setup was -32.5 ps on the derivative and -98.0 ps on r1, with 37 of r1's pins over 320 ps of slew (worst 461.5 ps at `walker.queued_reserve[9]/D`). The electrical step mended every level, resizing up to 6 start cells in place. Placing and sizing the patch for its wires before the route was not tried. Among candidate nets of one function the generator takes the one nearest in the hierarchy, because the first trial of the frozen design's patch took a far copy of the core reset and left 575.8 ps of slew (run 046).
@@ -154,7 +154,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 
 A stage is redone when the content of one of its inputs changes. Build output goes to `build/`, which may be a link to a cache folder.
 
-CI also applies r1's patches and the mend and runs r1's function group (bench, coverage and mutants), and the patch generator on its spoiled inputs, with r0's synthesis on the updated kit in place of the ECO's netlist, which CI does not build. CI runs of commits 0ad49dd and cc45710 took 25 and 21 minutes on this machine beside run 045 and other runs, under `nice`.
+CI also applies r1's patches and the mend and runs r1's function group (bench, coverage and mutants), and the patch generator on its spoiled inputs, with r0's synthesis on the updated kit in place of the ECO's netlist, which CI does not build. CI runs of commits 0ad49dd and cc45710 took 25 and 21 minutes on this machine beside run 045 and other runs, under `nice`, and of commit 5d56ae6 21 minutes with nothing beside it.
 
 A release is one `make signoff` from a fresh clone and an empty build folder, started first in a session, with its exit status kept in its log:
 
